@@ -1,0 +1,463 @@
+.. ===========================================================================
+.. plan.rst  Calpe-ADM design plan, floorplan and clocking
+.. ===========================================================================
+
+==========================
+Calpe-ADM Design Plan
+==========================
+
+1. Design
+=========
+
+Calpe-ADM is the multicast admission and accounting unit of a 32-port
+shared-buffer switch. It accepts one descriptor per core cycle, checks each
+copy against the minimum guarantee, the static limit and a dynamic limit
+scaled from the free shared pool, and returns a decision with the mask of
+surviving copies. It keeps a counter word and a profile word for each of the
+32 queues of every port, integrates the shared-pool usage and applies the
+releases that the egress queue managers return. Software reaches the design
+through a 32-bit AHB-Lite slave on the fabric clock.
+
+The top level ``calpe_adm`` holds the descriptor path, the charge and pool
+logic, the AHB-Lite slave, the configuration engine and the test clocking.
+Eight identical hardened partitions ``adm_quad`` (``u_quad0`` to
+``u_quad7``) serve one quad of four ports each. Every port has a 1R1W
+counter macro (``fakeregfile_32x46``) and a single-port profile macro
+(``fakeram_32x46``), so each partition holds eight macros.
+
+What is seen at the ports and registers is given in the Calpe-ADM Interface
+Specification. The units, the pipeline edges and the partition ports are
+given in the Calpe-ADM Microarchitecture. The main figures of the design are
+listed below.
+
+============================ ===================================================
+Item                         Value
+============================ ===================================================
+Kit and corner               ASAP7, SS, 0.63 V, 100 C
+Core clock                   1.25 GHz (0.8 ns)
+Fabric clock                 400 MHz (2.5 ns), asynchronous to the core
+Admission rate               1 descriptor per cycle, 1.25 G/s
+Decision latency             8 cycles (limit 12)
+Queues                       32 ports of 32 queues
+Instances as placed          24,000 per partition, 12,000 in the top (estimate)
+Macros                       64 (32 counter, 32 profile)
+Release FIFO depth           ``REL_DEPTH`` = 8 per port (4 to 16 accepted)
+============================ ===================================================
+
+2. Pipeline
+===========
+
+The admission path has a fixed latency. A descriptor accepted at edge A
+reaches the partitions through one repeater stage at A + 2, and its copies
+read their counter and profile macros at slot T = A + 3. The survive bits
+return through a second repeater stage, and the decision register at the
+middle of the north strip is loaded at A + 8. The four cycles left of the
+12-cycle limit would allow one more repeater stage in each direction if the
+routed spine needed it, at the cost of a change to the interface. The
+charge per copy is formed after the decision and written back at T + 10.
+The table of every register edge is in the Calpe-ADM Microarchitecture,
+section 2.1, and the shared-pool loop in section 2.2.
+
+The one path that must close in a single cycle is the forwarded update of
+the lane, where the check of slot T depends on the survive bit of slot
+T - 1 on the same queue. Both outcomes are computed ahead and the older
+survive bit selects late (Calpe-ADM Microarchitecture, section 2.3). This
+path, not the spine, sets the SLVT share, which must stay within 28% of the
+cells.
+
+3. Sizes and margins
+====================
+
+3.1 Area per instance
+---------------------
+
+The instance estimates are turned into area with an average area per
+instance, derived from ASAP7 cell sizes for the mix of cells expected in a
+counter and comparison datapath. Flops are counted at the size of the scan
+flop that replaces them before placement. The shares are an assumption of
+this plan.
+
+=================================== ============ ========== ========
+Class                               Typical cell Area (um2) Share
+=================================== ============ ========== ========
+Scan flops                          SDFHx1       0.365      14%
+Two-input gates                     NAND2x1      0.087      45%
+AND-OR and OR-AND gates             AO22x1       0.131      20%
+Adders, XOR and majority            XOR2x1       0.175      6%
+Buffers and inverters               BUFx2        0.073      15%
+=================================== ============ ========== ========
+
+The weighted mean is 0.138 um2, and 0.14 um2 is used below. This figure is
+an estimate and is replaced by the cell area measured at the first
+placement.
+
+3.2 Partition outline
+---------------------
+
+The partition area is the sum of its cells, the hold buffers added after the
+clock tree and its macros, at 54% utilization.
+
+=================================== ================================ ==========
+Part                                Basis                            Area (um2)
+=================================== ================================ ==========
+Standard cells                      24,000 x 0.14 um2                3,360
+Hold buffers after the clock tree   2,400 (10%) x 0.073 um2          175
+Counter macros                      4 x 6.08 x 16.8 um               409
+Profile macros                      4 x 6.08 x 11.2 um               272
+Total                                                                4,216
+Core at 54%                         4,216 / 0.54                     7,807
+=================================== ================================ ==========
+
+With a height-to-width ratio of 1.275 the core is 78.3 x 99.8 um, and a
+margin of four rows (1.08 um) on each side gives a partition outline of
+about 80 x 102 um.
+Each of the four lanes is then about 20 um wide, which leaves about 13 um
+beside its 6.08 um macro column for the halo and the lane logic.
+
+3.3 Die outline and north strip
+-------------------------------
+
+The partitions stand in one row with 10 um channels (limit 12 um) and 5 um
+at the west and east ends. The die width is therefore
+8 x 80 + 7 x 10 + 2 x 5 = 720 um. The height is the partition height plus
+3 um to the south edge and the north strip, 102 + 3 + 15 = 120 um, so the
+outline is 720 x 120 um and exactly 6:1. The ratio of 1.275 in section 3.2
+is the one that makes both conditions hold for the partition area.
+
+The strip height is set by routing, since the partitions own M1 to M6 and
+M7 is vertical, so every east-west top wire runs in the strip. The busiest
+cut is at the middle, where the wires to and from the four partitions of one
+half pass. The count below assumes that ``cfg_rdata`` of the partitions is
+combined by OR in the return repeaters, which is safe because it is zero in
+cycles without ``cfg_done``.
+
+=================================== ================================ =====
+Group                               Ports                            Wires
+=================================== ================================ =====
+Shared broadcast                    ``bc_size``, ``bc_class``,       108
+                                    ``pool_free``, ``wb_charge``,
+                                    ``cfg_op``, ``cfg_port``,
+                                    ``cfg_queue``, ``cfg_wdata``,
+                                    ``rst``, ``scan_en``
+Combined read data                  ``cfg_rdata``                    46
+Own wires of four partitions        ``bc_bitmap``, ``cfg_valid``,    176
+                                    ``srv_mask``, ``pool_delta``,
+                                    ``pool_underflow``,
+                                    ``cfg_done``, scan segments
+Total                                                                330
+=================================== ================================ =====
+
+M4 (48 nm pitch) and M6 (64 nm pitch) give 36.5 horizontal tracks per um of
+strip height, and M2 is left to the cells. A 15 um strip offers 547 tracks,
+of which the 330 wires use 60%. The top's own cells (12,000 x 0.14 um2 at
+54%, or 3,110 um2) need only 4.3 um of the strip height when spread along
+its length, so routing sets the height. Global routing congestion of the
+first top placement replaces this estimate.
+
+3.4 Partition pins
+------------------
+
+Every partition port is registered inside the partition and placed on M5 on
+the north or south edge. The counts come from the port list in the
+Calpe-ADM Microarchitecture, section 3.1.
+
+=========== ====== ======= ===== ============= ===============================
+Edge        Inputs Outputs Total Edge length   Use of M5 tracks (48 nm)
+=========== ====== ======= ===== ============= ===============================
+North       118    81      199   80 um         1,666 tracks, 38 um at one pin
+                                               per fourth track
+South       21     1       22    80 um         4 um at one pin per fourth track
+=========== ====== ======= ===== ============= ===============================
+
+The north pins fit in half of the edge at a spacing of 0.192 um, which
+leaves room for the M5 power straps and lets the pins of each lane's ports
+sit above that lane.
+
+The top-level pins are grouped as below.
+
+======================= ===== ==================================================
+Group                   Pins  Place
+======================= ===== ==================================================
+Descriptor and decision 115   North edge, middle
+Core clock and reset    2     North edge, middle
+Release links           22    South edge, beneath each partition
+AHB-Lite                92    West edge, within the strip height
+Test                    35    West edge, within the strip height
+======================= ===== ==================================================
+
+The 127 west pins fit in the 15 um of the strip on M4 and M6 at every
+second track (273 places), so their wires never leave the strip.
+
+3.5 Spine stages
+----------------
+
+The descriptor and decision registers sit at the middle of the strip
+(x = 360 um) and the repeater stages at a quarter and three quarters of the
+width (x = 180 and 540 um). Partition k has the middle of its north edge at
+x = 45 + 90k um. The longest wire of each stage and its distributed RC
+delay (0.5 RC, without driver) from the kit's layer resistance and
+capacitance per um are given below.
+
+================================ ======== ============ ============
+Stage                            Length   Delay on M4  Delay on M6
+================================ ======== ============ ============
+Middle to repeater               180 um   62 ps        34 ps
+Repeater to partition 0, 3, 4, 7 135 um   35 ps        19 ps
+Middle to partition 0 unrepeated 315 um   190 ps       104 ps
+================================ ======== ============ ============
+
+The wire stays under 10% of the 0.8 ns period in every stage, so the cycle
+is left to the driver, the flop and the clock uncertainty of 25 ps. Wire
+delay grows with the square of the length, and a single stage across half
+the outline would cost three times as much. The delays are estimates and are
+replaced by the extracted parasitics of the routed top.
+
+4. Floorplan
+============
+
+The outline is 720 x 120 um between the packet buffer to the north and the
+egress queue managers to the south. The eight partitions stand west to east
+in index order, 3 um above the south edge, so that each release link drops
+straight from its south pins into its partition. The north strip carries all
+top logic. The descriptor and decision registers, the charge and pool units
+and the clock root sit at its middle, the repeater stages at x = 180 and
+540 um, and the AHB-Lite slave, its crossing and the configuration engine at
+the west end beside their pins.
+
+Inside a partition the four lanes stand side by side from west to east.
+Each lane's counter macro and profile macro form one column at the east side
+of the lane, counter macro to the north, with their M4 pins facing the lane
+logic. A macro keeps a halo wide enough for the hold buffers on its inputs.
+The quad's input and output registers line the north edge, and the release
+FIFOs sit near the south edge.
+
+The layers are assigned as follows.
+
+=================== =================================================
+Level               Layers
+=================== =================================================
+Partition signals   M1 to M6
+Top signals         M1 to M7, with only M7 over a partition
+Power               M1 and M2 rails, M5 and M6 straps in partitions,
+                    M7 straps at the top, M8 and M9 under the bumps
+=================== =================================================
+
+5. Clocking
+===========
+
+5.1 Clocks
+----------
+
+The clocks and their uncertainties are listed below. Hold uncertainty is
+8 ps on every clock.
+
+================== ============================== ========= ===============
+Clock              Source                         Period    Setup uncert.
+================== ============================== ========= ===============
+``core_clk``       Top port, north middle         0.8 ns    25 ps
+``fabric_clk``     Top port, west                 2.5 ns    60 ps
+``shift_clk0..3``  ``core_clk`` divided by 8      6.4 ns    25 ps
+================== ============================== ========= ===============
+
+Two modes are signed off. In functional mode ``test_mode`` and ``scan_en``
+are 0 and every core flop runs on ``core_clk``. In shift mode both are 1
+and group g runs on ``shift_clk{g}``, whose rising edge lags group 0 by
+g x 1.6 ns. Group g holds ``u_quad{2g}``, ``u_quad{2g+1}`` and the top flops
+above them, and the fabric-domain flops join group 0 through their own mux.
+``shift_clk_out`` carries the group 0 clock to the west test pins, and the
+scan ports are timed against it with 1.6 ns (25% of the shift period) each
+way.
+
+5.2 Shift groups
+----------------
+
+No group may hold more than 30% of the scan flops. With two partitions of
+equal size in each group and the top flops shared by location, each group
+holds close to 25%.
+
+Every pair of flops in consecutive groups must be offset by 1.6 ns within
+100 ps at the flops, at the slow and the fast corner. The budget is split
+as follows.
+
+================================ ========= =================================
+Part                             Budget    Rule
+================================ ========= =================================
+Insertion window per group       40 ps     Every sink of group g within a
+                                           40 ps window centred on
+                                           g x 1.6 ns plus one common
+                                           insertion delay
+On-chip variation                60 ps     5% late on one group, 5% early
+                                           on the other
+Total                            100 ps
+================================ ========= =================================
+
+Two flops of consecutive groups can differ by the full 40 ps window, and
+the derates add 10% of the clock path below the point that the groups share.
+That path must therefore stay under 600 ps at the slow corner. The
+partition clock pins are placed on the register tree, not the macro tree,
+and the fabric flops' shift path is padded to the common insertion delay, so
+that every group can meet the window.
+
+A chain crosses only to the next later group, through a negative-level
+lockup latch on the launching clock, or to an earlier group without a latch.
+Timing analysis sees a missing latch as a valid path, so only the scan shift
+simulation with the four phased clocks can find one.
+
+6. Power grid
+=============
+
+6.1 Structure
+-------------
+
+The partition grid uses M1 and M2 rails and M5 and M6 straps, with its
+supply pins on M6. The M5 straps also reach the macros' M4 supply pins. The
+top adds M7 straps that join the partitions' M6 pins and leave tracks for
+top signals, and wide M8 and M9 straps under every bump. The VDD and VSS
+bumps each lie on their own 50 um grid, offset from each other by 25 um,
+which gives about 35 bumps per rail over the die. Sign-off feeds the top at
+points spread over each bump's pad footprint on M9.
+
+6.2 IR-drop budget
+------------------
+
+Static drop scales with current, so the limit of 3% at 1.25 times peak
+power equals 2.4% at peak power. The workload run of the testbench is the
+peak case (minimum-size multicast to all ports in every cycle), so 2.4% is
+checked at the measured workload power. The drops of the two levels add,
+and the limit is shared between them.
+
+=============================== ======= =========================
+Level                           Share   At 0.63 V
+=============================== ======= =========================
+Top (bumps to partition pins)   1.8%    11.3 mV
+Partition (pins to cells)       0.6%    3.8 mV
+Total                           2.4%    15.1 mV
+=============================== ======= =========================
+
+The top gets the larger share because it carries the whole die current from
+bumps 50 um apart on the thin M8 and M9, while a partition spreads its own
+current over M5 and M6 straps a few microns apart. The same shares apply in
+shift mode at 1.25 times shift power.
+
+The peak power is estimated from the macro figures and a first cell
+estimate.
+
+=============================== ========== ==========================
+Part                            Power      Basis
+=============================== ========== ==========================
+Counter macros                  51.2 mW    32 x 1.6 mW
+Profile macros                  32.0 mW    32 x 1.0 mW
+Standard cells                  90 mW      estimate
+Total                           173 mW     2.0 W/mm2 over the die
+Current at 1.25 times peak      344 mA     about 10 mA per VDD bump
+=============================== ========== ==========================
+
+In shift mode the macros draw 0.1 mW each (6.4 mW in all), and the
+staggered group edges keep the flop current of one edge to about a quarter
+of the design.
+
+7. Test plan
+============
+
+7.1 Reference model and testbench
+---------------------------------
+
+The Python reference model follows the Calpe-ADM Interface Specification.
+It can be run one transaction at a time, or cycle by cycle on descriptors
+and releases at given edges, and then gives the exact decisions and counter
+words with the slot timing of sections 4.5, 4.6 and 5.3. Its own tests
+(``python3 -m pytest model``) take a few seconds.
+
+The self-checking testbench ``calpe_tb`` is written from the specification
+and is being written now. Its runs are planned as below, named by their
+plusargs and listed with the sections of the Calpe-ADM Interface
+Specification that they cover.
+
+======================== ======================================== ============
+Run                      Stimulus and checks                      Sections
+======================== ======================================== ============
+``test=workload``        Minimum-size multicast to all ports in   4.1, 4.4,
+                         every cycle, with releases. Prints        4.5, 5.3
+                         ``descriptors_per_kcycle`` and
+                         ``decision_latency_cycles`` and gives
+                         the activity for power
+``test=admission``       Each check rule at its boundary, every   4.2, 4.3
+                         alpha code, ingress removal,
+                         ``HAIRPIN``, ``ADM_EN`` and size 0
+``test=split_charge``    Split and full charging per class,       4.4, 4.7
+                         ceiling rounding, releases of the
+                         exact charges
+``test=inflight``        Back-to-back copies to one queue,        4.5, 4.6
+                         window edges at T - 9 and T - 10,
+                         releases inside the window, pool lag
+``test=profile_change``  Minima changed up and down on busy       4.7, 5.4,
+                         queues, ``SHARED`` back to 0 when every   5.5
+                         queue drains, ``PEAK``
+``test=release_block``   One port starved of free slots while     5.2, 5.3
+                         releases arrive back to back for its
+                         quad. Every release is applied
+``test=statistics``      Saturation at 4,095, clear-on-read with  3.4, 5.4
+                         copies still in the pipeline
+``test=ahb_map``         Address map, holding registers, W1C      8.1, 8.2,
+                         bits, every ERROR case                   8.3
+``test=config_starve``   Saturated traffic with AHB polling,      5.6
+                         progress and the one-cycle bound
+``test=reset_core``      Core reset alone in mid-traffic, no      6.1, 6.3
+                         transfer until the sweep ends, access in
+                         the first cycle after it, clamped
+                         releases
+``test=reset_fabric``    Fabric reset alone in mid-traffic,       6.2
+                         admission runs on, access in the first
+                         fabric cycle after it
+``test=test_clock``      ``shift_clk_out`` low in functional      7
+                         mode, divided and phased in test mode
+======================== ======================================== ============
+
+Sign-off repeats every run on the synthesized and final netlists from
+random and all-ones memory contents, which covers the random profiles at
+power-up.
+
+7.2 Own checks
+--------------
+
+The project's own scripts cover the checks below. The floorplan check is
+being written with the placement flow, and the others are planned.
+
+=============================== ===============================================
+Check                           What it shows
+=============================== ===============================================
+Scan shift simulation           Every chain shifts a pattern through with the
+                                four phased clocks, so a missing lockup latch
+                                fails
+Four-state reset simulation     No control output is unknown after reset
+                                (Icarus)
+Flat timing                     Setup and hold across the partition boundary
+Shift-group offsets             Group shares and every offset of consecutive
+                                groups at both corners
+Floorplan and scan targets      Utilization, channels, pin sides, macro
+                                orientation, chains and routing layers
+SLVT share                      28% of cells at each level and in the whole
+                                design
+=============================== ===============================================
+
+8. Estimates
+============
+
+The figures below are estimates and are replaced by measured ones when the
+stated run exists.
+
+=============================== ============== ===============================
+Figure                          Estimate       Replaced by
+=============================== ============== ===============================
+Instances per partition         24,000         Count at the first placement
+Area per instance               0.14 um2       Cell area at the first placement
+Partition outline               80 x 102 um    Routed area at RTL freeze
+Die outline                     720 x 120 um   Routed area at RTL freeze
+Wires at the middle cut         330            Top global routing
+Spine stage delays              62 ps, 35 ps   Extracted parasitics of the top
+Cell power at peak              90 mW          Sign-off power of the workload
+Peak power density              2.0 W/mm2      Sign-off power of the workload
+=============================== ============== ===============================
+
+Macro power and every figure that rests on the abstract macro views are
+estimates until a characterised model is available.

@@ -1,0 +1,62 @@
+# ---------------------------------------------------------------------------
+# adm_quad.toml  Sign-off configuration of the partition
+# ---------------------------------------------------------------------------
+
+include = "signoff/adm_quad.limits.toml"
+design  = "designs/adm_quad.json"
+
+# ===========================================================================
+# Results of the flow
+# ===========================================================================
+
+[files]
+synth = "build/adm_quad/1_synth.v"
+odb   = "build/adm_quad/6_final.odb"
+gds   = "build/adm_quad/6_final.gds"
+
+# ===========================================================================
+# Modes
+# ===========================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/adm_quad_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/adm_quad_shift.sdc"]
+
+# ===========================================================================
+# Macros
+# ===========================================================================
+
+# The kit's models OR new data into the old word, so the project's own
+# models with a plain write stand in for both memories.
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["rtl/macro_models/fakeregfile_32x46.sv"]
+
+[[macro]]
+name  = "fakeram_32x46"
+model = ["rtl/macro_models/fakeram_32x46.sv"]
+
+# ===========================================================================
+# Scan
+# ===========================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are stitched after placement, so the chains exist only in the final netlist"
+
+# ===========================================================================
+# Power
+# ===========================================================================
+
+[power]
+mode = "func"
+
+[power.macro_mw]
+fakeregfile_32x46 = 1.6
+fakeram_32x46     = 1.0
