@@ -194,7 +194,8 @@ by ``class``. Before any check, the accepted bitmap is reduced as follows.
 * The copy to the ingress port is removed, unless the ``HAIRPIN`` bit of that
   port is set.
 * When ``ADM_EN`` is 0, every copy is removed.
-* When ``size`` is 0, every copy is removed and ``STATUS.SIZE_ZERO`` is set.
+* When ``size`` is 0, every copy is removed. ``STATUS.SIZE_ZERO`` is set
+  by every accepted descriptor of size 0, whatever ``ADM_EN`` holds.
 
 A removed copy is neither charged nor counted as a drop, and it uses no slot.
 A descriptor whose copies are all removed still gets a decision, with an
@@ -391,7 +392,9 @@ From the assertion of ``core_rst_n`` until the sweep has ended,
 no transfer is accepted on these links. ``desc_ready`` and the release ready
 outputs stay low for at least 32 cycles after the release of
 ``core_rst_n``. An AHB access to core state during this time completes with
-an ERROR response, and ``STATUS.SWEEP`` reads 1 once the sweep can be seen.
+an ERROR response. ``STATUS`` alone is answered by the slave itself during
+this time, with ``SWEEP`` at 1 and its other bits at 0, so software can poll
+for the end of the sweep.
 After a core reset ``ADM_EN`` is 0, so no copy is admitted until software
 sets it.
 
@@ -449,7 +452,14 @@ A transfer gets an ERROR response in the cases below, and has no effect.
 * ``ahb_hsize`` other than word, or an address that is not word aligned.
 * An address outside the map of section 8.2.
 * A write to a read-only word.
-* An access to core state while the core is in reset or in its sweep.
+* An access to core state while the core is in reset or in its sweep,
+  apart from a read of ``STATUS`` (section 6.1).
+
+``ahb_hready`` must be high while the fabric reset is asserted and no data
+phase of this slave is in progress, as an AHB-Lite interconnect drives it.
+The slave's record of a pending data phase relies on this to leave its
+power-up state. Local accesses that do not reach the core (``CNT_HI`` and
+``PROF_HI`` reads, ``PROF_LO`` writes) take one wait state.
 
 8.2 Address map
 ---------------
@@ -479,6 +489,11 @@ The base of the window of port p and queue q is ``p * 512 + q * 16``.
 Unused register bits read 0 and ignore writes. All top registers reset to 0
 on a core reset, apart from ``STATUS.SWEEP``.
 
+A write to ``CTRL``, ``POOL_SIZE``, ``SPLIT`` or ``HAIRPIN`` takes effect
+for descriptors accepted a few cycles after the write completes. The exact
+cycle is free, so software that needs an exact outcome changes these
+registers while the traffic that they affect is idle.
+
 8.3 Two-word accesses
 ---------------------
 
@@ -490,5 +505,5 @@ reads the low word first.
 
 A write of ``PROF_LO`` is kept in a write holding register and reaches no
 macro. A write of ``PROF_HI`` commits bits [13:0] of its data with the held
-low word as one 46-bit profile. A write to ``CNT_LO`` or ``CNT_HI`` gets an
-ERROR response. Both holding registers reset to 0 on a fabric reset.
+low word as one 46-bit profile, and the held low word stays for later
+commits. A write to ``CNT_LO`` or ``CNT_HI`` gets an ERROR response. Both holding registers reset to 0 on a fabric reset.

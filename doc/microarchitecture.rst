@@ -65,8 +65,8 @@ A + 4  T + 1     lane                 Read data with forwarding, in-flight sum
 A + 5  T + 2     partition output     Survive bits (``srv_mask``)
 A + 6  T + 3     top spine            Return repeaters
 A + 7  T + 4     top middle           32-bit survivor mask
-A + 8  T + 5     top middle           Decision register (``dec_valid``, ``dec_data``)
-A + 9  T + 6     top middle           Survivor count
+A + 8  T + 5     top middle           Decision register, survivor count as a reciprocal
+A + 9  T + 6     top middle           Product of size and reciprocal, carry-save
 A + 10 T + 7     top middle           Charge per copy
 A + 11 T + 8     top spine            Charge repeaters
 A + 12 T + 9     partition north edge Quad input register (``wb_charge``)
@@ -87,9 +87,9 @@ Edge   Place                Register
 ====== ==================== ===============================================
 W      lane                 Pool delta of the slot
 W + 1  partition output     Sum of the four lanes (``pool_delta``)
-W + 2  top spine            Return repeaters
-W + 3  top middle           Eight partition deltas
-W + 4  top middle           Sum of the eight deltas
+W + 2  top spine            Four deltas of each half as a carry-save pair
+W + 3  top middle           Eight deltas reduced to one carry-save pair
+W + 4  top middle           Resolved sum of the eight deltas
 W + 5  top middle           ``SHARED_USED``
 W + 6  top middle           Free pool
 W + 7  top spine            Broadcast repeaters
@@ -135,7 +135,9 @@ first reads the old profile, the second writes the new profile at its own
 edge, reads the counter, and reports the correction of the shared usage at
 its write-back.
 
-While a request is outstanding, the top counts core cycles. When the count
+The configuration bus passes through the spine, with one register stage
+for quads 0 to 3 and two for quads 4 to 7. While a request is outstanding,
+the top counts core cycles from its issue to its response. When the count
 reaches 32, the top holds ``desc_ready`` low for one cycle and restarts the
 count, so a profile write under saturated traffic costs at most two cycles.
 
@@ -146,8 +148,9 @@ The partition's ``rst`` input is registered inside the partition. While it
 is high the lane pipeline, the FIFOs and every write enable are cleared.
 After it falls, each lane writes zero to queues 0 to 31 in 32 consecutive
 cycles. ``rel_ready`` stays low while ``rst`` is high and during the sweep.
-The top keeps ``desc_ready`` low for 36 cycles after its own reset ends,
-which covers the two register stages of ``rst`` and the sweep.
+The top keeps ``desc_ready`` low for 36 cycles after the release of its
+core reset synchronizer, which covers the two register stages of ``rst`` and
+the sweep.
 
 3. Partition interface
 ======================
