@@ -112,8 +112,9 @@ Three hazards set the design of the lane.
    on edge ``T``, the edge at which slot ``T`` reads, and the macro then
    returns the old word, so that write is taken from the forwarding path.
 2. The write-back of slot ``T`` at ``T + 10`` must start from the newest value
-   of the queue, not from the value read at ``T``. The lane keeps the queue
-   and the written word of its last ten writes and selects the newest match.
+   of the queue, not from the value read at ``T``. Each stage of the lane's
+   slot pipeline takes the word being written whenever its queue matches, so
+   the last stage always holds the newest word without a priority mux.
 3. The check of slot ``T`` depends on the survive bit of slot ``T - 1`` when
    both are copies to one queue. Both outcomes are computed ahead, and the
    survive bit of ``T - 1`` selects between them in the last gates before the
@@ -130,7 +131,9 @@ A configuration request enters the partition's ``cfg_`` input register at
 edge c and waits in its lane. It takes the first slot ``T >= c + 1`` that
 carries no copy, ahead of the release FIFO. Every configuration response
 is taken at the write-back ``T + 10`` of its last slot and leaves through the
-partition output register at ``T + 11``. A profile write uses two slots: the
+partition output register at ``T + 11``. A profile write answers with
+``cfg_rdata`` at zero. The partition holds one request at a time, so the top
+waits for ``cfg_done`` before it sends the next. A profile write uses two slots: the
 first reads the old profile, the second writes the new profile at its own
 edge, reads the counter, and reports the correction of the shared usage at
 its write-back.

@@ -1,0 +1,190 @@
+// ---------------------------------------------------------------------------
+// adm_quad.sv  Hardened partition serving one port quad
+// ---------------------------------------------------------------------------
+
+module adm_quad
+  import adm_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [3:0]          scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [3:0]          scan_out,
+  input  logic [LANES-1:0]    bc_bitmap,
+  input  logic [SIZE_W-1:0]   bc_size,
+  input  logic [CLASS_W-1:0]  bc_class,
+  input  logic [FREE_W-1:0]   pool_free,
+  output logic [DELTA_W-1:0]  pool_delta,
+  output logic                pool_underflow,
+  input  logic [CHARGE_W-1:0] wb_charge,
+  input  logic                cfg_valid,
+  input  logic [1:0]          cfg_op,
+  input  logic [1:0]          cfg_port,
+  input  logic [CLASS_W-1:0]  cfg_queue,
+  input  logic [WORD_W-1:0]   cfg_wdata,
+  output logic                cfg_done,
+  output logic [WORD_W-1:0]   cfg_rdata,
+  output logic [LANES-1:0]    srv_mask,
+  input  logic                rel_valid,
+  input  logic [19:0]         rel_data,
+  output logic                rel_ready
+);
+
+  // Scan segments are stitched at scan insertion
+  assign scan_out = '0;
+
+  // -------------------------------------------------------------------------
+  // Input registers
+  // -------------------------------------------------------------------------
+
+  logic                rst_q;
+  logic [LANES-1:0]    bc_bitmap_q;
+  logic [SIZE_W-1:0]   bc_size_q;
+  logic [CLASS_W-1:0]  bc_class_q;
+  logic [FREE_W-1:0]   pool_free_q;
+  logic [CHARGE_W-1:0] wb_charge_q;
+  logic                cfg_valid_q;
+  logic [1:0]          cfg_op_q;
+  logic [1:0]          cfg_port_q;
+  logic [CLASS_W-1:0]  cfg_queue_q;
+  logic [WORD_W-1:0]   cfg_wdata_q;
+  logic                rel_valid_q;
+  logic [19:0]         rel_data_q;
+
+  always_ff @(posedge clk) begin
+    rst_q       <= rst;
+    bc_size_q   <= bc_size;
+    bc_class_q  <= bc_class;
+    pool_free_q <= pool_free;
+    wb_charge_q <= wb_charge;
+    rel_data_q  <= rel_data;
+    if (rst_q) begin
+      bc_bitmap_q <= '0;
+      cfg_valid_q <= 1'b0;
+      rel_valid_q <= 1'b0;
+    end else begin
+      bc_bitmap_q <= bc_bitmap;
+      cfg_valid_q <= cfg_valid;
+      rel_valid_q <= rel_valid && rel_ready;
+    end
+  end
+
+  // The request stays here until its response, as requests come one at a time
+  always_ff @(posedge clk) begin
+    if (cfg_valid) begin
+      cfg_op_q    <= cfg_op;
+      cfg_port_q  <= cfg_port;
+      cfg_queue_q <= cfg_queue;
+      cfg_wdata_q <= cfg_wdata;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Sweep
+  // -------------------------------------------------------------------------
+
+  logic                sweeping;
+  logic [CLASS_W-1:0]  sweep_queue;
+  logic                sweep_write;
+
+  assign sweep_write = sweeping && !rst_q;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      sweeping    <= 1'b1;
+      sweep_queue <= '0;
+    end else if (sweeping) begin
+      sweep_queue <= sweep_queue + 1'b1;
+      if (sweep_queue == CLASS_W'(SWEEP_CYCLES - 1)) begin
+        sweeping <= 1'b0;
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Lanes
+  // -------------------------------------------------------------------------
+
+  logic [LANES-1:0]    survive_next;
+  logic [LANES-1:0]    release_room;
+  logic [LANES-1:0]    lane_done;
+  logic [WORD_W-1:0]   lane_rdata          [LANES];
+  logic [LANES-1:0]    lane_delta_negative;
+  logic [DEPTH_W-1:0]  lane_delta_magnitude [LANES];
+  logic [LANES-1:0]    lane_underflow;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    adm_lane u_lane (
+      .clk             (clk),
+      .rst             (rst_q),
+      .scan_en         (scan_en),
+      .slot_enable     (!rst_q && !sweeping),
+      .sweep_write     (sweep_write),
+      .sweep_queue     (sweep_queue),
+      .copy_valid      (bc_bitmap_q[lane]),
+      .copy_size       (bc_size_q),
+      .copy_queue      (bc_class_q),
+      .config_start    (cfg_valid_q && cfg_port_q == 2'(lane)),
+      .config_op       (cfg_op_q),
+      .config_queue    (cfg_queue_q),
+      .config_wdata    (cfg_wdata_q),
+      .config_done     (lane_done[lane]),
+      .config_rdata    (lane_rdata[lane]),
+      .release_push    (rel_valid_q && rel_data_q[1:0] == 2'(lane)),
+      .release_queue   (rel_data_q[6:2]),
+      .release_charge  (rel_data_q[19:7]),
+      .release_room    (release_room[lane]),
+      .pool_free       (pool_free_q),
+      .survive         (srv_mask[lane]),
+      .survive_next    (survive_next[lane]),
+      .charge          (wb_charge_q),
+      .delta_negative  (lane_delta_negative[lane]),
+      .delta_magnitude (lane_delta_magnitude[lane]),
+      .underflow       (lane_underflow[lane])
+    );
+  end
+
+  // -------------------------------------------------------------------------
+  // Output registers
+  // -------------------------------------------------------------------------
+
+  logic [DELTA_W-1:0]  delta_sum;
+  logic [WORD_W-1:0]   rdata_merged;
+
+  // Negative lane deltas enter as one's complement, with their +1 added here
+  always_comb begin
+    delta_sum = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      delta_sum = delta_sum
+                + ({DELTA_W{lane_delta_negative[lane]}} ^ DELTA_W'(lane_delta_magnitude[lane]))
+                + DELTA_W'(lane_delta_negative[lane]);
+    end
+  end
+
+  always_comb begin
+    rdata_merged = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      rdata_merged = rdata_merged | (lane_done[lane] ? lane_rdata[lane] : '0);
+    end
+  end
+
+  // Ready falls on the edge after rst rises, ahead of the registered reset
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      srv_mask       <= '0;
+      pool_delta     <= '0;
+      pool_underflow <= 1'b0;
+      cfg_done       <= 1'b0;
+    end else begin
+      srv_mask       <= survive_next;
+      pool_delta     <= delta_sum;
+      pool_underflow <= |lane_underflow;
+      cfg_done       <= |lane_done;
+    end
+    cfg_rdata <= rdata_merged;
+    rel_ready <= !rst && !rst_q && !sweeping && &release_room;
+  end
+
+endmodule

@@ -1,0 +1,34 @@
+// ---------------------------------------------------------------------------
+// fakeregfile_32x46.sv  Simulation model of the 1R1W counter macro
+// ---------------------------------------------------------------------------
+
+// A write replaces the masked bits of the word, and a read on the edge of a
+// write to the same address returns the old word. Read data holds while
+// ren_in is low.
+module fakeregfile_32x46 (
+  output logic [45:0] rdata_out,
+  input  logic [4:0]  raddr_in,
+  input  logic        ren_in,
+  input  logic [45:0] wdata_in,
+  input  logic [4:0]  waddr_in,
+  input  logic        wen_in,
+  input  logic [45:0] wmask_in,
+  input  logic        rclk,
+  input  logic        wclk
+);
+
+  logic [45:0] memory [32];
+
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (wdata_in & wmask_in) | (memory[waddr_in] & ~wmask_in);
+    end
+  end
+
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+endmodule
