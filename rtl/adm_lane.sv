@@ -210,7 +210,6 @@ module adm_lane
 
   logic [CELLS_W-1:0]    inflight_term [2:LAST-1];
   logic [CELLS_W-1:0]    inflight_sum;
-  logic [CELLS_W-1:0]    inflight_partial;
 
   for (genvar k = 2; k <= LAST - 1; k++) begin : g_inflight
     assign inflight_term[k] = (kept[k] && stage_queue[k] == copy_queue)
@@ -221,12 +220,28 @@ module adm_lane
   assign inflight_sum = ((inflight_term[2] + inflight_term[3]) + (inflight_term[4] + inflight_term[5]))
                       + ((inflight_term[6] + inflight_term[7]) + inflight_term[8]);
 
+  // Slots T-2 and T-1 of the same queue
+  logic [CELLS_W-1:0]    older_cells;
+  logic [CELLS_W-1:0]    newer_cells;
+  logic [CELLS_W-1:0]    cells_none;
+  logic [CELLS_W-1:0]    cells_older;
+
+  assign older_cells = (stage_kind[1] == SLOT_COPY && stage_queue[1] == copy_queue)
+                     ? CELLS_W'(stage_amount[1][SIZE_W-1:0]) : '0;
+  assign newer_cells = (stage_kind[0] == SLOT_COPY && stage_queue[0] == copy_queue)
+                     ? CELLS_W'(stage_amount[0][SIZE_W-1:0]) : '0;
+  assign cells_none  = inflight_sum + CELLS_W'(copy_size);
+  assign cells_older = cells_none + older_cells;
+
   // -------------------------------------------------------------------------
   // Stage 0
   // -------------------------------------------------------------------------
 
   logic                  forward_hit;
   logic [WORD_W-1:0]     forward_word;
+
+  // Cell sums for each outcome of slots T-2 and T-1, indexed by those outcomes
+  logic [CELLS_W-1:0]    cells_case [2][2];
 
   // The write of slot T-10 lands on the edge at which slot T reads, and the
   // macro then returns the old word, so that write is kept here.
@@ -238,7 +253,10 @@ module adm_lane
     end
     stage_queue[0]   <= slot_queue;
     stage_amount[0]  <= slot_amount;
-    inflight_partial <= inflight_sum;
+    cells_case[0][0] <= cells_none;
+    cells_case[0][1] <= cells_none + newer_cells;
+    cells_case[1][0] <= cells_older;
+    cells_case[1][1] <= cells_older + newer_cells;
     forward_hit      <= write_enable && write_address == slot_queue;
     forward_word     <= write_word;
   end
@@ -249,7 +267,6 @@ module adm_lane
 
   logic [WORD_W-1:0]     read_word;
   logic [DEPTH_W-1:0]    depth_seen;
-  logic [CELLS_W-1:0]    inflight_full;
   logic [CELLS_W-1:0]    cells_alone;
   logic [CELLS_W-1:0]    cells_after;
   logic [15:0]           read_minimum;
@@ -265,14 +282,10 @@ module adm_lane
   assign read_minimum = profile_data[15:0];
   assign read_limit   = profile_data[31:16];
 
-  // Slot T-2 is added here, and slot T-1 late in the check
-  assign inflight_full = inflight_partial
-                       + ((kept[2] && stage_queue[2] == stage_queue[0])
-                          ? CELLS_W'(stage_amount[2][SIZE_W-1:0]) : '0);
-  assign cells_alone   = inflight_full + CELLS_W'(stage_amount[0][SIZE_W-1:0]);
-  assign cells_after   = cells_alone
-                       + ((stage_kind[1] == SLOT_COPY && stage_queue[1] == stage_queue[0])
-                          ? CELLS_W'(stage_amount[1][SIZE_W-1:0]) : '0);
+  // Slot T-2 has just decided, so its survive bit picks the sums here, and
+  // slot T-1 is selected late in the check
+  assign cells_alone = kept[2] ? cells_case[1][0] : cells_case[0][0];
+  assign cells_after = kept[2] ? cells_case[1][1] : cells_case[0][1];
 
   assign excess_alone     = EXCESS_W'(depth_seen) + EXCESS_W'({cells_alone, 6'b0})
                           - EXCESS_W'({read_minimum, 6'b0});
