@@ -205,33 +205,55 @@ module adm_lane
   );
 
   // -------------------------------------------------------------------------
-  // In-flight sum, slots T-9 to T-3
+  // In-flight sum, slots T-9 to T-1
   // -------------------------------------------------------------------------
 
+  function automatic logic [2*CELLS_W-1:0] carry_save(
+    input logic [CELLS_W-1:0] a,
+    input logic [CELLS_W-1:0] b,
+    input logic [CELLS_W-1:0] c
+  );
+    logic [CELLS_W-1:0] sum;
+    logic [CELLS_W-1:0] carry;
+    sum   = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
   logic [CELLS_W-1:0]    inflight_term [2:LAST-1];
-  logic [CELLS_W-1:0]    inflight_sum;
+  logic [CELLS_W-1:0]    own_cells;
+  logic [CELLS_W-1:0]    older_cells;
+  logic [CELLS_W-1:0]    newer_cells;
 
   for (genvar k = 2; k <= LAST - 1; k++) begin : g_inflight
     assign inflight_term[k] = (kept[k] && stage_queue[k] == copy_queue)
                             ? CELLS_W'(stage_amount[k][SIZE_W-1:0]) : '0;
   end
 
-  // Balanced tree, because a running sum builds a chain of seven adders
-  assign inflight_sum = ((inflight_term[2] + inflight_term[3]) + (inflight_term[4] + inflight_term[5]))
-                      + ((inflight_term[6] + inflight_term[7]) + inflight_term[8]);
-
-  // Slots T-2 and T-1 of the same queue
-  logic [CELLS_W-1:0]    older_cells;
-  logic [CELLS_W-1:0]    newer_cells;
-  logic [CELLS_W-1:0]    cells_none;
-  logic [CELLS_W-1:0]    cells_older;
-
+  // Slots T-2 and T-1 have not decided yet, so both outcomes are summed
+  assign own_cells   = CELLS_W'(copy_size);
   assign older_cells = (stage_kind[1] == SLOT_COPY && stage_queue[1] == copy_queue)
                      ? CELLS_W'(stage_amount[1][SIZE_W-1:0]) : '0;
   assign newer_cells = (stage_kind[0] == SLOT_COPY && stage_queue[0] == copy_queue)
                      ? CELLS_W'(stage_amount[0][SIZE_W-1:0]) : '0;
-  assign cells_none  = inflight_sum + CELLS_W'(copy_size);
-  assign cells_older = cells_none + older_cells;
+
+  // Carry-save tree, so only one carry chain follows the compares
+  logic [CELLS_W-1:0]    tree_sum   [7];
+  logic [CELLS_W-1:0]    tree_carry [7];
+
+  assign {tree_carry[0], tree_sum[0]} = carry_save(inflight_term[2], inflight_term[3], inflight_term[4]);
+  assign {tree_carry[1], tree_sum[1]} = carry_save(inflight_term[5], inflight_term[6], inflight_term[7]);
+  assign {tree_carry[2], tree_sum[2]} = carry_save(tree_sum[0], tree_carry[0], tree_sum[1]);
+  assign {tree_carry[3], tree_sum[3]} = carry_save(tree_carry[1], inflight_term[8], own_cells);
+  assign {tree_carry[4], tree_sum[4]} = carry_save(tree_sum[2], tree_carry[2], tree_sum[3]);
+  assign {tree_carry[5], tree_sum[5]} = carry_save(tree_sum[4], tree_carry[4], tree_carry[3]);
+  assign {tree_carry[6], tree_sum[6]} = carry_save(tree_sum[5], tree_carry[5], older_cells);
+
+  logic [CELLS_W-1:0]    newer_sum   [2];
+  logic [CELLS_W-1:0]    newer_carry [2];
+
+  assign {newer_carry[0], newer_sum[0]} = carry_save(tree_sum[5], tree_carry[5], newer_cells);
+  assign {newer_carry[1], newer_sum[1]} = carry_save(tree_sum[6], tree_carry[6], newer_cells);
 
   // -------------------------------------------------------------------------
   // Stage 0
@@ -253,10 +275,10 @@ module adm_lane
     end
     stage_queue[0]   <= slot_queue;
     stage_amount[0]  <= slot_amount;
-    cells_case[0][0] <= cells_none;
-    cells_case[0][1] <= cells_none + newer_cells;
-    cells_case[1][0] <= cells_older;
-    cells_case[1][1] <= cells_older + newer_cells;
+    cells_case[0][0] <= tree_sum[5] + tree_carry[5];
+    cells_case[0][1] <= newer_sum[0] + newer_carry[0];
+    cells_case[1][0] <= tree_sum[6] + tree_carry[6];
+    cells_case[1][1] <= newer_sum[1] + newer_carry[1];
     forward_hit      <= write_enable && write_address == slot_queue;
     forward_word     <= write_word;
   end

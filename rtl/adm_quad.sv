@@ -41,8 +41,8 @@ module adm_quad
 
   logic                rst_q;
   logic [LANES-1:0]    bc_bitmap_q;
-  logic [SIZE_W-1:0]   bc_size_q;
-  logic [CLASS_W-1:0]  bc_class_q;
+  logic [SIZE_W-1:0]   bc_size_q  [LANES];
+  logic [CLASS_W-1:0]  bc_class_q [LANES];
   logic [FREE_W-1:0]   pool_free_q;
   logic [CHARGE_W-1:0] wb_charge_q;
   logic                cfg_valid_q;
@@ -55,8 +55,6 @@ module adm_quad
 
   always_ff @(posedge clk) begin
     rst_q       <= rst;
-    bc_size_q   <= bc_size;
-    bc_class_q  <= bc_class;
     pool_free_q <= pool_free;
     wb_charge_q <= wb_charge;
     rel_data_q  <= rel_data;
@@ -68,6 +66,17 @@ module adm_quad
       bc_bitmap_q <= bc_bitmap;
       cfg_valid_q <= cfg_valid;
       rel_valid_q <= rel_valid && rel_ready;
+    end
+  end
+
+  // One copy of size and class sits beside each lane, loaded only for its
+  // own copies, so the compares of the in-flight sum see a short wire.
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (bc_bitmap[lane]) begin
+        bc_size_q[lane]  <= bc_size;
+        bc_class_q[lane] <= bc_class;
+      end
     end
   end
 
@@ -124,8 +133,8 @@ module adm_quad
       .sweep_write     (sweep_write),
       .sweep_queue     (sweep_queue),
       .copy_valid      (bc_bitmap_q[lane]),
-      .copy_size       (bc_size_q),
-      .copy_queue      (bc_class_q),
+      .copy_size       (bc_size_q[lane]),
+      .copy_queue      (bc_class_q[lane]),
       .config_start    (cfg_valid_q && cfg_port_q == 2'(lane)),
       .config_op       (cfg_op_q),
       .config_queue    (cfg_queue_q),
