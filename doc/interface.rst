@@ -383,7 +383,8 @@ specified with no configuration access pending.
 --------------
 
 ``core_rst_n`` is asserted asynchronously and released through a
-synchronizer. A core reset clears the admission pipeline, the release FIFOs,
+synchronizer. It must stay asserted for at least four cycles of
+``core_clk``. A core reset clears the admission pipeline, the release FIFOs,
 ``SHARED_USED`` and the top registers, and leaves the profiles unchanged.
 After its release, a sweep of 32 cycles writes zero to every counter word.
 

@@ -309,14 +309,27 @@ module adm_lane
   assign cells_alone = kept[2] ? cells_case[1][0] : cells_case[0][0];
   assign cells_after = kept[2] ? cells_case[1][1] : cells_case[0][1];
 
-  assign excess_alone     = EXCESS_W'(depth_seen) + EXCESS_W'({cells_alone, 6'b0})
-                          - EXCESS_W'({read_minimum, 6'b0});
-  assign excess_after     = EXCESS_W'(depth_seen) + EXCESS_W'({cells_after, 6'b0})
-                          - EXCESS_W'({read_minimum, 6'b0});
-  assign over_limit_alone = EXCESS_W'(depth_seen) + EXCESS_W'({cells_alone, 6'b0})
-                          - EXCESS_W'({read_limit, 6'b0});
-  assign over_limit_after = EXCESS_W'(depth_seen) + EXCESS_W'({cells_after, 6'b0})
-                          - EXCESS_W'({read_limit, 6'b0});
+  // Each result is one less than the true difference, so a sign bit alone
+  // says "at most", and one carry-save level leaves a single carry chain
+  // after the macro read.
+  function automatic logic [EXCESS_W-1:0] difference_less_one(
+    input logic [DEPTH_W-1:0] depth,
+    input logic [CELLS_W-1:0] cells,
+    input logic [15:0]        bound
+  );
+    logic [EXCESS_W-1:0] a;
+    logic [EXCESS_W-1:0] b;
+    logic [EXCESS_W-1:0] c;
+    a = EXCESS_W'(depth);
+    b = EXCESS_W'({cells, 6'b0});
+    c = ~EXCESS_W'({bound, 6'b0});
+    return (a ^ b ^ c) + (((a & b) | (a & c) | (b & c)) << 1);
+  endfunction
+
+  assign excess_alone     = difference_less_one(depth_seen, cells_alone, read_minimum);
+  assign excess_after     = difference_less_one(depth_seen, cells_after, read_minimum);
+  assign over_limit_alone = difference_less_one(depth_seen, cells_alone, read_limit);
+  assign over_limit_after = difference_less_one(depth_seen, cells_after, read_limit);
 
   // -------------------------------------------------------------------------
   // Stage 1
@@ -344,8 +357,8 @@ module adm_lane
 
     check_excess[0] <= excess_alone;
     check_excess[1] <= excess_after;
-    check_within[0] <= over_limit_alone[EXCESS_W-1] || over_limit_alone == '0;
-    check_within[1] <= over_limit_after[EXCESS_W-1] || over_limit_after == '0;
+    check_within[0] <= over_limit_alone[EXCESS_W-1];
+    check_within[1] <= over_limit_after[EXCESS_W-1];
     check_alpha     <= 16'b1 << profile_data[35:32];
 
     if (stage_kind[0] == SLOT_PROFILE_READ || stage_kind[0] == SLOT_PROFILE_OLD) begin
@@ -371,14 +384,11 @@ module adm_lane
   end
 
   for (genvar outcome = 0; outcome < 2; outcome++) begin : g_outcome
-    logic negative;
     logic within_minimum;
     logic within_dynamic;
 
-    assign negative       = check_excess[outcome][EXCESS_W-1];
-    assign within_minimum = negative || check_excess[outcome] == '0;
-    assign within_dynamic = negative
-                         || DYNAMIC_W'(check_excess[outcome][EXCESS_W-2:0]) <= dynamic_limit;
+    assign within_minimum = check_excess[outcome][EXCESS_W-1];
+    assign within_dynamic = DYNAMIC_W'(check_excess[outcome][EXCESS_W-2:0]) < dynamic_limit;
     assign pass[outcome]  = within_minimum || (check_within[outcome] && within_dynamic);
   end
 

@@ -93,7 +93,6 @@ module calpe_adm
   logic       core_rst_sync;
   logic [3:0] group_rst;
   logic       fabric_rst_sync;
-  logic       core_closed;
 
   adm_reset_sync u_core_reset (
     .clk       (group_clk[2]),
@@ -114,8 +113,6 @@ module calpe_adm
     .rst_async (),
     .rst_sync  (fabric_rst_sync)
   );
-
-  assign core_closed = core_rst_async | core_rst_sync;
 
   // ------------------------------------------------------------------------
   // AHB-Lite slave and configuration engine
@@ -584,15 +581,29 @@ module calpe_adm
   // Release ready
   // ------------------------------------------------------------------------
 
-  // Closed as soon as the core reset is asserted, like desc_ready
-  assign rel0_ready = quad_rel_ready[0] & ~core_closed;
-  assign rel1_ready = quad_rel_ready[1] & ~core_closed;
-  assign rel2_ready = quad_rel_ready[2] & ~core_closed;
-  assign rel3_ready = quad_rel_ready[3] & ~core_closed;
-  assign rel4_ready = quad_rel_ready[4] & ~core_closed;
-  assign rel5_ready = quad_rel_ready[5] & ~core_closed;
-  assign rel6_ready = quad_rel_ready[6] & ~core_closed;
-  assign rel7_ready = quad_rel_ready[7] & ~core_closed;
+  // Each release port closes as soon as the core reset is asserted, through
+  // a synchronizer of its own beside the port, because the one at the middle
+  // is half the die away from the outer quads. The partition holds its ready
+  // low from its rst until the sweep ends.
+  logic [QUADS-1:0] rel_closed;
+
+  for (genvar q = 0; q < QUADS; q++) begin : g_rel_reset
+    adm_reset_sync u_rel_reset (
+      .clk       (group_clk[q / 2]),
+      .rst_n_in  (core_rst_n),
+      .rst_async (rel_closed[q]),
+      .rst_sync  ()
+    );
+  end
+
+  assign rel0_ready = quad_rel_ready[0] & ~rel_closed[0];
+  assign rel1_ready = quad_rel_ready[1] & ~rel_closed[1];
+  assign rel2_ready = quad_rel_ready[2] & ~rel_closed[2];
+  assign rel3_ready = quad_rel_ready[3] & ~rel_closed[3];
+  assign rel4_ready = quad_rel_ready[4] & ~rel_closed[4];
+  assign rel5_ready = quad_rel_ready[5] & ~rel_closed[5];
+  assign rel6_ready = quad_rel_ready[6] & ~rel_closed[6];
+  assign rel7_ready = quad_rel_ready[7] & ~rel_closed[7];
 
   // ------------------------------------------------------------------------
   // Scan
