@@ -77,8 +77,7 @@
   "flow": {
     "config": "flow/calpe_adm.mk",
     "sdc": [
-      "constraints/calpe_adm_func.sdc",
-      "constraints/calpe_adm_shift.sdc"
+      "constraints/calpe_adm_func.sdc"
     ]
   },
   "goal": {

@@ -65,8 +65,7 @@
   "flow": {
     "config": "flow/adm_quad.mk",
     "sdc": [
-      "constraints/adm_quad_func.sdc",
-      "constraints/adm_quad_shift.sdc"
+      "constraints/adm_quad_func.sdc"
     ]
   },
   "goal": {

@@ -27,6 +27,24 @@ name = "shift"
 sdc  = ["constraints/adm_quad_shift.sdc"]
 
 # ===========================================================================
+# Port budgets
+# ===========================================================================
+
+# Every partition port has its register right behind the pin, so three
+# quarters of each period belong to the top.
+[[timing.port]]
+name    = "clk"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name       = "*"
+input_pct  = [0, 75]
+output_pct = [0, 75]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 5
+
+# ===========================================================================
 # Macros
 # ===========================================================================
 

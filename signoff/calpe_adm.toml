@@ -28,6 +28,65 @@ name = "shift"
 sdc  = ["constraints/calpe_adm_shift.sdc"]
 
 # ===========================================================================
+# Ports the specification's budgets leave open
+# ===========================================================================
+
+# Clock and reset inputs have the budgets' driver and load.
+[[timing.port]]
+name    = "core_*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name    = "fabric_*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name    = "test_mode"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name    = "shift_clk_out"
+modes   = ["shift"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# In shift mode the functional links carry no data, and keep their
+# functional budgets against the group clocks.
+[[timing.port]]
+name      = "desc_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "dec_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.360]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "rel*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.280]
+output_ns = [0.0, 0.280]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "ahb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+# ===========================================================================
 # Macros
 # ===========================================================================
 

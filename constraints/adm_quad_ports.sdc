@@ -1,0 +1,68 @@
+# ---------------------------------------------------------------------------
+# adm_quad_ports.sdc  Partition derates, drivers and port budgets
+# ---------------------------------------------------------------------------
+
+# The mode file has created the one clock on port clk.
+set clock  [lindex [all_clocks] 0]
+set period [get_property $clock period]
+
+# ===========================================================================
+# Derates
+# ===========================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# Both memories have a typical view only, so they get twice the derate.
+foreach memory {fakeregfile_32x46 fakeram_32x46} {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$memory]
+    set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$memory]
+}
+
+# ===========================================================================
+# Drivers and loads
+# ===========================================================================
+
+# write_timing_model would count a driving cell on clk into every arc of
+# the partition's timing view, so the session that writes it sets
+# timing_view and leaves the clock port undriven.
+if {[info exists ::timing_view]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+} else {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# ===========================================================================
+# Port budgets
+# ===========================================================================
+
+# Every port has one register behind it in the partition, so the top side
+# gets three quarters of the period from its register to the pin. The
+# quarter left (200 ps in func) covers the pin wire, one buffer and setup,
+# or clock-to-output and the wire out.
+source /opt/signoff/sdc.tcl
+set outside     [at_mean_arrival [get_property $clock name]]
+set top_side    [expr {0.75 * $period}]
+
+# Broadcast, pool, write-back and configuration (north edge)
+set north_inputs  [get_ports {bc_* pool_free* wb_* cfg_valid cfg_op* cfg_port* cfg_queue* cfg_wdata* rst}]
+set north_outputs [get_ports {pool_delta* pool_underflow cfg_done cfg_rdata* srv_*}]
+set_input_delay  {*}$outside -max $top_side $north_inputs
+set_input_delay  {*}$outside -min 0         $north_inputs
+set_output_delay {*}$outside -max $top_side $north_outputs
+set_output_delay {*}$outside -min 0         $north_outputs
+
+# Release link (south edge)
+set_input_delay  {*}$outside -max $top_side [get_ports {rel_valid rel_data*}]
+set_input_delay  {*}$outside -min 0         [get_ports {rel_valid rel_data*}]
+set_output_delay {*}$outside -max $top_side [get_ports rel_ready]
+set_output_delay {*}$outside -min 0         [get_ports rel_ready]
+
+# Scan
+set_input_delay  {*}$outside -max $top_side [get_ports {scan_en scan_in*}]
+set_input_delay  {*}$outside -min 0         [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max $top_side [get_ports scan_out*]
+set_output_delay {*}$outside -min 0         [get_ports scan_out*]

@@ -1,0 +1,111 @@
+# ---------------------------------------------------------------------------
+# calpe_adm.mk  Flow settings of the top level calpe_adm
+# ---------------------------------------------------------------------------
+
+DESIGN_JSON         := design.json
+PARTITION           := adm_quad
+PARTITION_COUNT     := 8
+SDC_FILE            := constraints/calpe_adm_func.sdc
+CLOCK_PERIOD_PS     := 800
+
+# The partition is read as its abstract and timing model, so its own RTL
+# stays out of the top's synthesis.
+PARTITION_RTL       := rtl/adm_quad.sv rtl/adm_lane.sv rtl/adm_rel_fifo.sv \
+                       rtl/adm_counter_ram.sv rtl/adm_profile_ram.sv
+RTL_FILES           := $(filter-out $(PARTITION_RTL), \
+                       $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+MACROS              :=
+
+# Views of the placed partition, one Liberty file a corner
+QUAD_VIEWS          ?= build/adm_quad/views
+QUAD_LEF            := $(QUAD_VIEWS)/adm_quad.lef
+QUAD_LIB            := $(QUAD_VIEWS)/adm_quad_slow.lib
+
+# ===========================================================================
+# Synthesis
+# ===========================================================================
+
+VT_LIST             := LVT RVT SLVT
+
+# The reset synchronizers keep their asynchronous clear, so DFFASR stays
+# allowed here.
+DONT_USE            := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+ABC_LOAD_FF         := 3.9
+SLVT_LIMIT_PCT      := 28
+
+# ===========================================================================
+# Floorplan
+# ===========================================================================
+
+# Partitions stand in one row, west to east, on the grid of sites and M5
+# tracks. All top cells live in the north strip.
+MACRO_GRID          := 0.432
+ROW_HEIGHT          := 0.27
+CHANNEL_WIDTH       := 10
+CHANNEL_LIMIT       := 12
+SOUTH_STRIP         := 3
+NORTH_STRIP         := 15
+NORTH_HALO          := 0.27
+WEST_MARGIN         := 5
+CORE_MARGIN         := 0.54
+EAST_MARGIN         := 5
+PARTITION_HALO      := 0.54
+SPINE_SPAN          := 90
+CLOCK_SPAN          := 40
+SIGNAL_LAYERS       := M2 M7
+
+# ===========================================================================
+# Pins
+# ===========================================================================
+
+# North and south pins stand on M5 every fourth track, west pins on M4
+# every eighth track.
+PIN_LENGTH          := 0.48
+NORTH_PIN_LAYER     := M5
+NORTH_PIN_STEP      := 0.192
+SOUTH_PIN_LAYER     := M5
+SOUTH_PIN_STEP      := 0.192
+WEST_PIN_LAYER      := M4
+WEST_PIN_STEP       := 0.384
+PINS_NORTH          := core_clk core_rst_n desc_valid desc_data desc_ready dec_valid dec_data
+PINS_WEST           := fabric_clk fabric_rst_n ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize \
+                       ahb_hready ahb_hwdata ahb_hrdata ahb_hreadyout ahb_hresp \
+                       test_mode scan_en scan_in scan_out shift_clk_out
+PINS_SOUTH          := rel%_valid rel%_data rel%_ready
+
+# ===========================================================================
+# Power grid
+# ===========================================================================
+
+# Each rail's bumps lie on a 50 um grid, and the VSS grid is offset by
+# 25 um in x and y. M8 and M9 are meshes of alternating VDD and VSS straps
+# at 4 um, so every pad covers two straps of its own net on M9. The pad is
+# taken as 16 um square until the package drawing gives it.
+TAP_DISTANCE        := 25
+BUMP_PITCH          := 50
+BUMP_PAD            := 16
+STRAP_M5_PITCH      := 2.16
+STRAP_M6_PITCH      := 4.32
+STRAP_M7_PITCH      := 5.4
+STRAP_M7_WIDTH      := 0.544
+STRAP_M8_PITCH      := 8
+STRAP_M8_WIDTH      := 1.6
+STRAP_M9_PITCH      := 8
+STRAP_M9_WIDTH      := 1.6
+
+# ===========================================================================
+# Placement
+# ===========================================================================
+
+PLACE_DENSITY       := 0.45
+
+# ===========================================================================
+# Early power analysis
+# ===========================================================================
+
+# First estimate of peak functional power in mW. The cells' 90 mW is
+# shared by instance count, 24,000 in each partition and 12,000 in the top.
+COUNTER_MACRO_MW    := 1.6
+PROFILE_MACRO_MW    := 1.0
+PARTITION_CELL_MW   := 10.6
+TOP_CELL_MW         := 5.3

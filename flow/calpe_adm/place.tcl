@@ -1,0 +1,58 @@
+# ---------------------------------------------------------------------------
+# place.tcl  Top placement in the north strip
+# ---------------------------------------------------------------------------
+
+set stage_dir  $::env(STAGE_DIR)
+set report_dir $::env(REPORT_DIR)
+set input_db   $stage_dir/2_4_grid.odb
+source flow/common/load.tcl
+source flow/common/timing.tcl
+
+# ===========================================================================
+# Port buffers
+# ===========================================================================
+
+# test_mode and scan_en sit under case analysis, which buffer_ports skips,
+# so they get their buffers by name.
+buffer_ports -inputs -outputs -buffer_cell $::env(DRIVER_CELL)
+foreach name {test_mode scan_en} {
+    insert_buffer -buffer_cell $::env(DRIVER_CELL) -net $name -buffer_name ${name}_buffer -net_name ${name}_buffered
+}
+
+# ===========================================================================
+# Global placement
+# ===========================================================================
+
+global_placement -density $::env(PLACE_DENSITY) -timing_driven -skip_io
+global_connect
+
+# ===========================================================================
+# Repair and legalisation
+# ===========================================================================
+
+estimate_parasitics -placement
+repair_design
+
+# The global placer sees no rows and may leave a cell in a channel, up to
+# half a partition's height from the nearest row, so the legaliser may move
+# cells further than its default.
+detailed_placement -max_displacement {400 200}
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement -max_displacement {400 200}
+global_connect
+check_placement -verbose
+
+# ===========================================================================
+# Reports
+# ===========================================================================
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max > $report_dir/3_placed_slack.txt
+report_worst_slack -min >> $report_dir/3_placed_slack.txt
+report_tns >> $report_dir/3_placed_slack.txt
+report_checks -path_delay max -group_path_count 5 -format end >> $report_dir/3_placed_slack.txt
+
+write_db $stage_dir/3_placed.odb

@@ -1,0 +1,22 @@
+# ---------------------------------------------------------------------------
+# quad_views.tcl  Partition abstract and timing view, one corner
+# ---------------------------------------------------------------------------
+
+set corner   $::env(QUAD_CORNER)
+set folder   $::env(QUAD_VIEW_DIR)
+set input_db $::env(QUAD_SOURCE)
+source flow/common/load.tcl
+
+# No driving cell on clk, which write_timing_model would count into every arc
+set ::timing_view 1
+read_sdc constraints/adm_quad_func.sdc
+source $::env(RC_TCL)
+estimate_parasitics -placement
+
+write_timing_model -library_name adm_quad_$corner -cell_name adm_quad $folder/adm_quad_$corner.lib
+
+# The abstract blocks every layer that the partition uses over its whole
+# area, so the top routes over it on M7 only.
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $folder/adm_quad.lef
+}
