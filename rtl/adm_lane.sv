@@ -262,8 +262,10 @@ module adm_lane
   logic                  forward_hit;
   logic [WORD_W-1:0]     forward_word;
 
-  // Cell sums for each outcome of slots T-2 and T-1, indexed by those outcomes
-  logic [CELLS_W-1:0]    cells_case [2][2];
+  // Cell sums for each outcome of slots T-2 and T-1, indexed by those
+  // outcomes, kept as carry-save pairs until the macros are read
+  logic [CELLS_W-1:0]    cells_sum   [2][2];
+  logic [CELLS_W-1:0]    cells_carry [2][2];
 
   // The write of slot T-10 lands on the edge at which slot T reads, and the
   // macro then returns the old word, so that write is kept here.
@@ -275,68 +277,42 @@ module adm_lane
     end
     stage_queue[0]   <= slot_queue;
     stage_amount[0]  <= slot_amount;
-    cells_case[0][0] <= tree_sum[5] + tree_carry[5];
-    cells_case[0][1] <= newer_sum[0] + newer_carry[0];
-    cells_case[1][0] <= tree_sum[6] + tree_carry[6];
-    cells_case[1][1] <= newer_sum[1] + newer_carry[1];
+    cells_sum[0][0]   <= tree_sum[5];
+    cells_carry[0][0] <= tree_carry[5];
+    cells_sum[0][1]   <= newer_sum[0];
+    cells_carry[0][1] <= newer_carry[0];
+    cells_sum[1][0]   <= tree_sum[6];
+    cells_carry[1][0] <= tree_carry[6];
+    cells_sum[1][1]   <= newer_sum[1];
+    cells_carry[1][1] <= newer_carry[1];
     forward_hit      <= write_enable && write_address == slot_queue;
     forward_word     <= write_word;
   end
 
   // -------------------------------------------------------------------------
-  // Read and precheck, stage 0 to stage 1
+  // Read, stage 0 to stage 1
   // -------------------------------------------------------------------------
 
   logic [WORD_W-1:0]     read_word;
-  logic [DEPTH_W-1:0]    depth_seen;
   logic [CELLS_W-1:0]    cells_alone;
   logic [CELLS_W-1:0]    cells_after;
-  logic [15:0]           read_minimum;
-  logic [15:0]           read_limit;
 
-  logic [EXCESS_W-1:0]   excess_alone;
-  logic [EXCESS_W-1:0]   excess_after;
-  logic [EXCESS_W-1:0]   over_limit_alone;
-  logic [EXCESS_W-1:0]   over_limit_after;
+  assign read_word = forward_hit ? forward_word : counter_data;
 
-  assign read_word    = forward_hit ? forward_word : counter_data;
-  assign depth_seen   = read_word[DEPTH_W-1:0];
-  assign read_minimum = profile_data[15:0];
-  assign read_limit   = profile_data[31:16];
-
-  // Slot T-2 has just decided, so its survive bit picks the sums here, and
-  // slot T-1 is selected late in the check
-  assign cells_alone = kept[2] ? cells_case[1][0] : cells_case[0][0];
-  assign cells_after = kept[2] ? cells_case[1][1] : cells_case[0][1];
-
-  // Each result is one less than the true difference, so a sign bit alone
-  // says "at most", and one carry-save level leaves a single carry chain
-  // after the macro read.
-  function automatic logic [EXCESS_W-1:0] difference_less_one(
-    input logic [DEPTH_W-1:0] depth,
-    input logic [CELLS_W-1:0] cells,
-    input logic [15:0]        bound
-  );
-    logic [EXCESS_W-1:0] a;
-    logic [EXCESS_W-1:0] b;
-    logic [EXCESS_W-1:0] c;
-    a = EXCESS_W'(depth);
-    b = EXCESS_W'({cells, 6'b0});
-    c = ~EXCESS_W'({bound, 6'b0});
-    return (a ^ b ^ c) + (((a & b) | (a & c) | (b & c)) << 1);
-  endfunction
-
-  assign excess_alone     = difference_less_one(depth_seen, cells_alone, read_minimum);
-  assign excess_after     = difference_less_one(depth_seen, cells_after, read_minimum);
-  assign over_limit_alone = difference_less_one(depth_seen, cells_alone, read_limit);
-  assign over_limit_after = difference_less_one(depth_seen, cells_after, read_limit);
+  // Slot T-2 has just decided, so its survive bit picks the sums, which are
+  // resolved while the macros read. Slot T-1 is selected late in the check.
+  assign cells_alone = kept[2] ? cells_sum[1][0] + cells_carry[1][0]
+                               : cells_sum[0][0] + cells_carry[0][0];
+  assign cells_after = kept[2] ? cells_sum[1][1] + cells_carry[1][1]
+                               : cells_sum[0][1] + cells_carry[0][1];
 
   // -------------------------------------------------------------------------
   // Stage 1
   // -------------------------------------------------------------------------
 
-  logic [EXCESS_W-1:0]   check_excess [2];
-  logic [1:0]            check_within;
+  logic [DEPTH_W-1:0]    check_depth;
+  logic [15:0]           check_limit;
+  logic [CELLS_W-1:0]    check_cells [2];
   logic [15:0]           check_alpha;
   logic [WORD_W-1:0]     config_profile;
 
@@ -348,18 +324,18 @@ module adm_lane
     end
     stage_queue[1]   <= stage_queue[0];
     stage_amount[1]  <= stage_amount[0];
-    stage_minimum[1] <= read_minimum;
+    stage_minimum[1] <= profile_data[15:0];
     if (write_enable && write_address == stage_queue[0]) begin
       stage_word[1] <= write_word;
     end else begin
       stage_word[1] <= read_word;
     end
 
-    check_excess[0] <= excess_alone;
-    check_excess[1] <= excess_after;
-    check_within[0] <= over_limit_alone[EXCESS_W-1];
-    check_within[1] <= over_limit_after[EXCESS_W-1];
-    check_alpha     <= 16'b1 << profile_data[35:32];
+    check_depth    <= read_word[DEPTH_W-1:0];
+    check_limit    <= profile_data[31:16];
+    check_cells[0] <= cells_alone;
+    check_cells[1] <= cells_after;
+    check_alpha    <= 16'b1 << profile_data[35:32];
 
     if (stage_kind[0] == SLOT_PROFILE_READ || stage_kind[0] == SLOT_PROFILE_OLD) begin
       config_profile <= profile_data;
@@ -369,6 +345,38 @@ module adm_lane
   // -------------------------------------------------------------------------
   // Check, stage 1 to the survive register
   // -------------------------------------------------------------------------
+
+  localparam int SUM_W = DYNAMIC_W + 2;
+
+  // True when depth + 64 * cells - 64 * bound is at most extra. The sum is
+  // formed one below that difference minus extra, so its sign alone decides,
+  // and two carry-save levels leave a single carry chain.
+  function automatic logic at_most(
+    input logic [DEPTH_W-1:0]   depth,
+    input logic [CELLS_W-1:0]   cells,
+    input logic [15:0]          bound,
+    input logic [DYNAMIC_W-1:0] extra
+  );
+    logic [SUM_W-1:0] a;
+    logic [SUM_W-1:0] b;
+    logic [SUM_W-1:0] c;
+    logic [SUM_W-1:0] d;
+    logic [SUM_W-1:0] first_sum;
+    logic [SUM_W-1:0] first_carry;
+    logic [SUM_W-1:0] second_sum;
+    logic [SUM_W-1:0] second_carry;
+    logic [SUM_W-1:0] total;
+    a            = SUM_W'(depth);
+    b            = SUM_W'({cells, 6'b0});
+    c            = ~SUM_W'({bound, 6'b0});
+    d            = ~SUM_W'(extra);
+    first_sum    = a ^ b ^ c;
+    first_carry  = ((a & b) | (a & c) | (b & c)) << 1;
+    second_sum   = first_sum ^ first_carry ^ d;
+    second_carry = ((first_sum & first_carry) | (first_sum & d) | (first_carry & d)) << 1;
+    total        = second_sum + second_carry + SUM_W'(1);
+    return total[SUM_W-1];
+  endfunction
 
   logic [DYNAMIC_W-1:0]  dynamic_limit;
   logic [1:0]            pass;
@@ -385,11 +393,13 @@ module adm_lane
 
   for (genvar outcome = 0; outcome < 2; outcome++) begin : g_outcome
     logic within_minimum;
+    logic within_limit;
     logic within_dynamic;
 
-    assign within_minimum = check_excess[outcome][EXCESS_W-1];
-    assign within_dynamic = DYNAMIC_W'(check_excess[outcome][EXCESS_W-2:0]) < dynamic_limit;
-    assign pass[outcome]  = within_minimum || (check_within[outcome] && within_dynamic);
+    assign within_minimum = at_most(check_depth, check_cells[outcome], stage_minimum[1], '0);
+    assign within_limit   = at_most(check_depth, check_cells[outcome], check_limit, '0);
+    assign within_dynamic = at_most(check_depth, check_cells[outcome], stage_minimum[1], dynamic_limit);
+    assign pass[outcome]  = within_minimum || (within_limit && within_dynamic);
   end
 
   // Both outcomes of slot T-1 are ready, and its survive bit picks one last
