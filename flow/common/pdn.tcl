@@ -1,0 +1,70 @@
+# ---------------------------------------------------------------------------
+# pdn.tcl  Well taps and the partition power grid
+# ---------------------------------------------------------------------------
+
+set stage_dir $::env(STAGE_DIR)
+set input_db  $stage_dir/2_3_macros.odb
+source flow/common/load.tcl
+
+# ===========================================================================
+# Taps
+# ===========================================================================
+
+# Rows under each macro and its halo are cut, and every row segment gets a
+# tap at each end, so the short rows beside the columns are covered too.
+lassign $::env(MACRO_HALO) halo_x halo_y
+tapcell \
+    -distance       $::env(TAP_DISTANCE) \
+    -tapcell_master $::env(TAP_CELL) \
+    -endcap_master  $::env(TAP_CELL) \
+    -halo_width_x   $halo_x \
+    -halo_width_y   $halo_y
+
+# ===========================================================================
+# Supply nets
+# ===========================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ===========================================================================
+# Core grid
+# ===========================================================================
+
+# M5 straps repeat with the lanes, STRAPS_PER_LANE to a lane, and the
+# first pair stands just inside each lane's west edge. The rows east of
+# every macro column, whose own strap the halo cuts, are then fed at both
+# ends.
+set core       [[ord::get_db_block] getCoreArea]
+set dbu        [[ord::get_db_block] getDbUnitsPerMicron]
+set lane_width [expr {double([$core dx]) / $dbu / $::env(LANES)}]
+set m5_pitch   [expr {0.048 * round($lane_width / $::env(STRAPS_PER_LANE) / 0.048)}]
+
+# The M6 straps are the partition's supply pins, which the top's M7 straps
+# join from above.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch $m5_pitch -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(STRAP_M6_PITCH) -offset 1.000
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# ===========================================================================
+# Macro grid
+# ===========================================================================
+
+# Macro supply pins are M4 bars across the whole width. Straps of their own
+# over each macro give every macro both nets whatever the core pitch.
+define_pdn_grid -name macros -macro -cells $::env(MACROS) -voltage_domains CORE \
+    -halo [list $halo_x $halo_y $halo_x $halo_y]
+add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch $::env(MACRO_STRAP_PITCH) -offset 0.600
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+
+write_db $stage_dir/2_4_pdn.odb
