@@ -47,8 +47,14 @@ source /opt/signoff/sdc.tcl
 set outside     [at_mean_arrival [get_property $clock name]]
 set top_side    [expr {0.75 * $period}]
 
-# Broadcast, pool, write-back and configuration (north edge)
-set north_inputs  [get_ports {bc_* pool_free* wb_* cfg_valid cfg_op* cfg_port* cfg_queue* cfg_wdata* rst}]
+# The broadcast and the charge load a register beside each lane, up to
+# 100 um from the north pins, so they leave half the period to the partition.
+set lane_side [expr {0.5 * $period}]
+set_input_delay  {*}$outside -max $lane_side [get_ports {bc_* wb_*}]
+set_input_delay  {*}$outside -min 0          [get_ports {bc_* wb_*}]
+
+# Pool and configuration (north edge)
+set north_inputs  [get_ports {pool_free* cfg_valid cfg_op* cfg_port* cfg_queue* cfg_wdata* rst}]
 set north_outputs [get_ports {pool_delta* pool_underflow cfg_done cfg_rdata* srv_*}]
 set_input_delay  {*}$outside -max $top_side $north_inputs
 set_input_delay  {*}$outside -min 0         $north_inputs

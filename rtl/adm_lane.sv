@@ -39,6 +39,7 @@ module adm_lane
   output logic                survive_next,
 
   // Write-back
+  output logic                charge_load,
   input  logic [CHARGE_W-1:0] charge,
   output logic                delta_negative,
   output logic [DEPTH_W-1:0]  delta_magnitude,
@@ -446,6 +447,7 @@ module adm_lane
   logic                  slot_write;
   logic [WORD_W-1:0]     slot_word;
 
+  assign charge_load     = stage_kind[LAST-1] == SLOT_COPY && stage_survived[LAST-1];
   assign final_kind      = stage_kind[LAST];
   assign newest          = stage_word[LAST];
   assign newest_depth    = newest[DEPTH_W-1:0];

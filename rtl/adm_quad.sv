@@ -44,7 +44,8 @@ module adm_quad
   logic [SIZE_W-1:0]   bc_size_q  [LANES];
   logic [CLASS_W-1:0]  bc_class_q [LANES];
   logic [FREE_W-1:0]   pool_free_q;
-  logic [CHARGE_W-1:0] wb_charge_q;
+  logic [CHARGE_W-1:0] wb_charge_q [LANES];
+  logic [LANES-1:0]    charge_load;
   logic                cfg_valid_q;
   logic [1:0]          cfg_op_q;
   logic [1:0]          cfg_port_q;
@@ -56,7 +57,6 @@ module adm_quad
   always_ff @(posedge clk) begin
     rst_q       <= rst;
     pool_free_q <= pool_free;
-    wb_charge_q <= wb_charge;
     rel_data_q  <= rel_data;
     if (rst_q) begin
       bc_bitmap_q <= '0;
@@ -76,6 +76,16 @@ module adm_quad
       if (bc_bitmap[lane]) begin
         bc_size_q[lane]  <= bc_size;
         bc_class_q[lane] <= bc_class;
+      end
+    end
+  end
+
+  // The charge is loaded beside each lane, and only for a surviving copy
+  // that writes back next, so the write-back add starts from a short wire.
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (charge_load[lane]) begin
+        wb_charge_q[lane] <= wb_charge;
       end
     end
   end
@@ -117,6 +127,14 @@ module adm_quad
   // -------------------------------------------------------------------------
 
   logic [LANES-1:0]    survive_next;
+  logic [LANES-1:0]    survive_local;
+
+  // Each lane selects its next check by its own copy of the survive bit,
+  // because srv_mask sits at the north pins. The copy has no reset, so
+  // synthesis keeps it apart from srv_mask.
+  always_ff @(posedge clk) begin
+    survive_local <= survive_next;
+  end
   logic [LANES-1:0]    release_room;
   logic [LANES-1:0]    lane_done;
   logic [WORD_W-1:0]   lane_rdata          [LANES];
@@ -146,9 +164,10 @@ module adm_quad
       .release_charge  (rel_data_q[19:7]),
       .release_room    (release_room[lane]),
       .pool_free       (pool_free_q),
-      .survive         (srv_mask[lane]),
+      .survive         (survive_local[lane]),
       .survive_next    (survive_next[lane]),
-      .charge          (wb_charge_q),
+      .charge_load     (charge_load[lane]),
+      .charge          (wb_charge_q[lane]),
       .delta_negative  (lane_delta_negative[lane]),
       .delta_magnitude (lane_delta_magnitude[lane]),
       .underflow       (lane_underflow[lane])

@@ -37,6 +37,20 @@ name    = "clk"
 driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
+# The broadcast and the charge load a register beside each lane, so half
+# the period is the partition's.
+[[timing.port]]
+name       = "bc_*"
+input_pct  = [0, 50]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 5
+
+[[timing.port]]
+name       = "wb_*"
+input_pct  = [0, 50]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 5
+
 [[timing.port]]
 name       = "*"
 input_pct  = [0, 75]
