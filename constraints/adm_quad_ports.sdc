@@ -53,19 +53,26 @@ set lane_side [expr {0.5 * $period}]
 set_input_delay  {*}$outside -max $lane_side [get_ports {bc_* wb_*}]
 set_input_delay  {*}$outside -min 0          [get_ports {bc_* wb_*}]
 
+# The reset closes rel_ready on the south edge before its register, so it
+# also leaves half the period to the partition.
+set_input_delay  {*}$outside -max $lane_side [get_ports rst]
+set_input_delay  {*}$outside -min 0          [get_ports rst]
+
 # Pool and configuration (north edge)
-set north_inputs  [get_ports {pool_free* cfg_valid cfg_op* cfg_port* cfg_queue* cfg_wdata* rst}]
+set north_inputs  [get_ports {pool_free* cfg_valid cfg_op* cfg_port* cfg_queue* cfg_wdata*}]
 set north_outputs [get_ports {pool_delta* pool_underflow cfg_done cfg_rdata* srv_*}]
 set_input_delay  {*}$outside -max $top_side $north_inputs
 set_input_delay  {*}$outside -min 0         $north_inputs
 set_output_delay {*}$outside -max $top_side $north_outputs
 set_output_delay {*}$outside -min 0         $north_outputs
 
-# Release link (south edge)
-set_input_delay  {*}$outside -max $top_side [get_ports {rel_valid rel_data*}]
-set_input_delay  {*}$outside -min 0         [get_ports {rel_valid rel_data*}]
-set_output_delay {*}$outside -max $top_side [get_ports rel_ready]
-set_output_delay {*}$outside -min 0         [get_ports rel_ready]
+# Release link (south edge). The top only passes it between the die edge
+# and the partition, 3 um apart, while rel_ready merges the four lanes'
+# FIFO state, so half the period is the partition's.
+set_input_delay  {*}$outside -max $lane_side [get_ports {rel_valid rel_data*}]
+set_input_delay  {*}$outside -min 0          [get_ports {rel_valid rel_data*}]
+set_output_delay {*}$outside -max $lane_side [get_ports rel_ready]
+set_output_delay {*}$outside -min 0          [get_ports rel_ready]
 
 # Scan
 set_input_delay  {*}$outside -max $top_side [get_ports {scan_en scan_in*}]

@@ -51,6 +51,22 @@ input_pct  = [0, 50]
 driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 5
 
+# The top only passes the release link between the die edge and the
+# partition, so half the period is the partition's.
+[[timing.port]]
+name       = "rel_*"
+input_pct  = [0, 50]
+output_pct = [0, 50]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 5
+
+# The reset closes rel_ready on the south edge before its register.
+[[timing.port]]
+name       = "rst"
+input_pct  = [0, 50]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 5
+
 [[timing.port]]
 name       = "*"
 input_pct  = [0, 75]

@@ -49,7 +49,7 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 10 -repair_tns 100
 detailed_placement
 optimize_mirroring
 global_connect
