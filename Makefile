@@ -174,4 +174,24 @@ ci: $(STAGE_DIR)/3_place.odb
 clean-design:
 	rm -rf $(STAGE_DIR)
 
+# ===========================================================================
+# Landing checks
+# ===========================================================================
+
+# The model's tests, sign-off's function checks with mutants at both levels,
+# the partition's flow to placement with its checks, and sign-off's early
+# checks on the placed partition and the synthesized top.
+CHECK_DIR    := build/check
+SIGNOFF_JOBS ?= 12
+
+.PHONY: check
+check:
+	$(PYTHON) -m pytest -q model
+	signoff run signoff/calpe_adm.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/calpe_adm
+	signoff run signoff/adm_quad.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/adm_quad
+	$(MAKE) DESIGN=adm_quad ci
+	signoff run signoff/adm_quad.toml --early build/adm_quad/3_place.odb -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/adm_quad_early
+	$(MAKE) DESIGN=calpe_adm quad-views synth
+	signoff run signoff/calpe_adm.toml --early build/calpe_adm/1_synth.v -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/calpe_adm_early
+
 -include flow/calpe_adm/rules.mk

@@ -199,7 +199,7 @@ by ``class``. Before any check, the accepted bitmap is reduced as follows.
 
 A removed copy is neither charged nor counted as a drop, and it uses no slot.
 A descriptor whose copies are all removed still gets a decision, with an
-empty mask.
+empty mask. ``dec_data`` has a meaning only while ``dec_valid`` is high.
 
 4.3 Check
 ---------
@@ -309,7 +309,8 @@ port's release FIFO. A slot that serves none of them is idle.
 ----------------------
 
 ``relQ_ready`` is a registered output. It is high only while each of the
-four release FIFOs of the quad has at least three free entries, and it is low
+four release FIFOs of the quad has at least three free entries, counted
+after the previous edge with a release accepted at that edge as an entry, and it is low
 from the moment ``core_rst_n`` is asserted until the sweep has ended. A
 release is accepted at every edge at which ``relQ_valid`` and ``relQ_ready``
 are both high, and no accepted release is ever lost.
@@ -370,9 +371,10 @@ The cases below have a defined outcome.
 5.6 Configuration starvation
 ----------------------------
 
-While a configuration access waits for a slot, the top counts core cycles.
-After 32 cycles without a free slot, it holds ``desc_ready`` low for one
-cycle, which gives every port a free slot. A configuration access therefore
+While a configuration access is outstanding, the top counts core cycles
+from its request. After 32 cycles without a response, it holds
+``desc_ready`` low for one cycle, which gives every port a free slot, and
+counts again. A configuration access therefore
 costs at most one admission cycle for each slot that it needs. Throughput is
 specified with no configuration access pending.
 
@@ -390,8 +392,10 @@ After its release, a sweep of 32 cycles writes zero to every counter word.
 
 From the assertion of ``core_rst_n`` until the sweep has ended,
 ``desc_ready`` and every ``relQ_ready`` are low, ``dec_valid`` is low, and
-no transfer is accepted on these links. ``desc_ready`` and the release ready
-outputs stay low for at least 32 cycles after the release of
+no transfer is accepted on these links. ``desc_ready`` rises 36 cycles after the
+release of the core reset synchronizer, which follows the release of
+``core_rst_n`` by two or three cycles. The release ready outputs rise once
+the sweep has ended, no earlier than 32 cycles after the release of
 ``core_rst_n``. An AHB access to core state during this time completes with
 an ERROR response. ``STATUS`` alone is answered by the slave itself during
 this time, with ``SWEEP`` at 1 and its other bits at 0, so software can poll
@@ -490,7 +494,9 @@ The base of the window of port p and queue q is ``p * 512 + q * 16``.
 Unused register bits read 0 and ignore writes. All top registers reset to 0
 on a core reset, apart from ``STATUS.SWEEP``.
 
-A write to ``CTRL``, ``POOL_SIZE``, ``SPLIT`` or ``HAIRPIN`` takes effect
+A read of ``SHARED`` or ``PEAK`` returns the value when the read reaches the
+core clock domain, so the slots that it includes are free while traffic
+runs. A write to ``CTRL``, ``POOL_SIZE``, ``SPLIT`` or ``HAIRPIN`` takes effect
 for descriptors accepted a few cycles after the write completes. The exact
 cycle is free, so software that needs an exact outcome changes these
 registers while the traffic that they affect is idle.
