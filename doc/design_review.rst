@@ -28,54 +28,52 @@ the later changes (rows B1 to B5), with its fix and the run that covers it.
      - Serious
      - A profile write takes two slots, and the second reports the change of
        shared usage at the newest depth (Interface 4.7, 5.4)
-     - ``test=profile_change`` (planned), model
-       ``test_shared_used_returns_to_zero``
+     - ``test=minimum``, model ``test_shared_used_returns_to_zero``
    * - A2
      - A registered ``relQ_ready`` accepts releases into a full FIFO, and the
        lost charge stays in the depth
      - Serious
      - Ready only while every FIFO of the quad has three free entries, and the
        blocking of the quad is stated (Interface 5.2)
-     - ``test=release_block`` (planned), model
-       ``test_release_ready_and_fifo_bound``
+     - ``test=release``, model ``test_release_ready_and_fifo_bound``
    * - A3
      - A release after a core reset alone wraps the swept depth and empties the
        free pool
      - Serious
      - Release clamped at zero, pool change from the clamped depth, sticky
        ``UNDERFLOW`` (Interface 4.7, 6.1)
-     - ``test=reset_core`` (planned), model
-       ``test_release_after_core_reset_is_clamped``
+     - ``test=core_reset``, model ``test_release_after_core_reset_is_clamped``
    * - A4
      - ``desc_ready`` and ``relQ_ready`` still accept transfers for some edges
        after the reset asserts
      - Serious
      - Ready outputs gated late by the asynchronous reset output and by the
-       partition ``rst`` (Microarchitecture 4.2)
-     - ``test=reset_core`` (planned)
+       partition ``rst``, each release port by a synchronizer beside it
+       (Microarchitecture 4.2)
+     - ``test=core_reset``
    * - A5
      - The kit's macro models OR each write into the old word and turn to X on
        an unknown write address
      - Serious
      - The wrappers carry the project's own models with a plain write and the
        old word on the write edge, and write enables are reset
-     - Every RTL run and sign-off's gate-level runs from random and all-ones
-       memory (planned)
+     - Every testbench run on the RTL. Sign-off's gate-level runs from random
+       and all-ones memory are planned
    * - A6
      - One source point per bump gives about 3.4% of drop at the top alone,
        against 2.4% in all
      - Serious
      - Sources spread over each pad footprint, wide M8 and M9 under the bumps,
        1.8% top and 0.6% partition (Design Plan 6.2)
-     - Early drop analysis of the placed top, then sign-off ir in both modes
-       (planned)
+     - Early drop analysis of the placed top, run T1 (1.07% on VDD, 1.20% on
+       VSS). Sign-off ir in both modes is planned
    * - A7
      - A size target tuned at synthesis is overrun by 2,200 to 3,100 hold
        buffers after the clock tree
      - Serious
      - Count compared at placement, ``REL_DEPTH`` set then, outline from the
        routed area at RTL freeze (Design Plan 3.2, 8)
-     - Count of the first placement in the run table (planned)
+     - Counts of every placement in the run table, from run Q1 on
    * - A8
      - Partition and fabric flops on unbalanced trees give group offsets near
        1.70 to 1.80 ns
@@ -93,28 +91,28 @@ the later changes (rows B1 to B5), with its fix and the run that covers it.
      - Random profiles at power-up admit copies outside the shared pool
      - Minor
      - ``ADM_EN`` resets to 0 and clears every bitmap (Interface 4.2)
-     - ``test=admission`` (planned), gate-level runs from random memory,
-       model ``test_admission_disabled_clears_bitmap``
+     - ``test=ahb`` (admission disabled), model
+       ``test_admission_disabled_clears_bitmap``. Gate-level runs from random
+       memory are planned
    * - A11
      - A drop count wraps in 3.3 us, faster than software reads all counters
      - Minor
      - Both statistics saturate at 4,095 and clear on read (Interface 3.4)
-     - ``test=statistics`` (planned), model
-       ``test_statistics_saturate_and_clear_on_read``
+     - ``test=ahb``, model ``test_statistics_saturate_and_clear_on_read``
    * - A12
      - Back-to-back polling under full multicast costs about 1.5% of
        throughput
      - Minor
      - Cost bounded at one admission cycle per slot, throughput specified with
        no access pending (Interface 5.6)
-     - ``test=workload``, ``test=config_starve`` (planned)
+     - ``test=workload``, ``test=starve``
    * - B1
      - A counter read over AHB loses the statistics of copies still in the
        pipeline
      - Serious
      - The read returns the newest word at its write-back, where the
        statistics are cleared (Interface 5.4)
-     - ``test=statistics`` (planned), model
+     - ``test=random`` (every copy in exactly one read), model
        ``test_counter_read_returns_copies_in_pipeline``
    * - B2
      - A ``scan_en`` change reaches the four shift groups in different shift
@@ -128,20 +126,22 @@ the later changes (rows B1 to B5), with its fix and the run that covers it.
      - The scan ports have no shift clock or phase at the boundary
      - Serious
      - Port ``shift_clk_out`` (Interface 2.1, 7)
-     - ``test=test_clock`` (planned)
+     - Every run checks ``shift_clk_out`` low in functional mode. Test mode is
+       not simulated yet
    * - B4
      - An AHB access just after a fabric reset is accepted and lost
      - Serious
      - The address phase is recorded and its data phase stretched until the
        internal reset ends (Interface 6.2)
-     - ``test=reset_fabric`` (planned)
+     - ``test=fabric_reset`` (write in the first fabric cycle)
    * - B5
      - An asynchronous reset assertion can pass a corrupted configuration write
        to the running core
      - Serious
      - Internal resets assert synchronously, and the crossing payload is
        unreset and held stable (Microarchitecture 4.2, 4.3)
-     - ``test=reset_fabric`` (planned), sign-off crossing check
+     - ``test=fabric_reset`` (reset during a profile commit). Sign-off's
+       crossing check is planned
 
 "Interface", "Microarchitecture" and "Design Plan" give sections of the
 Calpe-ADM Interface Specification, the Calpe-ADM Microarchitecture and the

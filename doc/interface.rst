@@ -315,9 +315,11 @@ from the moment ``core_rst_n`` is asserted until the sweep has ended. A
 release is accepted at every edge at which ``relQ_valid`` and ``relQ_ready``
 are both high, and no accepted release is ever lost.
 
-Each port has a release FIFO of ``REL_DEPTH`` entries (8 in this design).
-A full FIFO of one port lowers ``relQ_ready`` for all four ports of its quad,
-so a port that gets no free slots blocks the releases of its neighbours.
+Each port has a release FIFO of ``REL_DEPTH`` entries (4 in this design),
+so a quad takes a release only while each of its FIFOs holds at most one.
+A FIFO of one port that fills lowers ``relQ_ready`` for all four ports of
+its quad, so a port that gets no free slots blocks the releases of its
+neighbours.
 
 5.3 Release timing
 ------------------
@@ -440,6 +442,13 @@ and 4.8 ns. ``shift_clk_out`` carries the group 0 shift clock while
 are timed against the shift clock of the group of the flop that they reach.
 The scan chains, their order and their groups are given in the scan
 definitions file delivered with each netlist.
+
+``scan_en`` must reach every scan flop in the same shift cycle, between the
+group 3 edge and the next group 0 edge. It is therefore retimed by one
+unscanned flop on the group 3 shift clock before it is distributed, so a
+change of ``scan_en`` at the port takes effect from the next group 0 edge
+after the group 3 edge that samples it. This retiming is added with scan
+insertion and is not in the RTL yet.
 
 8. AHB-Lite slave
 =================

@@ -39,9 +39,9 @@ Fabric clock                 400 MHz (2.5 ns), asynchronous to the core
 Admission rate               1 descriptor per cycle, 1.25 G/s
 Decision latency             8 cycles (limit 12)
 Queues                       32 ports of 32 queues
-Instances as placed          24,000 per partition, 12,000 in the top (estimate)
+Instances as placed          26,600 per partition, 8,300 in the top (measured)
 Macros                       64 (32 counter, 32 profile)
-Release FIFO depth           ``REL_DEPTH`` = 8 per port (4 to 16 accepted)
+Release FIFO depth           ``REL_DEPTH`` = 4 per port (4 to 16 accepted)
 ============================ ===================================================
 
 2. Pipeline
@@ -114,7 +114,27 @@ about 80 x 102 um.
 Each of the four lanes is then about 20 um wide, which leaves about 13 um
 beside its 6.08 um macro column for the halo and the lane logic.
 
-3.3 Die outline and north strip
+3.3 Measured size and release FIFO depth
+----------------------------------------
+
+The cells were counted at the first synthesis and at every placement
+(run table). With ``REL_DEPTH`` at 8 the placed partition held 27,204
+cells (run Q8), and with 4 it holds 26,575 (run Q9), so the depth moves
+the count by about 160 cells per entry. The accepted range cannot reach
+24,000, so ``REL_DEPTH`` is set to 4, the value nearest the plan, and the
+planned size of a partition is corrected to 26,600 placed cells. The
+estimate of the plan left out the lane's carry-save sums for both outcomes
+of the two older slots and its lane-local copies of the broadcast, charge
+and survive registers, which the 0.8 ns check cycle needs. The top's own
+logic places at 8,285 cells (run T3), below its estimate of 12,000, and its
+planned size is corrected to 8,300. The whole design is then about 221,000
+cells as placed, against 204,000 in the plan.
+
+With four entries and three kept free, a quad accepts releases only while
+each FIFO holds at most one, so a port that gets no free slots closes the
+release link of its quad sooner than with eight. Admission is not affected.
+
+3.4 Die outline and north strip
 -------------------------------
 
 The partitions stand in one row with 10 um channels (limit 12 um) and 5 um
@@ -154,7 +174,7 @@ of which the 330 wires use 60%. The top's own cells (12,000 x 0.14 um2 at
 its length, so routing sets the height. Global routing congestion of the
 first top placement replaces this estimate.
 
-3.4 Partition pins
+3.5 Partition pins
 ------------------
 
 Every partition port is registered inside the partition and placed on M5 on
@@ -188,7 +208,7 @@ Test                    35    West edge, within the strip height
 The 127 west pins fit in the 15 um of the strip on M4 and M6 at every
 second track (273 places), so their wires never leave the strip.
 
-3.5 Spine stages
+3.6 Spine stages
 ----------------
 
 The descriptor and decision registers sit at the middle of the strip
@@ -369,49 +389,55 @@ words with the slot timing of sections 4.5, 4.6 and 5.3. Its own tests
 (``python3 -m pytest model``) take a few seconds.
 
 The self-checking testbench ``calpe_tb`` is written from the specification
-and is being written now. Its runs are planned as below, named by their
-plusargs and listed with the sections of the Calpe-ADM Interface
-Specification that they cover.
+by an author other than the RTL's. It holds its own slot-accurate model of
+the specification and checks every output in every cycle. Decisions are
+checked exactly, except where a configuration access takes slots whose
+timing crosses the asynchronous fabric clock. There the model checks that a
+copy survives if it would survive at the highest possible depth and lowest
+free pool, and is dropped if it would be dropped at the lowest depth and
+highest free pool. The runs are listed below, named by their plusargs, with
+the sections of the Calpe-ADM Interface Specification that they cover.
 
-======================== ======================================== ============
-Run                      Stimulus and checks                      Sections
-======================== ======================================== ============
-``test=workload``        Minimum-size multicast to all ports in   4.1, 4.4,
-                         every cycle, with releases. Prints        4.5, 5.3
-                         ``descriptors_per_kcycle`` and
-                         ``decision_latency_cycles`` and gives
-                         the activity for power
-``test=admission``       Each check rule at its boundary, every   4.2, 4.3
-                         alpha code, ingress removal,
-                         ``HAIRPIN``, ``ADM_EN`` and size 0
-``test=split_charge``    Split and full charging per class,       4.4, 4.7
-                         ceiling rounding, releases of the
-                         exact charges
-``test=inflight``        Back-to-back copies to one queue,        4.5, 4.6
-                         window edges at T - 9 and T - 10,
-                         releases inside the window, pool lag
-``test=profile_change``  Minima changed up and down on busy       4.7, 5.4,
-                         queues, ``SHARED`` back to 0 when every   5.5
-                         queue drains, ``PEAK``
-``test=release_block``   One port starved of free slots while     5.2, 5.3
-                         releases arrive back to back for its
-                         quad. Every release is applied
-``test=statistics``      Saturation at 4,095, clear-on-read with  3.4, 5.4
-                         copies still in the pipeline
-``test=ahb_map``         Address map, holding registers, W1C      8.1, 8.2,
-                         bits, every ERROR case                   8.3
-``test=config_starve``   Saturated traffic with AHB polling,      5.6
-                         progress and the one-cycle bound
-``test=reset_core``      Core reset alone in mid-traffic, no      6.1, 6.3
-                         transfer until the sweep ends, access in
-                         the first cycle after it, clamped
-                         releases
-``test=reset_fabric``    Fabric reset alone in mid-traffic,       6.2
-                         admission runs on, access in the first
-                         fabric cycle after it
-``test=test_clock``      ``shift_clk_out`` low in functional      7
-                         mode, divided and phased in test mode
-======================== ======================================== ============
+========================== ======================================== ============
+Run                        Stimulus and checks                      Sections
+========================== ======================================== ============
+``test=workload``          Minimum-size multicast to all ports in   4.1, 4.4,
+                           every cycle, with releases. Prints        4.5, 5.3
+                           ``descriptors_per_kcycle`` and
+                           ``decision_latency_cycles`` and gives
+                           the activity for power
+``test=random +seed=N``    Mixed traffic on two classes with        4.2 to 4.7,
+                           releases, counter and profile reads,     5.4, 5.5
+                           profile writes and register reads, two
+                           seeds. Every copy appears in exactly one
+                           counter read
+``test=queue``             Back-to-back copies to one queue under   4.3, 4.5,
+                           static and dynamic limits, split         4.6
+                           charges
+``test=release``           A release burst into a quad whose ports  5.2, 5.3
+                           get no free slots. Every release is
+                           applied
+``test=starve``            Saturated multicast with configuration   5.6
+                           accesses. Each completes, and each
+                           bubble costs one cycle
+``test=minimum``           Minima moved up and down on busy         4.7, 5.4
+                           queues. ``SHARED`` returns to 0 when
+                           every queue drains
+``test=core_reset``        Core reset alone in mid-traffic, no      6.1, 6.3
+                           transfer until the sweep ends, registers
+                           at zero, clamped releases, a counter
+                           read caught in the crossing
+``test=fabric_reset``      Fabric reset alone in mid-traffic, a     6.2
+                           write in the first fabric cycle after
+                           it, a reset during a profile commit
+``test=ahb``               ERROR cases, holding registers, unused   3.4, 4.2,
+                           bits, admission disabled, hairpin, size  8.1 to 8.3
+                           0, split, ``PEAK``, saturation and
+                           clear-on-read
+========================== ======================================== ============
+
+Test mode is not simulated by the testbench. ``shift_clk_out`` is checked
+low in every functional cycle.
 
 Sign-off repeats every run on the synthesized and final netlists from
 random and all-ones memory contents, which covers the random profiles at
@@ -420,15 +446,17 @@ power-up.
 7.2 Own checks
 --------------
 
-The project's own scripts cover the checks below. The floorplan check is
-being written with the placement flow, and the others are planned.
+The project's own scripts cover the checks below. The floorplan checks of
+both levels run on the placed databases, and the others are planned.
 
 =============================== ===============================================
 Check                           What it shows
 =============================== ===============================================
 Scan shift simulation           Every chain shifts a pattern through with the
                                 four phased clocks, so a missing lockup latch
-                                fails
+                                fails. A change of ``scan_en`` between load
+                                and capture reaches every group in the same
+                                shift cycle
 Four-state reset simulation     No control output is unknown after reset
                                 (Icarus)
 Flat timing                     Setup and hold across the partition boundary

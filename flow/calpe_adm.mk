@@ -34,6 +34,15 @@ ABC_LOAD_FF         := 3.9
 SLVT_LIMIT_PCT      := 28
 
 # ===========================================================================
+# Scan
+# ===========================================================================
+
+# Synchronizer stages stay plain flops, so no chain starts or ends on one.
+# The enable is the net behind the scan_en port buffer.
+SCAN_EXCLUDE        := *sync.*
+SCAN_NET            := scan_en_buffered*
+
+# ===========================================================================
 # Floorplan
 # ===========================================================================
 

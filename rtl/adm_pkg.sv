@@ -5,7 +5,7 @@
 package adm_pkg;
 
   // Sizing
-  localparam int REL_DEPTH        = 8;
+  localparam int REL_DEPTH        = 4;
 
   // Ports and queues
   localparam int PORTS            = 32;

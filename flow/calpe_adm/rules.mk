@@ -104,9 +104,25 @@ top-floorplan: $(STAGE_DIR)/2_4_grid.odb
 # Placement
 # ===========================================================================
 
-INPUTS_top_place := $(STAGE_DIR)/2_4_grid.odb flow/calpe_adm/place.tcl $(SDC_FILES) $(TOP_LOAD_INPUTS)
+INPUTS_top_gplace := $(STAGE_DIR)/2_4_grid.odb flow/calpe_adm/global_place.tcl $(SDC_FILES) $(TOP_LOAD_INPUTS)
+VARS_top_gplace   := PLACE_DENSITY
+$(STAMP_DIR)/top_gplace.sha: | $(STAGE_DIR)/2_4_grid.odb
+
+$(STAGE_DIR)/3_1_global.odb: $(STAMP_DIR)/top_gplace.sha
+	$(OPENROAD) flow/calpe_adm/global_place.tcl 2>&1 | tee $(LOG_DIR)/3_1_global.log
+
+# The flops take their scan twins after global placement, since the enable
+# that reaches every one of them would otherwise draw them together.
+INPUTS_top_scan := $(STAGE_DIR)/3_1_global.odb scripts/swap_scan_flops.py
+VARS_top_scan   := SCAN_FROM SCAN_TO SCAN_EXCLUDE SCAN_NET
+$(STAMP_DIR)/top_scan.sha: | $(STAGE_DIR)/3_1_global.odb
+
+$(STAGE_DIR)/3_2_scan.odb: $(STAMP_DIR)/top_scan.sha
+	SCAN_NET=$(SCAN_NET) $(ODB_PYTHON) scripts/swap_scan_flops.py $(STAGE_DIR)/3_1_global.odb $@ 2>&1 | tee $(LOG_DIR)/3_2_scan.log
+
+INPUTS_top_place := $(STAGE_DIR)/3_2_scan.odb flow/calpe_adm/place.tcl $(SDC_FILES) $(TOP_LOAD_INPUTS)
 VARS_top_place   := PLACE_DENSITY
-$(STAMP_DIR)/top_place.sha: | $(STAGE_DIR)/2_4_grid.odb
+$(STAMP_DIR)/top_place.sha: | $(STAGE_DIR)/3_2_scan.odb
 
 $(STAGE_DIR)/3_placed.odb: $(STAMP_DIR)/top_place.sha
 	$(OPENROAD) flow/calpe_adm/place.tcl 2>&1 | tee $(LOG_DIR)/3_placed.log

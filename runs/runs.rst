@@ -1,0 +1,142 @@
+.. ===========================================================================
+.. runs.rst  Table of implementation runs
+.. ===========================================================================
+
+=======================
+Calpe-ADM Run Table
+=======================
+
+1. Runs
+=======
+
+The table lists every run that decided something, in order. Each run is
+named by level and number, and the commit column gives the RTL and scripts
+that it used. Stage is the last stage reached. Slack figures are setup
+(WNS, TNS) and hold at the SS corner with 5% OCV derates, 10% on the
+typical-only macros and 25 ps of setup uncertainty, from ideal clocks and
+placement parasitics. Cells are standard cells without taps, fill and decap.
+No run has reached global or detailed routing, so overflow and DRC count
+are not yet measured. For the top, cells are its own standard cells and
+utilization is not given, since the partitions fill most of the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 10 9 10 8 9 10 26
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Cells
+     - Util. (%)
+     - Decided
+   * - Q1
+     - eb2168f
+     - placement
+     - -136.0
+     - -25,699
+     - n/a
+     - 26,867
+     - 55.7
+     - Precheck of the lane too deep, see the record of runs Q1 to Q8
+   * - Q2
+     - 1de0164
+     - placement
+     - -130.6
+     - -30,123
+     - n/a
+     - 26,923
+     - 54.3
+     - Broadcast class fan-out and five adder levels
+   * - Q3
+     - 3a4b15b
+     - placement
+     - -152.2
+     - -39,312
+     - n/a
+     - n/a
+     - 54.0
+     - Ripple carry after the counter read
+   * - Q4
+     - cd0ffad
+     - placement
+     - -87.0
+     - -13,718
+     - +11.3
+     - 27,646
+     - 54.3
+     - Carry-save tree still ahead of one ripple; port wires
+   * - Q5
+     - 7b8a387
+     - placement
+     - -84.0
+     - -14,710
+     - n/a
+     - 27,159
+     - 53.4
+     - Charge register 200 ps from the write-back add
+   * - Q6
+     - 7f37803
+     - placement
+     - -40.7
+     - -61.2
+     - n/a
+     - 27,250
+     - 53.4
+     - Only port paths left
+   * - Q7
+     - fe80f77
+     - placement
+     - -43.7
+     - -43.7
+     - +11.2
+     - 27,195
+     - 53.3
+     - Release link with half the period, reset still a quarter
+   * - Q8
+     - fe80f77
+     - placement
+     - -1.1
+     - -1.1
+     - +11.2
+     - 27,204
+     - 53.3
+     - Placed timing within target with ``REL_DEPTH`` = 8
+   * - Q9
+     - this commit
+     - placement
+     - -2.9
+     - -2.9
+     - +11.4
+     - 26,575
+     - 53.3
+     - ``REL_DEPTH`` = 4, nearest the planned size
+   * - T1
+     - 309ef4e
+     - placement
+     - -34.8
+     - -34.8
+     - +39.5
+     - 6,662 (synthesis)
+     - n/a
+     - ``relQ_ready`` gated from the middle of the die
+   * - T2
+     - (scan before placement)
+     - placement
+     - -162.8
+     - -2,948
+     - +41.3
+     - 8,285
+     - n/a
+     - Scan enable drew the charge logic apart
+   * - T3
+     - this commit
+     - placement
+     - +0.1
+     - 0
+     - +41.1
+     - 8,288
+     - n/a
+     - Scan flops swapped after global placement

@@ -1,0 +1,106 @@
+# Calpe-ADM
+
+Calpe-ADM is the multicast admission and accounting unit of a 32-port
+shared-buffer switch, implemented in ASAP7 for 1.25 GHz at the SS corner
+(0.63 V, 100 C). It admits one packet descriptor per cycle, checks each of
+its copies against the minimum guarantee, static limit and dynamic limit of
+its destination queue, returns the mask of surviving copies, and keeps the
+queue counters and shared-pool accounting, with releases from the egress
+side and an AHB-Lite slave for software. The top level `calpe_adm` holds
+the descriptor path, charge and pool logic, AHB slave and test clocking,
+and eight hardened partitions `adm_quad` each serve four ports with eight
+SRAM macros.
+
+![Placed top level: eight partitions under the north strip](doc/images/calpe_adm_placed.png)
+
+The picture is the placed top level of run T3, drawn by
+`scripts/draw_layout.py` (`make DESIGN=calpe_adm top-picture`).
+
+## Status
+
+The design is **not signed off**. Both levels are synthesized and placed
+with scan flops at 1.25 GHz, and the RTL passes its testbench and sign-off's
+function checks. Clock trees, routing, GDS and the full `signoff` run in
+both modes are open.
+
+The table gives each target of the specification against the measured
+result. Figures come from the runs named in each row, listed with their commits in
+`runs/runs.rst`, and from the testbench at the same commit.
+
+| Target | Limit | Measured | Source | State |
+|---|---|---|---|---|
+| Throughput | 1000 descriptors per 1000 cycles | 1000 | bench `test=workload` | met |
+| Decision latency | 12 cycles | 8 | bench `test=workload` | met |
+| Setup, `func`, placed partition (SS, 5% OCV) | no worse than -40 ps at placement | WNS -2.9 ps | run Q9 | met at placement |
+| Setup, `func`, placed top (SS, 5% OCV) | no worse than -40 ps at placement | WNS +0.1 ps | run T3 | met at placement |
+| Setup and hold, `func` and `shift`, routed, both corners | no negative slack | not run | | open |
+| SLVT share | 28% of cells | 9.6% partition, 6.5% top (placed) | runs Q9, T3 | met at placement |
+| Partition utilization | 54% | 53.3% (placed) | run Q9 | met at placement |
+| Channels between partitions | 12 um | 10.368 um | run T3 | met |
+| Static IR drop, top share | 1.8% | 1.05% VDD, 1.20% VSS (early estimate, estimated power) | run T3 | estimate |
+| Static IR drop, partition share | 0.6% | not run | | open |
+| Shift groups | 30% of scan flops, offsets 1.6 ns within 100 ps | not run | | open |
+| Instances as placed | 26,600 per partition, 8,300 top (corrected plan) | 26,575 and 8,288 | runs Q9, T3 | met |
+
+## What is closed and what is open
+
+Closed:
+- Specification (`doc/interface.rst`, `doc/microarchitecture.rst`,
+  `doc/plan.rst`) and the review table (`doc/design_review.rst`).
+- Reference model (`model/`) with its tests, including the charge function
+  over every size and survivor count.
+- RTL of every unit, at full size with 64 macros (`rtl/`).
+- Self-checking testbench (`tb/`) with ten runs; sign-off's design, bench
+  and mutation checks pass at both levels.
+- Constraints for `func` and `shift` at both levels (`constraints/`), and
+  sign-off's early checks pass on the placed partition and the synthesized
+  top.
+- Synthesis, floorplan, power grid, scan flop insertion and placement of
+  both levels, with placed functional timing within the target.
+
+Open:
+- Scan stitching, lockup latches, the `scan_en` retiming flop and the scan
+  shift simulation.
+- Clock trees at both levels, routing, GDS and the partition's views from a
+  routed database.
+- The full `signoff` run in both modes at both levels, the project's flat
+  timing, shift-group, SLVT and four-state scripts, and `make signoff`.
+- Coverage in the landing checks (from RTL freeze on), and RTL freeze itself.
+
+## Building and testing
+
+The test command is `make check` (run by `.ci/run`). It runs the model's
+tests, `signoff run --only lock,design,bench,mutants` at both levels, the
+partition's flow from synthesis to placement with its floorplan and
+constraint checks, and `signoff run --early` on the placed partition and the
+synthesized top. It takes about 45 minutes on 15 cores.
+
+| Command | Result |
+|---|---|
+| `make check` | Landing checks |
+| `make DESIGN=adm_quad summary` | Partition synthesis to placement, `build/adm_quad/` |
+| `make DESIGN=calpe_adm quad-views` | Partition abstract and timing views |
+| `make DESIGN=calpe_adm top-place` | Top synthesis to placement, `build/calpe_adm/` |
+| `make DESIGN=calpe_adm top-ir` | Early static IR analysis of the placed top |
+| `python3 -m pytest model` | Reference model tests |
+
+The project needs these tools on the machine: the `signoff` command (the
+project's sign-off), OpenROAD, Yosys with `read_slang`, Verilator, Icarus
+Verilog, KLayout's Python module, Python 3 with pytest, and the ASAP7
+platform of the OpenROAD flow scripts at `$FLOW_HOME/platforms/asap7`, from
+which run-time copies are made under `build/`. Build results go to
+`build/`, which may be a link to a cache folder.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | Specification, plan, microarchitecture, review table |
+| `rtl/` | SystemVerilog RTL, one module per file, and the project's memory models |
+| `tb/` | Self-checking testbench |
+| `model/` | Python reference model and its tests |
+| `constraints/` | SDC by level and mode |
+| `flow/` | OpenROAD and Yosys stage scripts and settings by level |
+| `scripts/` | Python on OpenDB for floorplan, macros, pins, scan flops and checks |
+| `signoff/` | Sign-off configurations and the specification's limits |
+| `runs/` | Table of runs and records of the runs that decided something |
