@@ -105,7 +105,7 @@ utilization is not given, since the partitions fill most of the core.
      - 53.3
      - Placed timing within target with ``REL_DEPTH`` = 8
    * - Q9
-     - this commit
+     - 3303e8b
      - placement
      - -2.9
      - -2.9
@@ -132,7 +132,7 @@ utilization is not given, since the partitions fill most of the core.
      - n/a
      - Scan enable drew the charge logic apart
    * - T3
-     - this commit
+     - 3303e8b
      - placement
      - +0.1
      - 0
