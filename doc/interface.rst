@@ -429,7 +429,8 @@ accepted, or not at all. No partially reset request reaches the core.
 --------------------------------------------
 
 A configuration access that is in the crossing when ``core_rst_n`` is
-asserted is performed after the sweep, and its data phase completes then.
+asserted reaches the partitions only after the sweep, is performed then,
+and its data phase completes then.
 
 7. Test
 =======
@@ -438,7 +439,8 @@ asserted is performed after the sweep, and its data phase completes then.
 ``test_mode`` at 1 the core flops run on four shift clocks, each
 ``core_clk`` divided by 8, whose rising edges lag group 0 by 1.6 ns, 3.2 ns
 and 4.8 ns. ``shift_clk_out`` carries the group 0 shift clock while
-``test_mode`` is 1 and is held low while it is 0. Scan inputs and outputs
+``test_mode`` is 1, from at most two shift periods after ``test_mode``
+rises, and is held low while it is 0. Scan inputs and outputs
 are timed against the shift clock of the group of the flop that they reach.
 The scan chains, their order and their groups are given in the scan
 definitions file delivered with each netlist.
@@ -519,7 +521,7 @@ A read of ``CNT_HI`` or ``PROF_HI`` returns that register in bits [13:0]
 without reaching the core, whichever queue and word it came from. Software
 reads the low word first.
 
-A write of ``PROF_LO`` is kept in a write holding register and reaches no
-macro. A write of ``PROF_HI`` commits bits [13:0] of its data with the held
+Writes leave the read holding register unchanged. A write of ``PROF_LO``
+is kept in a write holding register and reaches no macro. A write of ``PROF_HI`` commits bits [13:0] of its data with the held
 low word as one 46-bit profile, and the held low word stays for later
 commits. A write to ``CNT_LO`` or ``CNT_HI`` gets an ERROR response. Both holding registers reset to 0 on a fabric reset.

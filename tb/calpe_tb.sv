@@ -154,6 +154,13 @@ module calpe_tb;
 
   always @(posedge core_clk) edge_count <= edge_count + 1;
 
+  // Shift clock edges, kept only while test_mode is 1
+  real shift_rises [$];
+  real shift_falls [$];
+
+  always @(posedge shift_clk_out) if (test_mode) shift_rises.push_back($realtime);
+  always @(negedge shift_clk_out) if (test_mode) shift_falls.push_back($realtime);
+
   // No run needs more than about 15 us, so a hung design stops early.
   initial begin
     #30000;
@@ -1606,6 +1613,89 @@ module calpe_tb;
     check_read_totals();
   endtask
 
+  // Counter read in the crossing at a core reset, performed after the sweep
+  task automatic read_across_reset(input int port, input int queue);
+    logic [31:0] low;
+    bit          error, aborted;
+    @(negedge fabric_clk);
+    fork
+      ahb_now(1'b0, queue_addr(port, queue, 0), '0, 3'd2, low, error, aborted);
+      begin
+        fabric_cycles(3);
+        core_reset_request = 1;
+        core_cycles(12);
+        @(negedge fabric_clk);
+        release_core_reset();
+      end
+    join
+    if (error || aborted) fail("counter read caught by a core reset not completed after the sweep");
+    else if (low !== '0) fail($sformatf("counter read of port %0d queue %0d caught by a core reset returned %h, not the swept word", port, queue, low));
+    ahb_read(queue_addr(port, queue, 1), low);
+    if (low !== '0) fail($sformatf("CNT_HI after a read caught by a core reset is %h", low));
+    wait_desc_ready();
+    pause_traffic();
+    reg_write(A_POOL, 5000);
+    reg_write(A_CTRL, 1);
+    traffic_mode = TRAFFIC_RANDOM;
+    core_cycles(60);
+  endtask
+
+  // Every core flop runs on the divided clocks while test_mode is 1, so no
+  // other output is judged then, and a core reset follows the return.
+  task automatic test_mode_check();
+    real start_time, period, high_time;
+    traffic_mode  = TRAFFIC_OFF;
+    checks_on     = 0;
+    fabric_checks = 0;
+    shift_rises.delete();
+    shift_falls.delete();
+
+    // Divided clock on shift_clk_out
+    @(negedge core_clk);
+    test_mode  = 1'b1;
+    start_time = $realtime;
+    core_cycles(44);
+    if (shift_rises.size() < 4) begin
+      fail($sformatf("shift_clk_out rose %0d times in 44 cycles with test_mode at 1", shift_rises.size()));
+    end else begin
+      if (shift_rises[0] - start_time > 16.0 * core_period)
+        fail($sformatf("shift_clk_out first rose %.3f ns after test_mode", shift_rises[0] - start_time));
+      for (int i = 1; i < shift_rises.size(); i++) begin
+        period = shift_rises[i] - shift_rises[i - 1];
+        if (period < 8.0 * core_period - 0.005 || period > 8.0 * core_period + 0.005)
+          fail($sformatf("shift_clk_out period %.3f ns, expected 8 core periods", period));
+      end
+      for (int i = 0; i < shift_rises.size() - 1; i++) begin
+        if (i >= shift_falls.size() || shift_falls[i] < shift_rises[i]) begin
+          fail("shift_clk_out rises without falling in between");
+          break;
+        end
+        high_time = shift_falls[i] - shift_rises[i];
+        if (high_time < 4.0 * core_period - 0.005 || high_time > 4.0 * core_period + 0.005)
+          fail($sformatf("shift_clk_out high for %.3f ns, expected 4 core periods", high_time));
+      end
+    end
+
+    // Held low again
+    @(negedge core_clk);
+    test_mode = 1'b0;
+    #0.05;
+    for (int i = 0; i < 16; i++) begin
+      if (shift_clk_out !== 1'b0) fail("shift_clk_out not low after test_mode returned to 0");
+      @(negedge core_clk);
+    end
+
+    // Core reset before functional use
+    checks_on          = 1;
+    core_reset_request = 1;
+    core_cycles(8);
+    @(negedge fabric_clk);
+    release_core_reset();
+    fabric_cycles(4);
+    fabric_checks = 1;
+    wait_desc_ready();
+  endtask
+
   function automatic void traffic_defaults();
     traffic_mode          = TRAFFIC_OFF;
     traffic_valid_percent = 100;
@@ -1741,6 +1831,23 @@ module calpe_tb;
     release_delay_min = 0;
     release_delay_max = 30;
     core_cycles(1200);
+
+    // Profile read-back on every lane
+    // Queue 9 carries the traffic and queue 8 is idle, so the slots after each
+    // read of queue 8 read a different profile of the same lane.
+    for (int p = 0; p < 32; p++) begin
+      logic [31:0] held;
+      logic [45:0] word;
+      int          queue_id = queue_id_of(p, 9);
+      word = make_profile(3 + p % 5, 9 + p % 4, 6, 10'h2A5 ^ p);
+      profile_check(p, 9);
+      profile_write(p, 8, word);
+      ahb_read(queue_addr(p, 9, 3), held);
+      if (held !== {18'b0, profile[queue_id][45:32]})
+        fail($sformatf("PROF_HI reads %h after a profile write of port %0d, expected the held %h", held, p, profile[queue_id][45:32]));
+      profile_check(p, 9);
+      profile_check(p, 8);
+    end
     final_checks({8, 9}, 1);
   endtask
 
@@ -1935,33 +2042,32 @@ module calpe_tb;
     core_cycles(400);
 
     // Counter read in the crossing at reset, performed after the sweep
-    for (int attempt = 0; attempt < 16; attempt++) begin
-      logic [31:0] low;
-      bit          error, aborted;
-      int          port = (attempt % 8) * 4 + (attempt % 8 + attempt / 8) % 4;
-      @(negedge fabric_clk);
-      fork
-        ahb_now(1'b0, queue_addr(port, 16, 0), '0, 3'd2, low, error, aborted);
-        begin
-          fabric_cycles(3);
-          core_reset_request = 1;
-          core_cycles(12);
-          @(negedge fabric_clk);
-          release_core_reset();
-        end
-      join
-      if (error || aborted) fail("counter read caught by a core reset not completed after the sweep");
-      else if (low !== '0) fail($sformatf("counter read of port %0d caught by a core reset returned %h, not the swept word", port, low));
-      ahb_read(queue_addr(port, 16, 1), low);
-      if (low !== '0) fail($sformatf("CNT_HI after a read caught by a core reset is %h", low));
-      wait_desc_ready();
-      pause_traffic();
-      reg_write(A_POOL, 5000);
-      reg_write(A_CTRL, 1);
-      traffic_mode = TRAFFIC_RANDOM;
-      core_cycles(60);
-    end
+    for (int attempt = 0; attempt < 16; attempt++)
+      read_across_reset((attempt % 8) * 4 + (attempt % 8 + attempt / 8) % 4, 16);
     final_checks({16}, 1);
+
+    // Same for the queue that the sweep zeroes last
+    write_class_profiles(31, 200, 400, 7);
+    reg_write(A_POOL, 5000);
+    reg_write(A_CTRL, 1);
+    traffic_classes = {16, 31};
+    traffic_mode    = TRAFFIC_RANDOM;
+    core_cycles(100);
+    for (int attempt = 0; attempt < 8; attempt++) read_across_reset((attempt * 9 + 3) % 32, 31);
+    final_checks({16, 31}, 1);
+    traffic_classes = {16};
+
+    // Test clocking, then admission after a fresh core reset
+    test_mode_check();
+    reg_check(A_CTRL);
+    reg_check(A_STATUS);
+    profile_check(5, 16);
+    for (int p = 0; p < 32; p += 4) counter_check(p, 16);
+    reg_write(A_POOL, 5000);
+    reg_write(A_CTRL, 1);
+    traffic_mode = TRAFFIC_RANDOM;
+    core_cycles(200);
+    final_checks({16}, 4);
   endtask
 
   // Fabric reset in mid-traffic
