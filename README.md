@@ -73,7 +73,8 @@ The test command is `make check` (run by `.ci/run`). It runs the model's
 tests, `signoff run --only lock,design,bench,mutants` at both levels, the
 partition's flow from synthesis to placement with its floorplan and
 constraint checks, and `signoff run --early` on the placed partition and the
-synthesized top. It takes about 45 minutes on 15 cores.
+synthesized top. From an empty build folder it took 16 minutes on this
+machine (15 cores).
 
 | Command | Result |
 |---|---|
