@@ -447,7 +447,10 @@ power-up.
 --------------
 
 The project's own scripts cover the checks below. The floorplan checks of
-both levels run on the placed databases, and the others are planned.
+both levels, the four-state check and the SLVT share run today, each shown
+failing on a bad input. The scan shift simulation, flat timing and the
+shift-group offsets need the stitched chains and the clock trees, and are
+planned.
 
 =============================== ===============================================
 Check                           What it shows
