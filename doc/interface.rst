@@ -310,10 +310,10 @@ port's release FIFO. A slot that serves none of them is idle.
 
 ``relQ_ready`` is a registered output. It is high only while each of the
 four release FIFOs of the quad has at least three free entries, counted
-after the previous edge with a release accepted at that edge as an entry, and it is low
-from the moment ``core_rst_n`` is asserted until the sweep has ended. A
-release is accepted at every edge at which ``relQ_valid`` and ``relQ_ready``
-are both high, and no accepted release is ever lost.
+after the previous edge with a release accepted at that edge as an entry.
+It is low from the moment ``core_rst_n`` is asserted until the sweep has
+ended. A release is accepted at every edge at which ``relQ_valid`` and
+``relQ_ready`` are both high, and no accepted release is ever lost.
 
 Each port has a release FIFO of ``REL_DEPTH`` entries (4 in this design),
 so a quad takes a release only while each of its FIFOs holds at most one.
