@@ -174,24 +174,129 @@ ci: $(STAGE_DIR)/3_place.odb
 clean-design:
 	rm -rf $(STAGE_DIR)
 
+# SLVT share of the placed levels and of the whole design
+.PHONY: slvt-share
+slvt-share:
+	$(ODB_PYTHON) scripts/slvt_share.py --partition build/adm_quad/3_place.odb --top build/calpe_adm/3_placed.odb
+
 # ===========================================================================
 # Landing checks
 # ===========================================================================
 
-# The model's tests, sign-off's function checks with mutants at both levels,
-# the partition's flow to placement with its checks, and sign-off's early
-# checks on the placed partition and the synthesized top.
+# The model's tests, the four-state reset check and its planted fault,
+# sign-off's function checks with coverage and mutants at both levels, the
+# partition's flow to placement with its checks, and sign-off's early checks
+# on the placed partition and the synthesized top.
 CHECK_DIR    := build/check
 SIGNOFF_JOBS ?= 12
 
 .PHONY: check
 check:
 	$(PYTHON) -m pytest -q model
-	signoff run signoff/calpe_adm.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/calpe_adm
-	signoff run signoff/adm_quad.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/adm_quad
+	$(PYTHON) scripts/four_state_check.py
+	$(PYTHON) scripts/four_state_check.py --plant
+	signoff run signoff/calpe_adm.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/calpe_adm
+	signoff run signoff/adm_quad.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/adm_quad
 	$(MAKE) DESIGN=adm_quad ci
 	signoff run signoff/adm_quad.toml --early build/adm_quad/3_place.odb -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/adm_quad_early
 	$(MAKE) DESIGN=calpe_adm quad-views synth
 	signoff run signoff/calpe_adm.toml --early build/calpe_adm/1_synth.v -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/calpe_adm_early
 
 -include flow/calpe_adm/rules.mk
+
+# ===========================================================================
+# Back end: scan stitching, clock tree, routing and GDS
+# ===========================================================================
+
+# Every back-end stage runs on six threads, whatever NUM_CORES says.
+BACKEND_CORES   := 6
+BACKEND         := NUM_CORES=$(BACKEND_CORES) openroad -no_init -no_splash -exit -threads $(BACKEND_CORES)
+FAST_CELL_LIBS  := $(subst _$(CORNER)_,_FF_,$(CELL_LIBS))
+BACKEND_INPUTS  := flow/common/corners.tcl flow/common/slack.tcl flow/common/census.tcl $(SDC_FILES) \
+                   $(CELL_LIBS) $(FAST_CELL_LIBS) $(MACRO_LIBS)
+
+SCAN_SEGMENTS   ?= 4
+SCAN_BAND       ?= 2.16
+CLOCK_PORT      ?= clk
+CLOCK_LAYERS    ?= M4 M6
+CTS_ROOT_BUFFER ?= BUFx12_ASAP7_75t_$(PRIMARY_TAG)
+CTS_BUFFERS     ?= BUFx4_ASAP7_75t_$(PRIMARY_TAG) BUFx8_ASAP7_75t_$(PRIMARY_TAG) BUFx12_ASAP7_75t_$(PRIMARY_TAG)
+CTS_GATE_LEVELS ?= 2
+CTS_GATE_CELL   ?= ICGx4_ASAP7_75t_R
+HOLD_MARGIN     ?= 15
+ROUTE_ADJUST    ?= 0.25
+FILL_CELLS      ?= $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
+GDS_FILES       := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+KLAYOUT_TECH    := $(PLATFORM_COPY)/klayout.lyt
+
+export FAST_CELL_LIBS SCAN_SEGMENTS SCAN_BAND CLOCK_PORT CLOCK_LAYERS CTS_ROOT_BUFFER CTS_BUFFERS CTS_GATE_LEVELS CTS_GATE_CELL
+export HOLD_MARGIN ROUTE_ADJUST FILL_CELLS
+
+.PHONY: stitch cts global-route route finish gds scandef backend
+
+# Scan segments
+INPUTS_stitch := $(STAGE_DIR)/3_place.odb scripts/stitch_scan.py
+VARS_stitch   := SCAN_TO SCAN_SEGMENTS SCAN_BAND DRIVER_CELL
+$(STAMP_DIR)/stitch.sha: | $(STAGE_DIR)/3_place.odb
+
+$(STAGE_DIR)/4_1_scan.odb: $(STAMP_DIR)/stitch.sha
+	$(ODB_PYTHON) scripts/stitch_scan.py $(STAGE_DIR)/3_place.odb $@ 2>&1 | tee $(LOG_DIR)/4_1_scan.log
+
+# Clock tree and repair at both corners
+INPUTS_cts := $(STAGE_DIR)/4_1_scan.odb flow/common/cts.tcl $(BACKEND_INPUTS)
+VARS_cts   := CTS_ROOT_BUFFER CTS_BUFFERS CTS_GATE_LEVELS CTS_GATE_CELL HOLD_MARGIN CLOCK_LAYERS SIGNAL_LAYERS SDC_FILE DONT_USE
+$(STAMP_DIR)/cts.sha: | $(STAGE_DIR)/4_1_scan.odb $(FAST_CELL_LIBS)
+
+$(STAGE_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sha
+	$(BACKEND) flow/common/cts.tcl 2>&1 | tee $(LOG_DIR)/4_cts.log
+
+# Global route
+INPUTS_grt := $(STAGE_DIR)/4_cts.odb flow/common/global_route.tcl $(BACKEND_INPUTS)
+VARS_grt   := HOLD_MARGIN ROUTE_ADJUST CLOCK_LAYERS SIGNAL_LAYERS SDC_FILE
+$(STAMP_DIR)/grt.sha: | $(STAGE_DIR)/4_cts.odb
+
+$(STAGE_DIR)/5_1_grt.odb: $(STAMP_DIR)/grt.sha
+	$(BACKEND) flow/common/global_route.tcl 2>&1 | tee $(LOG_DIR)/5_1_grt.log
+
+# Detailed route
+INPUTS_route := $(STAGE_DIR)/5_1_grt.odb flow/common/route.tcl $(BACKEND_INPUTS)
+VARS_route   := SIGNAL_LAYERS
+$(STAMP_DIR)/route.sha: | $(STAGE_DIR)/5_1_grt.odb
+
+$(STAGE_DIR)/5_route.odb: $(STAMP_DIR)/route.sha
+	$(BACKEND) flow/common/route.tcl 2>&1 | tee $(LOG_DIR)/5_2_route.log
+
+# Fill, final database and netlist
+INPUTS_finish := $(STAGE_DIR)/5_route.odb flow/common/finish.tcl $(BACKEND_INPUTS)
+VARS_finish   := FILL_CELLS
+$(STAMP_DIR)/finish.sha: | $(STAGE_DIR)/5_route.odb
+
+$(STAGE_DIR)/6_final.odb: $(STAMP_DIR)/finish.sha
+	$(BACKEND) flow/common/finish.tcl 2>&1 | tee $(LOG_DIR)/6_final.log
+
+$(STAGE_DIR)/6_final.def: $(STAGE_DIR)/6_final.odb
+
+# The .lyt names its LEFs relative to the DEF's folder, so the run-time
+# copy is written for build/DESIGN. The memories have no layout and stay
+# empty cells.
+$(KLAYOUT_TECH): $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --reference-dir $(STAGE_DIR) --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+$(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/6_final.def $(KLAYOUT_TECH) $(GDS_FILES)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$< \
+	    -rd in_files="$(GDS_FILES)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) \
+	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/6_gds.log
+
+$(STAGE_DIR)/$(DESIGN).scandef: $(STAGE_DIR)/6_final.odb scripts/write_scandef.py
+	$(ODB_PYTHON) scripts/write_scandef.py $< $@ 2>&1 | tee $(LOG_DIR)/6_scandef.log
+
+stitch: $(STAGE_DIR)/4_1_scan.odb
+cts: $(STAGE_DIR)/4_cts.odb
+global-route: $(STAGE_DIR)/5_1_grt.odb
+route: $(STAGE_DIR)/5_route.odb
+finish: $(STAGE_DIR)/6_final.odb
+gds: $(STAGE_DIR)/6_final.gds
+scandef: $(STAGE_DIR)/$(DESIGN).scandef
+backend: gds scandef

@@ -1,0 +1,38 @@
+# ---------------------------------------------------------------------------
+# corners.tcl  Slow and fast corners with a stage database
+# ---------------------------------------------------------------------------
+
+set_thread_count $::env(NUM_CORES)
+suppress_message STA 1212
+
+# The memories have one typical view, read into both corners. The SDC
+# derates it by 10% each way.
+define_corners slow fast
+foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(FAST_CELL_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner fast $lib
+}
+read_db $input_db
+
+# ===========================================================================
+# Constraints and wire models
+# ===========================================================================
+
+# Stages after the tree set clock_tree_built first, so the port budgets
+# count from the propagated clock arrival.
+read_sdc $::env(SDC_FILE)
+if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+}
+source $::env(RC_TCL)
+
+# The platform's clock wire estimate is 51 ohm/um, while the tree is
+# routed on M4 to M6, so it is taken from M5 (19 ohm/um).
+set_wire_rc -clock -layer M5
+
+lassign $::env(SIGNAL_LAYERS) bottom top
+lassign $::env(CLOCK_LAYERS) clock_bottom clock_top
+set_routing_layers -signal $bottom-$top -clock $clock_bottom-$clock_top
+set_dont_use $::env(DONT_USE)

@@ -1,0 +1,44 @@
+# ---------------------------------------------------------------------------
+# finish.tcl  Fill, final views and extracted timing
+# ---------------------------------------------------------------------------
+
+set stage_dir  $::env(STAGE_DIR)
+set report_dir $::env(REPORT_DIR)
+set input_db   $stage_dir/5_route.odb
+set ::clock_tree_built 1
+source flow/common/corners.tcl
+source flow/common/slack.tcl
+
+# ===========================================================================
+# Fill
+# ===========================================================================
+
+# Plain fillers of every Vt, since the filler must match its neighbours'
+# implant, and decap cells added after routing can break spacing to the
+# wires over them.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# ===========================================================================
+# Final database
+# ===========================================================================
+
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches.
+write_db      $stage_dir/6_final.odb
+write_def     $stage_dir/6_final.def
+write_verilog $stage_dir/6_final.v
+
+# ===========================================================================
+# Extracted timing
+# ===========================================================================
+
+# The kit has one set of RC rules, so both corners read the same SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $stage_dir/6_final.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $stage_dir/6_final.spef
+}
+stage_reports 6_final
