@@ -57,8 +57,8 @@ the later changes (rows B1 to B5), with its fix and the run that covers it.
      - Serious
      - The wrappers carry the project's own models with a plain write and the
        old word on the write edge, and write enables are reset
-     - Every testbench run on the RTL. Sign-off's gate-level runs from random
-       and all-ones memory are planned
+     - Every testbench run on the RTL, and sign-off's gate-level runs from
+       random and all-ones memory on the partition's netlists (run Q10)
    * - A6
      - One source point per bump gives about 3.4% of drop at the top alone,
        against 2.4% in all
@@ -92,8 +92,8 @@ the later changes (rows B1 to B5), with its fix and the run that covers it.
      - Minor
      - ``ADM_EN`` resets to 0 and clears every bitmap (Interface 4.2)
      - ``test=ahb`` (admission disabled), model
-       ``test_admission_disabled_clears_bitmap``. Gate-level runs from random
-       memory are planned
+       ``test_admission_disabled_clears_bitmap``, and the partition's
+       gate-level runs from random memory (run Q10)
    * - A11
      - A drop count wraps in 3.3 us, faster than software reads all counters
      - Minor
@@ -141,7 +141,7 @@ the later changes (rows B1 to B5), with its fix and the run that covers it.
      - Internal resets assert synchronously, and the crossing payload is
        unreset and held stable (Microarchitecture 4.2, 4.3)
      - ``test=fabric_reset`` (reset during a profile commit). Sign-off's
-       crossing check is planned
+       crossing check at the top is planned
 
 "Interface", "Microarchitecture" and "Design Plan" give sections of the
 Calpe-ADM Interface Specification, the Calpe-ADM Microarchitecture and the

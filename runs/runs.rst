@@ -15,8 +15,9 @@ that it used. Stage is the last stage reached. Slack figures are setup
 (WNS, TNS) and hold at the SS corner with 5% OCV derates, 10% on the
 typical-only macros and 25 ps of setup uncertainty, from ideal clocks and
 placement parasitics. Cells are standard cells without taps, fill and decap.
-No run has reached global or detailed routing, so overflow and DRC count
-are not yet measured. For the top, cells are its own standard cells and
+Routed runs give slack after extraction at SS and FF together, and hold is
+the worse of the two corners. Global-route overflow and the router's DRC
+count were 0 in run Q10. Earlier runs stopped at placement. For the top, cells are its own standard cells and
 utilization is not given, since the partitions fill most of the core.
 
 .. list-table::
@@ -113,6 +114,16 @@ utilization is not given, since the partitions fill most of the core.
      - 26,575
      - 53.3
      - ``REL_DEPTH`` = 4, nearest the planned size
+   * - Q10
+     - efe86e7
+     - routed, GDS
+     - -2.5
+     - -14
+     - +3.5
+     - 29,982
+     - 57.2
+     - First full sign-off: 25 checks pass, setup, IR and record fail, see
+       the record of run Q10
    * - T1
      - 309ef4e
      - placement

@@ -20,8 +20,11 @@ The picture is the placed top level of run T3, drawn by
 
 The design is **not signed off**. Both levels are synthesized and placed
 with scan flops at 1.25 GHz, and the RTL passes its testbench and sign-off's
-function checks. Clock trees, routing, GDS and the full `signoff` run in
-both modes are open.
+function checks. The partition is also stitched, clock-tree built, routed
+and streamed to GDS, and its first full `signoff` run passes 25 checks and
+fails three (setup by 6.9 ps, IR drop, no recorded figures), each listed in
+`signoff/pending`. The top's scan chains, clock tree, routing and full
+`signoff` run are open.
 
 The table gives each target of the specification against the measured
 result. Figures come from the runs named in each row, listed with their commits in
@@ -33,12 +36,14 @@ result. Figures come from the runs named in each row, listed with their commits 
 | Decision latency | 12 cycles | 8 | bench `test=workload` | met |
 | Setup, `func`, placed partition (SS, 5% OCV) | no worse than -40 ps at placement | WNS -2.9 ps | run Q9 | met at placement |
 | Setup, `func`, placed top (SS, 5% OCV) | no worse than -40 ps at placement | WNS +0.1 ps | run T3 | met at placement |
-| Setup and hold, `func` and `shift`, routed, both corners | no negative slack | not run | | open |
+| Setup and hold, `func` and `shift`, routed partition, both corners | no negative slack | func setup -6.9 ps on 31 endpoints from `cfg_valid` (SS); shift mode and hold met | sign-off run of Q10 | open |
+| Setup and hold, routed top | no negative slack | not run | | open |
+| DRC, LVS, routing, equivalence, gate-level runs, partition | no violation | pass | sign-off run of Q10 | met |
 | SLVT share | 28% of cells | 9.6% partition, 6.5% top (placed) | runs Q9, T3 | met at placement |
-| Partition utilization | 54% | 53.3% (placed) | run Q9 | met at placement |
+| Partition utilization | 54% | 53.3% placed, 57.2% routed | runs Q9, Q10 | open after routing |
 | Channels between partitions | 12 um | 10.368 um | run T3 | met |
 | Static IR drop, top share | 1.8% | 1.05% VDD, 1.20% VSS (early estimate, estimated power) | run T3 | estimate |
-| Static IR drop, partition share | 0.6% | not run | | open |
+| Static IR drop, partition share | 0.6% | 1.13% VDD, 1.17% VSS | sign-off run of Q10 | open |
 | Shift groups | 30% of scan flops, offsets 1.6 ns within 100 ps | not run | | open |
 | Instances as placed | 26,600 per partition, 8,300 top (corrected plan) | 26,575 and 8,288 | runs Q9, T3 | met |
 
@@ -50,27 +55,35 @@ Closed:
 - Reference model (`model/`) with its tests, including the charge function
   over every size and survivor count.
 - RTL of every unit, at full size with 64 macros (`rtl/`).
-- Self-checking testbench (`tb/`) with ten runs; sign-off's design, bench
-  and mutation checks pass at both levels.
+- Self-checking testbench (`tb/`) with ten runs; sign-off's design, bench,
+  coverage and mutation checks pass at both levels.
 - Constraints for `func` and `shift` at both levels (`constraints/`), and
   sign-off's early checks pass on the placed partition and the synthesized
   top.
 - Synthesis, floorplan, power grid, scan flop insertion and placement of
   both levels, with placed functional timing within the target.
+- The four-state reset check and the SLVT share script, each shown failing
+  on a bad input.
+- The partition's scan segments, clock tree, routing, GDS, scan
+  definitions and a first full `signoff` run (record of run Q10).
 
 Open:
-- Scan stitching, lockup latches, the `scan_en` retiming flop and the scan
+- Partition: setup by 6.9 ps from the `cfg_valid` enable, IR drop at the
+  counter macros' supply pins, routed utilization 57.2% against 54% (the
+  clock tree and hold buffers added 13% of cells), and recorded figures.
+- Top scan chains, lockup latches, the `scan_en` retiming flop and the scan
   shift simulation.
-- Clock trees at both levels, routing, GDS and the partition's views from a
-  routed database.
-- The full `signoff` run in both modes at both levels, the project's flat
-  timing, shift-group, SLVT and four-state scripts, and `make signoff`.
-- Coverage in the landing checks (from RTL freeze on), and RTL freeze itself.
+- The top's clock tree, routing and GDS, and partition timing views from
+  extracted parasitics.
+- The full `signoff` run of the top, the project's flat timing and
+  shift-group scripts, and `make signoff`.
+- RTL freeze.
 
 ## Building and testing
 
 The test command is `make check` (run by `.ci/run`). It runs the model's
-tests, `signoff run --only lock,design,bench,mutants` at both levels, the
+tests, the four-state check with its planted fault,
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 partition's flow from synthesis to placement with its floorplan and
 constraint checks, and `signoff run --early` on the placed partition and the
 synthesized top. From an empty build folder it took 16 minutes on this
@@ -80,10 +93,13 @@ machine (15 cores).
 |---|---|
 | `make check` | Landing checks |
 | `make DESIGN=adm_quad summary` | Partition synthesis to placement, `build/adm_quad/` |
+| `make DESIGN=adm_quad backend` | Partition scan stitching, clock tree, routing, GDS and scan definitions |
 | `make DESIGN=calpe_adm quad-views` | Partition abstract and timing views |
 | `make DESIGN=calpe_adm top-place` | Top synthesis to placement, `build/calpe_adm/` |
 | `make DESIGN=calpe_adm top-ir` | Early static IR analysis of the placed top |
 | `python3 -m pytest model` | Reference model tests |
+| `python3 scripts/four_state_check.py` | Four-state check of control outputs after reset (Icarus) |
+| `make slvt-share` | SLVT share of both levels and the whole design |
 
 The project needs these tools on the machine: the `signoff` command (the
 project's sign-off), OpenROAD, Yosys with `read_slang`, Verilator, Icarus
