@@ -86,7 +86,7 @@ tests, the four-state check with its planted fault,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 partition's flow from synthesis to placement with its floorplan and
 constraint checks, and `signoff run --early` on the placed partition and the
-synthesized top. From an empty build folder it took 16 minutes on this
+synthesized top. From an empty build folder it took 20 minutes on this
 machine (15 cores).
 
 | Command | Result |
