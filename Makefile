@@ -35,7 +35,7 @@ export TECH_LEF CELL_LEFS MACRO_LEFS SITE TRACKS_TCL RC_TCL TAP_CELL SCAN_FROM S
 export CORE_UTILIZATION UTILIZATION_TOL PLACE_GROWTH_PCT CORE_ASPECT CORE_MARGIN ROUTING_LAYERS SIGNAL_LAYERS
 export LANES MACRO_ORIENT MACRO_COLUMN_Y MACRO_HALO HOLD_PINS_BUFFERS HOLD_BAND_DENSITY
 export PIN_LAYER PIN_LENGTH PINS_NORTH PINS_SOUTH
-export TAP_DISTANCE STRAPS_PER_LANE STRAP_M6_PITCH MACRO_STRAP_PITCH PLACE_DENSITY SLVT_LIMIT_PCT
+export TAP_DISTANCE STRAPS_PER_LANE STRAP_M6_PITCH MACRO_STRAP_PITCH MACRO_STRAP_WIDTH PLACE_DENSITY SLVT_LIMIT_PCT
 
 .PHONY: all synth floorplan place picture summary ci check-floorplan check-floorplan-selftest clean-design FORCE
 all: summary
@@ -105,7 +105,7 @@ $(STAGE_DIR)/2_3_macros.odb: $(STAMP_DIR)/macros.sha
 	$(ODB_PYTHON) scripts/place_macros.py $(STAGE_DIR)/2_2_scan.odb $@ 2>&1 | tee $(LOG_DIR)/2_3_macros.log
 
 INPUTS_pdn := $(STAGE_DIR)/2_3_macros.odb flow/common/pdn.tcl $(LOAD_INPUTS)
-VARS_pdn   := TAP_CELL TAP_DISTANCE MACRO_HALO LANES STRAPS_PER_LANE STRAP_M6_PITCH MACRO_STRAP_PITCH
+VARS_pdn   := TAP_CELL TAP_DISTANCE MACRO_HALO LANES STRAPS_PER_LANE STRAP_M6_PITCH MACRO_STRAP_PITCH MACRO_STRAP_WIDTH
 $(STAMP_DIR)/pdn.sha: | $(STAGE_DIR)/2_3_macros.odb
 
 $(STAGE_DIR)/2_4_pdn.odb: $(STAMP_DIR)/pdn.sha
@@ -284,8 +284,11 @@ $(KLAYOUT_TECH): $(PLATFORM_DIR)/KLayout/asap7.lyt
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	    --reference-dir $(STAGE_DIR) --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
-$(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/6_final.def $(KLAYOUT_TECH) $(GDS_FILES)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$< \
+# finish.tcl writes the DEF beside the database, and make does not look at
+# the DEF's time again after its rule without a recipe, so the GDS also
+# names the database.
+$(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.def $(KLAYOUT_TECH) $(GDS_FILES)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(STAGE_DIR)/6_final.def \
 	    -rd in_files="$(GDS_FILES)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) \
 	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/6_gds.log
 

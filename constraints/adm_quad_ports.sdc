@@ -58,8 +58,14 @@ set_input_delay  {*}$outside -min 0          [get_ports {bc_* wb_*}]
 set_input_delay  {*}$outside -max $lane_side [get_ports rst]
 set_input_delay  {*}$outside -min 0          [get_ports rst]
 
-# Pool and configuration (north edge)
-set north_inputs  [get_ports {pool_free* cfg_valid cfg_op* cfg_port* cfg_queue* cfg_wdata*}]
+# cfg_valid is the load enable of about 55 request registers spread over
+# the lanes, so the configuration request also leaves half the period to
+# the partition.
+set_input_delay  {*}$outside -max $lane_side [get_ports {cfg_valid cfg_op* cfg_port* cfg_queue* cfg_wdata*}]
+set_input_delay  {*}$outside -min 0          [get_ports {cfg_valid cfg_op* cfg_port* cfg_queue* cfg_wdata*}]
+
+# Pool (north edge)
+set north_inputs  [get_ports {pool_free*}]
 set north_outputs [get_ports {pool_delta* pool_underflow cfg_done cfg_rdata* srv_*}]
 set_input_delay  {*}$outside -max $top_side $north_inputs
 set_input_delay  {*}$outside -min 0         $north_inputs

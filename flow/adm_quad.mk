@@ -59,7 +59,8 @@ PINS_SOUTH          := rel_valid rel_data rel_ready
 TAP_DISTANCE        := 25
 STRAPS_PER_LANE     := 4
 STRAP_M6_PITCH      := 5.40
-MACRO_STRAP_PITCH   := 2.40
+MACRO_STRAP_PITCH   := 1.20
+MACRO_STRAP_WIDTH   := 0.312
 
 # ===========================================================================
 # Placement

@@ -124,6 +124,16 @@ utilization is not given, since the partitions fill most of the core.
      - 57.2
      - First full sign-off: 25 checks pass, setup, IR and record fail, see
        the record of run Q10
+   * - Q11
+     - (next commit)
+     - routed, GDS
+     - +2.7
+     - 0
+     - +2.7
+     - 29,821
+     - 57.0
+     - Configuration request budget and macro straps; sign-off passes every
+       check of the design, see the record of run Q11
    * - T1
      - 309ef4e
      - placement

@@ -60,6 +60,14 @@ output_pct = [0, 50]
 driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 5
 
+# cfg_valid enables the request registers across the lanes.
+[[timing.port]]
+name       = "cfg_*"
+input_pct  = [0, 50]
+output_pct = [0, 75]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 5
+
 # The reset closes rel_ready on the south edge before its register.
 [[timing.port]]
 name       = "rst"

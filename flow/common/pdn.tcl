@@ -58,10 +58,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ===========================================================================
 
 # Macro supply pins are M4 bars across the whole width. Straps of their own
-# over each macro give every macro both nets whatever the core pitch.
+# over each macro give every macro both nets whatever the core pitch. They
+# are wider and denser than the core's, because the macros draw most of the
+# partition's current and the first sign-off run lost 1.1% of the supply
+# between the M6 straps and the macros' bars.
 define_pdn_grid -name macros -macro -cells $::env(MACROS) -voltage_domains CORE \
     -halo [list $halo_x $halo_y $halo_x $halo_y]
-add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch $::env(MACRO_STRAP_PITCH) -offset 0.600
+add_pdn_stripe -grid macros -layer M5 -width $::env(MACRO_STRAP_WIDTH) -spacing 0.072 -pitch $::env(MACRO_STRAP_PITCH) -offset 0.600
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 

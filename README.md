@@ -18,13 +18,13 @@ The picture is the placed top level of run T3, drawn by
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized and placed
-with scan flops at 1.25 GHz, and the RTL passes its testbench and sign-off's
-function checks. The partition is also stitched, clock-tree built, routed
-and streamed to GDS, and its first full `signoff` run passes 25 checks and
-fails three (setup by 6.9 ps, IR drop, no recorded figures), each listed in
-`signoff/pending`. The top's scan chains, clock tree, routing and full
-`signoff` run are open.
+The design is **not signed off**. The partition `adm_quad` is stitched,
+clock-tree built, routed and streamed to GDS, and its full `signoff` run in
+`func` and `shift` modes gives **SIGNOFF PASS** (28 checks, run Q11). Its
+routed utilization of 57.0% is still above the 54% target. The top level
+is synthesized and placed with scan flops at 1.25 GHz. Its scan chains,
+clock tree, routing and full `signoff` run are open, so the design as a
+whole is not signed off.
 
 The table gives each target of the specification against the measured
 result. Figures come from the runs named in each row, listed with their commits in
@@ -36,14 +36,14 @@ result. Figures come from the runs named in each row, listed with their commits 
 | Decision latency | 12 cycles | 8 | bench `test=workload` | met |
 | Setup, `func`, placed partition (SS, 5% OCV) | no worse than -40 ps at placement | WNS -2.9 ps | run Q9 | met at placement |
 | Setup, `func`, placed top (SS, 5% OCV) | no worse than -40 ps at placement | WNS +0.1 ps | run T3 | met at placement |
-| Setup and hold, `func` and `shift`, routed partition, both corners | no negative slack | func setup -6.9 ps on 31 endpoints from `cfg_valid` (SS); shift mode and hold met | sign-off run of Q10 | open |
+| Setup and hold, `func` and `shift`, routed partition, all corners | no negative slack | setup +2.7 ps (func, SS), hold +2.7 ps (FF) | sign-off run of Q11 | met |
 | Setup and hold, routed top | no negative slack | not run | | open |
-| DRC, LVS, routing, equivalence, gate-level runs, partition | no violation | pass | sign-off run of Q10 | met |
+| Partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 28 checks | sign-off run of Q11 | met |
 | SLVT share | 28% of cells | 9.6% partition, 6.5% top (placed) | runs Q9, T3 | met at placement |
-| Partition utilization | 54% | 53.3% placed, 57.2% routed | runs Q9, Q10 | open after routing |
+| Partition utilization | 54% | 53.3% placed, 57.0% routed | runs Q9, Q11 | open after routing |
 | Channels between partitions | 12 um | 10.368 um | run T3 | met |
 | Static IR drop, top share | 1.8% | 1.05% VDD, 1.20% VSS (early estimate, estimated power) | run T3 | estimate |
-| Static IR drop, partition share | 0.6% | 1.13% VDD, 1.17% VSS | sign-off run of Q10 | open |
+| Static IR drop, partition share | 0.6% | 0.53% | sign-off run of Q11 | met |
 | Shift groups | 30% of scan flops, offsets 1.6 ns within 100 ps | not run | | open |
 | Instances as placed | 26,600 per partition, 8,300 top (corrected plan) | 26,575 and 8,288 | runs Q9, T3 | met |
 
@@ -64,13 +64,14 @@ Closed:
   both levels, with placed functional timing within the target.
 - The four-state reset check and the SLVT share script, each shown failing
   on a bad input.
-- The partition's scan segments, clock tree, routing, GDS, scan
-  definitions and a first full `signoff` run (record of run Q10).
+- The partition's scan segments, clock tree, routing, GDS and scan
+  definitions, and its full `signoff` run with SIGNOFF PASS (records of
+  runs Q10 and Q11, figures in `runs/signoff.csv`).
 
 Open:
-- Partition: setup by 6.9 ps from the `cfg_valid` enable, IR drop at the
-  counter macros' supply pins, routed utilization 57.2% against 54% (the
-  clock tree and hold buffers added 13% of cells), and recorded figures.
+- Partition: routed utilization 57.0% against 54%, since the clock tree
+  and hold buffers added 12% of cells after the core was sized at
+  placement.
 - Top scan chains, lockup latches, the `scan_en` retiming flop and the scan
   shift simulation.
 - The top's clock tree, routing and GDS, and partition timing views from
