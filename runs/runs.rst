@@ -125,7 +125,7 @@ utilization is not given, since the partitions fill most of the core.
      - First full sign-off: 25 checks pass, setup, IR and record fail, see
        the record of run Q10
    * - Q11
-     - (next commit)
+     - ffec191
      - routed, GDS
      - +2.7
      - 0
