@@ -32,7 +32,7 @@ STAMP        = $(PYTHON) scripts/stamp.py $@ $(foreach var,$(VARS_$*),--var '$(v
 export DESIGN NUM_CORES STAGE_DIR REPORT_DIR RTL_FILES SDC_FILE SCAN_ENABLE MACROS
 export CELL_LIBS DFF_LIB MACRO_LIBS DONT_USE TIE_HI TIE_LO DRIVER_CELL ABC_LOAD_FF CLOCK_PERIOD_PS
 export TECH_LEF CELL_LEFS MACRO_LEFS SITE TRACKS_TCL RC_TCL TAP_CELL SCAN_FROM SCAN_TO SCAN_EXCLUDE
-export CORE_UTILIZATION UTILIZATION_TOL PLACE_GROWTH_PCT CORE_ASPECT CORE_MARGIN ROUTING_LAYERS SIGNAL_LAYERS
+export CORE_UTILIZATION UTILIZATION_TOL BACKEND_ROOM_PCT PLACE_GROWTH_PCT CORE_ASPECT CORE_MARGIN ROUTING_LAYERS SIGNAL_LAYERS
 export LANES MACRO_ORIENT MACRO_COLUMN_Y MACRO_HALO HOLD_PINS_BUFFERS HOLD_BAND_DENSITY
 export PIN_LAYER PIN_LENGTH PINS_NORTH PINS_SOUTH
 export TAP_DISTANCE STRAPS_PER_LANE STRAP_M6_PITCH MACRO_STRAP_PITCH MACRO_STRAP_WIDTH PLACE_DENSITY SLVT_LIMIT_PCT
@@ -199,7 +199,7 @@ check:
 	signoff run signoff/adm_quad.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/adm_quad
 	$(MAKE) DESIGN=adm_quad ci
 	signoff run signoff/adm_quad.toml --early build/adm_quad/3_place.odb -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/adm_quad_early
-	$(MAKE) DESIGN=calpe_adm quad-views synth
+	$(MAKE) DESIGN=calpe_adm QUAD_STAGE=place quad-views synth
 	signoff run signoff/calpe_adm.toml --early build/calpe_adm/1_synth.v -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/calpe_adm_early
 
 -include flow/calpe_adm/rules.mk
@@ -234,6 +234,9 @@ export HOLD_MARGIN ROUTE_ADJUST FILL_CELLS
 
 .PHONY: stitch cts global-route route finish gds scandef backend
 
+# The top has stitching and clock tree stages of its own (flow/calpe_adm).
+ifneq ($(DESIGN),calpe_adm)
+
 # Scan segments
 INPUTS_stitch := $(STAGE_DIR)/3_place.odb scripts/stitch_scan.py
 VARS_stitch   := SCAN_TO SCAN_SEGMENTS SCAN_BAND DRIVER_CELL
@@ -249,6 +252,8 @@ $(STAMP_DIR)/cts.sha: | $(STAGE_DIR)/4_1_scan.odb $(FAST_CELL_LIBS)
 
 $(STAGE_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sha
 	$(BACKEND) flow/common/cts.tcl 2>&1 | tee $(LOG_DIR)/4_cts.log
+
+endif
 
 # Global route
 INPUTS_grt := $(STAGE_DIR)/4_cts.odb flow/common/global_route.tcl $(BACKEND_INPUTS)
@@ -292,8 +297,10 @@ $(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.def $(KL
 	    -rd in_files="$(GDS_FILES)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) \
 	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/6_gds.log
 
+ifneq ($(DESIGN),calpe_adm)
 $(STAGE_DIR)/$(DESIGN).scandef: $(STAGE_DIR)/6_final.odb scripts/write_scandef.py
 	$(ODB_PYTHON) scripts/write_scandef.py $< $@ 2>&1 | tee $(LOG_DIR)/6_scandef.log
+endif
 
 stitch: $(STAGE_DIR)/4_1_scan.odb
 cts: $(STAGE_DIR)/4_cts.odb
@@ -303,3 +310,5 @@ finish: $(STAGE_DIR)/6_final.odb
 gds: $(STAGE_DIR)/6_final.gds
 scandef: $(STAGE_DIR)/$(DESIGN).scandef
 backend: gds scandef
+
+-include flow/calpe_adm/backend.mk

@@ -18,9 +18,6 @@ set_clock_uncertainty -hold  8  [get_clocks core_clk]
 # fabric_clk port reaches no register.
 set_case_analysis 1 [get_ports test_mode]
 
-# Scan shift is on, so every scan flop loads its scan input.
-set_case_analysis 1 [get_ports scan_en]
-
 # ===========================================================================
 # Shift clocks
 # ===========================================================================
@@ -69,6 +66,12 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set_output_delay {*}[at_mean_arrival shift_clk$last]  -max 1600 [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}[at_mean_arrival shift_clk$last]  -min 0    [get_ports "scan_out\[$chain\]"]
 }
+
+# scan_en switches in this mode. Its retiming flop on the group 3 clock
+# samples it, and the retimed enable must reach every group by the next
+# group 0 edge, which the group clocks time without an exception.
+set_input_delay  {*}[at_mean_arrival shift_clk3] -max 1600 [get_ports scan_en]
+set_input_delay  {*}[at_mean_arrival shift_clk3] -min 0    [get_ports scan_en]
 
 # ===========================================================================
 # Functional ports

@@ -449,8 +449,8 @@ definitions file delivered with each netlist.
 group 3 edge and the next group 0 edge. It is therefore retimed by one
 unscanned flop on the group 3 shift clock before it is distributed, so a
 change of ``scan_en`` at the port takes effect from the next group 0 edge
-after the group 3 edge that samples it. This retiming is added with scan
-insertion and is not in the RTL yet.
+after the group 3 edge that samples it. The retiming flop is not on a
+chain, and ``test_mode`` at 0 holds its output low.
 
 8. AHB-Lite slave
 =================

@@ -22,11 +22,17 @@ SLVT_LIMIT_PCT      := 28
 # ===========================================================================
 
 # Utilization counts cells, taps and macros over the core. The core is
-# sized from the synthesized area, with the scan flops at their own size
-# and a share for taps and the buffers of repair_design.
+# sized for the routed partition from the synthesized area, with the scan
+# flops at their own size and a share for everything that the back end
+# adds: taps and repair buffers at placement, the clock tree and hold
+# buffers after it. Run Q11 measured 22.5% of the synthesized cell area
+# for all of these together (57.0% routed in a core sized with 15%).
+# At placement the tree and hold buffers are still to come, so the
+# floorplan check allows BACKEND_ROOM_PCT points below the target there.
 CORE_UTILIZATION    := 54
 UTILIZATION_TOL     := 2
-PLACE_GROWTH_PCT    := 15
+BACKEND_ROOM_PCT    := 3
+PLACE_GROWTH_PCT    := 22
 CORE_ASPECT         := 1.275
 CORE_MARGIN         := 1.08
 ROUTING_LAYERS      := M1 M6

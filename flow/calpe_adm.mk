@@ -37,10 +37,10 @@ SLVT_LIMIT_PCT      := 28
 # Scan
 # ===========================================================================
 
-# Synchronizer stages stay plain flops, so no chain starts or ends on one.
-# The enable is the net behind the scan_en port buffer.
-SCAN_EXCLUDE        := *sync.*
-SCAN_NET            := scan_en_buffered*
+# Synchronizer stages and the scan enable's retiming flop stay plain
+# flops, off the chains. The enable is the retimed one.
+SCAN_EXCLUDE        := *sync.* *scan_en_retime*
+SCAN_NET            := scan_en_core*
 
 # ===========================================================================
 # Floorplan

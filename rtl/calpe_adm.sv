@@ -86,6 +86,23 @@ module calpe_adm
   );
 
   // ------------------------------------------------------------------------
+  // Scan enable
+  // ------------------------------------------------------------------------
+
+  // scan_en is retimed on the group 3 shift clock, so a change reaches every
+  // group between the group 3 edge and the next group 0 edge. The flop stays
+  // off the chains, and test_mode gates its output so that functional mode
+  // holds the enable low from the first cycle.
+  logic scan_en_retime;
+  logic scan_en_core;
+
+  always_ff @(posedge group_clk[3]) begin
+    scan_en_retime <= scan_en & test_mode;
+  end
+
+  assign scan_en_core = scan_en_retime & test_mode;
+
+  // ------------------------------------------------------------------------
   // Resets
   // ------------------------------------------------------------------------
 
@@ -372,7 +389,7 @@ module calpe_adm
   adm_quad u_quad0 (
     .clk            (group_clk[0]),
     .rst            (group_rst[0]),
-    .scan_en        (scan_en),
+    .scan_en        (scan_en_core),
     .scan_in        (4'd0),
     .scan_out       (),
     .bc_bitmap      (quad_bc_bitmap[0]),
@@ -398,7 +415,7 @@ module calpe_adm
   adm_quad u_quad1 (
     .clk            (group_clk[0]),
     .rst            (group_rst[0]),
-    .scan_en        (scan_en),
+    .scan_en        (scan_en_core),
     .scan_in        (4'd0),
     .scan_out       (),
     .bc_bitmap      (quad_bc_bitmap[1]),
@@ -424,7 +441,7 @@ module calpe_adm
   adm_quad u_quad2 (
     .clk            (group_clk[1]),
     .rst            (group_rst[1]),
-    .scan_en        (scan_en),
+    .scan_en        (scan_en_core),
     .scan_in        (4'd0),
     .scan_out       (),
     .bc_bitmap      (quad_bc_bitmap[2]),
@@ -450,7 +467,7 @@ module calpe_adm
   adm_quad u_quad3 (
     .clk            (group_clk[1]),
     .rst            (group_rst[1]),
-    .scan_en        (scan_en),
+    .scan_en        (scan_en_core),
     .scan_in        (4'd0),
     .scan_out       (),
     .bc_bitmap      (quad_bc_bitmap[3]),
@@ -476,7 +493,7 @@ module calpe_adm
   adm_quad u_quad4 (
     .clk            (group_clk[2]),
     .rst            (group_rst[2]),
-    .scan_en        (scan_en),
+    .scan_en        (scan_en_core),
     .scan_in        (4'd0),
     .scan_out       (),
     .bc_bitmap      (quad_bc_bitmap[4]),
@@ -502,7 +519,7 @@ module calpe_adm
   adm_quad u_quad5 (
     .clk            (group_clk[2]),
     .rst            (group_rst[2]),
-    .scan_en        (scan_en),
+    .scan_en        (scan_en_core),
     .scan_in        (4'd0),
     .scan_out       (),
     .bc_bitmap      (quad_bc_bitmap[5]),
@@ -528,7 +545,7 @@ module calpe_adm
   adm_quad u_quad6 (
     .clk            (group_clk[3]),
     .rst            (group_rst[3]),
-    .scan_en        (scan_en),
+    .scan_en        (scan_en_core),
     .scan_in        (4'd0),
     .scan_out       (),
     .bc_bitmap      (quad_bc_bitmap[6]),
@@ -554,7 +571,7 @@ module calpe_adm
   adm_quad u_quad7 (
     .clk            (group_clk[3]),
     .rst            (group_rst[3]),
-    .scan_en        (scan_en),
+    .scan_en        (scan_en_core),
     .scan_in        (4'd0),
     .scan_out       (),
     .bc_bitmap      (quad_bc_bitmap[7]),

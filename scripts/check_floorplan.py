@@ -57,15 +57,19 @@ def overlap(first, second):
 # Utilization
 # ===========================================================================
 
-# Cells, taps and macros over the core, within UTILIZATION_TOL points.
+# Cells, taps and macros over the core. The core is sized for the routed
+# partition, so the placed design leaves BACKEND_ROOM_PCT points for the
+# clock tree and hold buffers, and may stand up to UTILIZATION_TOL above.
 used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts())
 utilization = 100.0 * used / (core.dx() * core.dy())
 target = float(settings["CORE_UTILIZATION"])
 tolerance = float(settings["UTILIZATION_TOL"])
+room = float(settings["BACKEND_ROOM_PCT"])
 if target != 54:
     fault(f"CORE_UTILIZATION is {target:g} %, the specification's figure is 54 %")
-if abs(utilization - target) > tolerance:
-    fault(f"utilization {utilization:.1f} % is outside {target:g} +/- {tolerance:g} %")
+if not target - room - tolerance <= utilization <= target + tolerance:
+    fault(f"utilization {utilization:.1f} % is outside {target - room - tolerance:g} to {target + tolerance:g} %")
+print(f"placed utilization {utilization:.1f} %")
 
 # ===========================================================================
 # Macros

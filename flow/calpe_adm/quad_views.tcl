@@ -11,7 +11,12 @@ source flow/common/load.tcl
 set ::timing_view 1
 read_sdc constraints/adm_quad_func.sdc
 source $::env(RC_TCL)
-estimate_parasitics -placement
+if {$::env(QUAD_SPEF) ne ""} {
+    read_spef $::env(QUAD_SPEF)
+    set_propagated_clock [all_clocks]
+} else {
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name adm_quad_$corner -cell_name adm_quad $folder/adm_quad_$corner.lib
 

@@ -6,7 +6,7 @@
 # Partition views
 # ===========================================================================
 
-# Each view of the placed partition is written in a session with one
+# Each view of the partition is written in a session with one
 # corner, because with several corners loaded every view gets the slow
 # clock-to-output. The abstract comes from the slow session.
 QUAD_CORNERS   := slow typical fast
@@ -17,8 +17,19 @@ corner_libs     = $(foreach vt,$(VT_LIST),$(foreach group,AO_$(vt)_$(1)_nldm_211
                   OA_$(vt)_$(1)_nldm_211120 SIMPLE_$(vt)_$(1)_nldm_211120 SEQ_$(vt)_$(1)_nldm_220123, \
                   $(PLATFORM_COPY)/lib/asap7sc7p5t_$(group).lib))
 QUAD_MEMORIES  := fakeregfile_32x46 fakeram_32x46
-QUAD_SOURCE    ?= build/adm_quad/3_place.odb
 QUAD_VIEW_DIR  := build/adm_quad/views
+
+# The top's back end reads views of the routed partition with its
+# extracted parasitics and clock tree. The landing checks, which take the
+# partition only to placement, set QUAD_STAGE to place.
+QUAD_STAGE     ?= final
+ifeq ($(QUAD_STAGE),place)
+QUAD_SOURCE    := build/adm_quad/3_place.odb
+QUAD_SPEF      :=
+else
+QUAD_SOURCE    := build/adm_quad/6_final.odb
+QUAD_SPEF      := build/adm_quad/6_final.spef
+endif
 
 .SECONDEXPANSION:
 .PHONY: quad-views
@@ -30,7 +41,7 @@ $(QUAD_VIEW_DIR)/adm_quad_%.lib: $(QUAD_SOURCE) flow/calpe_adm/quad_views.tcl co
                                  constraints/adm_quad_ports.sdc | $$(call corner_libs,$$(corner_tag_$$*)) \
                                  $(foreach memory,$(QUAD_MEMORIES),$(PLATFORM_COPY)/lib/$(memory).lib)
 	@mkdir -p $(@D) build/adm_quad/logs
-	QUAD_SOURCE=$(QUAD_SOURCE) QUAD_VIEW_DIR=$(@D) QUAD_CORNER=$* \
+	QUAD_SOURCE=$(QUAD_SOURCE) QUAD_SPEF=$(QUAD_SPEF) QUAD_VIEW_DIR=$(@D) QUAD_CORNER=$* \
 	CELL_LIBS="$(call corner_libs,$(corner_tag_$*))" \
 	MACRO_LEFS="$(foreach memory,$(QUAD_MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)" \
 	MACRO_LIBS="$(foreach memory,$(QUAD_MEMORIES),$(PLATFORM_COPY)/lib/$(memory).lib)" \

@@ -11,7 +11,12 @@ define_corners slow fast
 foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
     read_liberty -corner slow $lib
 }
-foreach lib [concat $::env(FAST_CELL_LIBS) $::env(MACRO_LIBS)] {
+# A hardened partition has a view of its own for the fast corner.
+set fast_macro_libs $::env(MACRO_LIBS)
+if {[info exists ::env(FAST_MACRO_LIBS)] && $::env(FAST_MACRO_LIBS) ne ""} {
+    set fast_macro_libs $::env(FAST_MACRO_LIBS)
+}
+foreach lib [concat $::env(FAST_CELL_LIBS) $fast_macro_libs] {
     read_liberty -corner fast $lib
 }
 read_db $input_db
