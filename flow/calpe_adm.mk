@@ -37,9 +37,11 @@ SLVT_LIMIT_PCT      := 28
 # Scan
 # ===========================================================================
 
-# Synchronizer stages and the scan enable's retiming flop stay plain
-# flops, off the chains. The enable is the retimed one.
-SCAN_EXCLUDE        := *sync.* *scan_en_retime*
+# Synchronizer stages, the scan enable's retiming flop and the shift clock
+# dividers stay plain flops, off the chains. The dividers run on core_clk
+# and make the shift clocks, so a chain through them would stop its own
+# clocks. The enable is the retimed one.
+SCAN_EXCLUDE        := *sync.* *scan_en_retime* u_test_clock.*
 SCAN_NET            := scan_en_core*
 
 # ===========================================================================
@@ -118,3 +120,11 @@ COUNTER_MACRO_MW    := 1.6
 PROFILE_MACRO_MW    := 1.0
 PARTITION_CELL_MW   := 10.6
 TOP_CELL_MW         := 5.3
+
+# ===========================================================================
+# Clock trees
+# ===========================================================================
+
+# Groups are balanced with chains of one buffer, about 18 ps each at SS.
+CTS_DELAY_BUFFER    := BUFx4_ASAP7_75t_R
+CTS_DELAY_STEP_PS   := 18

@@ -122,8 +122,9 @@ def main():
 
     # The AHB slave and the configuration engine are held above u_quad0,
     # the spines at a quarter and three quarters of the width, and the
-    # clock dividers and reset synchronizers at the middle beside the clock
-    # pin. The configuration registers that the admission path reads every
+    # clock dividers, reset synchronizers and decision output registers at
+    # the middle beside the clock and decision pins. Left free, the decision
+    # registers followed the charge logic 350 um east of their pins. The configuration registers that the admission path reads every
     # cycle, and the charge and pool logic, are left free. They draw on the
     # middle pins and on every partition, and a region of their own only
     # stretched their paths. Gates carry no unit name after synthesis and
@@ -131,7 +132,7 @@ def main():
     strip = (um(north_base), um(die_height - margin))
     first = partitions[0].getBBox()
     regions = {
-        "clock": (span(die_width / 2, setting("CLOCK_SPAN"), um), ("u_test_clock.", "u_core_reset.")),
+        "clock": (span(die_width / 2, setting("CLOCK_SPAN"), um), ("u_test_clock.", "u_core_reset.", "u_charge.dec_")),
         "west": ((um(margin), first.xMax()),
                  ("u_ahb.", "u_fabric_reset.", "u_cfg.wdata_q", "u_cfg.rsp_rdata", "u_cfg.addr_q", "u_cfg.op_q",
                   "u_cfg.state", "u_cfg.u_req_sync", "u_cfg.ack", "u_cfg.busy", "u_cfg.down")),

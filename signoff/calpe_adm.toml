@@ -108,11 +108,21 @@ lib  = { slow = "build/adm_quad/views/adm_quad_slow.lib", typical = "build/adm_q
 # Scan
 # ===========================================================================
 
+# The retimed enable reaches the scan flops through a gate on test_mode, so
+# functional mode holds both ports low. The chains also rewire the
+# partitions' scan inputs, which the RTL ties low.
 [[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*", "u_quad*/scan_in*"]
 stage  = "layout"
 reason = "scan flops are stitched after placement, so the chains exist only in the final netlist"
+
+# Each chain passes from a group to the next later group through a lockup
+# latch on the launching group's clock.
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches between shift groups"
 
 # ===========================================================================
 # Power
