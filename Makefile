@@ -224,15 +224,16 @@ CTS_BUFFERS     ?= BUFx4_ASAP7_75t_$(PRIMARY_TAG) BUFx8_ASAP7_75t_$(PRIMARY_TAG)
 CTS_GATE_LEVELS ?= 2
 CTS_GATE_CELL   ?= ICGx4_ASAP7_75t_R
 HOLD_MARGIN     ?= 15
+ECO_SETUP_MARGIN ?= 5
 ROUTE_ADJUST    ?= 0.25
 FILL_CELLS      ?= $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
 GDS_FILES       := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 KLAYOUT_TECH    := $(PLATFORM_COPY)/klayout.lyt
 
 export FAST_CELL_LIBS SCAN_SEGMENTS SCAN_BAND CLOCK_PORT CLOCK_LAYERS CTS_ROOT_BUFFER CTS_BUFFERS CTS_GATE_LEVELS CTS_GATE_CELL
-export HOLD_MARGIN ROUTE_ADJUST FILL_CELLS
+export HOLD_MARGIN ROUTE_ADJUST FILL_CELLS ECO_SETUP_MARGIN
 
-.PHONY: stitch cts global-route route finish gds scandef backend
+.PHONY: stitch cts global-route route eco finish gds scandef backend
 
 # The top has stitching and clock tree stages of its own (flow/calpe_adm).
 ifneq ($(DESIGN),calpe_adm)
@@ -271,10 +272,20 @@ $(STAMP_DIR)/route.sha: | $(STAGE_DIR)/5_1_grt.odb
 $(STAGE_DIR)/5_route.odb: $(STAMP_DIR)/route.sha
 	$(BACKEND) flow/common/route.tcl 2>&1 | tee $(LOG_DIR)/5_2_route.log
 
+# Timing ECO on extracted parasitics
+INPUTS_eco := $(STAGE_DIR)/5_route.odb flow/common/eco.tcl scripts/apply_swaps.py $(BACKEND_INPUTS)
+VARS_eco   := ECO_SETUP_MARGIN
+$(STAMP_DIR)/eco.sha: | $(STAGE_DIR)/5_route.odb
+
+$(STAGE_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.sha
+	$(BACKEND) flow/common/eco.tcl 2>&1 | tee $(LOG_DIR)/5_3_eco.log
+	$(ODB_PYTHON) scripts/apply_swaps.py $(STAGE_DIR)/5_route.odb $(STAGE_DIR)/5_3_eco_swaps.txt $@ \
+	    2>&1 | tee -a $(LOG_DIR)/5_3_eco.log
+
 # Fill, final database and netlist
-INPUTS_finish := $(STAGE_DIR)/5_route.odb flow/common/finish.tcl $(BACKEND_INPUTS)
+INPUTS_finish := $(STAGE_DIR)/5_3_eco.odb flow/common/finish.tcl $(BACKEND_INPUTS)
 VARS_finish   := FILL_CELLS
-$(STAMP_DIR)/finish.sha: | $(STAGE_DIR)/5_route.odb
+$(STAMP_DIR)/finish.sha: | $(STAGE_DIR)/5_3_eco.odb
 
 $(STAGE_DIR)/6_final.odb: $(STAMP_DIR)/finish.sha
 	$(BACKEND) flow/common/finish.tcl 2>&1 | tee $(LOG_DIR)/6_final.log
@@ -306,9 +317,15 @@ stitch: $(STAGE_DIR)/4_1_scan.odb
 cts: $(STAGE_DIR)/4_cts.odb
 global-route: $(STAGE_DIR)/5_1_grt.odb
 route: $(STAGE_DIR)/5_route.odb
+eco: $(STAGE_DIR)/5_3_eco.odb
 finish: $(STAGE_DIR)/6_final.odb
 gds: $(STAGE_DIR)/6_final.gds
 scandef: $(STAGE_DIR)/$(DESIGN).scandef
 backend: gds scandef
 
 -include flow/calpe_adm/backend.mk
+
+# A Tcl script of one's own in the flow's environment, for inspection
+.PHONY: run-tcl
+run-tcl:
+	$(OPENROAD) $(TCL)

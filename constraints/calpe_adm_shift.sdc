@@ -56,11 +56,11 @@ set_load 5 [all_outputs]
 # Scan ports (group clocks, west edge)
 # ===========================================================================
 
-# Chain c starts in the top segment of group c/4 and ends in a partition
-# segment of the next group, as the scan stitching orders it.
+# Chain c starts with top flops of group c/4 and ends with top flops of
+# the paired group (0 with 1, 2 with 3), as the scan stitching orders it.
 for {set chain 0} {$chain < 16} {incr chain} {
     set first [expr {$chain / 4}]
-    set last  [expr {($first + 1) % 4}]
+    set last  [expr {$first ^ 1}]
     set_input_delay  {*}[at_mean_arrival shift_clk$first] -max 1600 [get_ports "scan_in\[$chain\]"]
     set_input_delay  {*}[at_mean_arrival shift_clk$first] -min 0    [get_ports "scan_in\[$chain\]"]
     set_output_delay {*}[at_mean_arrival shift_clk$last]  -max 1600 [get_ports "scan_out\[$chain\]"]

@@ -125,6 +125,9 @@ TOP_CELL_MW         := 5.3
 # Clock trees
 # ===========================================================================
 
-# Groups are balanced with chains of one buffer, about 18 ps each at SS.
+# Trunks from the group muxes at the middle to each group's tree have a
+# repeater every 80 um. Groups are balanced with chains of one buffer,
+# about 30 ps each at SS with its wire.
+CTS_TRUNK_STEP      := 80
 CTS_DELAY_BUFFER    := BUFx4_ASAP7_75t_R
-CTS_DELAY_STEP_PS   := 18
+CTS_DELAY_STEP_PS   := 30

@@ -60,31 +60,32 @@ segment_bits = [bits.get(k, 0) for k in range(segments)]
 # ===========================================================================
 
 # Chain c = 4g + j starts with top flops of group g, passes segment j of
-# u_quad{2g}, a lockup latch where the next group is later, and segment j
-# of u_quad{2g+3} (modulo 8), and ends with top flops of group g+1. Group
-# 3 passes to group 0, an earlier group, without a latch.
+# one partition of group g and segment j of one partition of the paired
+# group g^1, and ends with top flops of that group. Groups 0 and 1 pair
+# over u_quad0 to u_quad3, and groups 2 and 3 over u_quad4 to u_quad7, so
+# every hop between partitions spans two partitions at most. A chain from
+# an even group passes to the next later group through a lockup latch,
+# and one from an odd group passes to the earlier group directly. Pairing
+# group 3 with group 0 instead put a 500 um hop on the chains, which the
+# functional timing of the scan inputs at 800 ps could not carry.
+
+
+def next_group(group):
+    return group ^ 1
 
 
 def first_partition(group):
-    return 2 * group
+    return 2 * group if group % 2 == 0 else 2 * group + 1
 
 
 def second_partition(group):
-    return 2 * ((group + 1) % groups) + 1
+    return 2 * group + 2 if group % 2 == 0 else 2 * group - 1
 
 
-# Each group's flops are split between the chains that start there and
-# those that end there, so that every chain holds an equal share of the top
-# flops. share[g] is the number at the start of the chains of group g.
+# Each group's flops are split in halves, west half at the start of the
+# chains that start there and east half at the end of those that end
+# there, so every chain of a pair holds the same number of top flops.
 counts = [len(flops[group]) for group in range(groups)]
-per_chain = sum(counts) / chains
-offsets = [0.0]
-for group in range(1, groups):
-    offsets.append(offsets[-1] + counts[group] / segments - per_chain)
-start = -min(offsets) + (per_chain - (max(offsets) - min(offsets))) / 2
-if max(offsets) - min(offsets) > per_chain:
-    print("stitch_top_scan: the groups' top flops cannot be balanced exactly")
-share = [max(0, min(counts[group], round(segments * (start + offsets[group])))) for group in range(groups)]
 
 
 def split(members, parts):
@@ -94,11 +95,11 @@ def split(members, parts):
 heads, tails = {}, {}
 for group in range(groups):
     members = sorted(flops[group], key=lambda inst: center(inst))
-    first, last = members[:share[group]], members[share[group]:]
-    for j, part in enumerate(split(first, segments)):
+    half = len(members) // 2
+    for j, part in enumerate(split(members[:half], segments)):
         heads[segments * group + j] = part
-    for j, part in enumerate(split(last, segments)):
-        tails[segments * ((group - 1) % groups) + j] = part
+    for j, part in enumerate(split(members[half:], segments)):
+        tails[segments * next_group(group) + j] = part
 
 # ===========================================================================
 # Ties of the RTL
@@ -222,7 +223,7 @@ for chain in range(chains):
     previous = enter(first, j, previous)
 
     # Lockup latch beside the first partition's output pin, on its clock
-    if group + 1 < groups:
+    if next_group(group) > group:
         latched = new_net(f"scan_lockup_{chain}_q")
         x, y = pin_center(first.findITerm(f"scan_out[{j}]"))
         latch = add_cell(latch_master, f"scan_lockup_{chain}",
@@ -258,9 +259,9 @@ for chain in range(chains):
     group, j = divmod(chain, segments)
     length = len(heads[chain]) + len(tails[chain]) + 2 * segment_bits[j]
     lengths.append(length)
-    print(f"chain {chain:2}: group {group} to {(group + 1) % groups}, {len(heads[chain]):4} + {len(tails[chain]):4} "
+    print(f"chain {chain:2}: group {group} to {next_group(group)}, {len(heads[chain]):4} + {len(tails[chain]):4} "
           f"top flops, u_quad{first_partition(group)}/{j} and u_quad{second_partition(group)}/{j}, "
-          f"{'lockup' if group + 1 < groups else 'no lockup'}, {length} bits")
+          f"{'lockup' if next_group(group) > group else 'no lockup'}, {length} bits")
 print(f"top flops by group: {counts}, {sum(counts)} in all, {len(latches)} lockup latches")
 if segment_bits[0]:
     print(f"chain lengths {min(lengths)} to {max(lengths)}")

@@ -139,10 +139,29 @@ def main():
         "spine_west": (span(die_width / 4, setting("SPINE_SPAN"), um), ("u_spine_west.",)),
         "spine_east": (span(3 * die_width / 4, setting("SPINE_SPAN"), um), ("u_spine_east.",)),
     }
+    # The release ports' reset synchronizers stand in the south strip
+    # under their partitions, beside the ports that they close. Synthesis
+    # merges the equal ones of a group's two partitions. Left free, the one
+    # of u_quad7 went to the reset pin at the middle, 370 um from its port,
+    # and rel7_ready missed its budget by 77 ps. The core's own synchronizer
+    # runs on group 2 and is merged with that group's pair when it has no
+    # flops of its own left, so that pair stays free between the middle
+    # outputs that it also gates and the release ports.
+    heights = {name: strip for name in regions}
+    core_merged = not any(inst.getName().startswith("u_core_reset.release") for inst in block.getInsts())
+    for group in range(len(partitions) // 2):
+        if group == 2 and core_merged:
+            continue
+        west_box, east_box = partitions[2 * group].getBBox(), partitions[2 * group + 1].getBBox()
+        name = f"release_{group}"
+        regions[name] = ((west_box.xMin(), east_box.xMax()),
+                         tuple(f"g_rel_reset\\[{index}\\]." for index in (2 * group, 2 * group + 1)))
+        heights[name] = (um(margin), um(south))
+
     for name, ((left, right), prefixes) in regions.items():
         region = odb.dbRegion_create(block, name)
         region.setRegionType("INCLUSIVE")
-        odb.dbBox_create(region, left, strip[0], right, strip[1])
+        odb.dbBox_create(region, left, heights[name][0], right, heights[name][1])
         group = odb.dbGroup_create(region, name)
         members = [inst for inst in block.getInsts()
                    if inst.getName().startswith(prefixes) and inst.getGroup() is None]

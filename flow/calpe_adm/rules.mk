@@ -56,7 +56,9 @@ ifeq ($(DESIGN),calpe_adm)
 # The partition is the top's only macro.
 MACRO_LEFS    = $(QUAD_LEF)
 MACRO_LIBS    = $(QUAD_LIB)
-INPUTS_synth += $(QUAD_LIB)
+# Synthesis reads the view for the partition's ports alone, so its RTL
+# ports decide a new run, not the view's timing.
+INPUTS_synth += rtl/adm_quad.sv
 $(STAMP_DIR)/synth.sha: | $(QUAD_LIB) $(QUAD_LEF)
 
 TOP_LOAD_INPUTS := flow/common/load.tcl $(CELL_LIBS) $(QUAD_LEF) $(QUAD_LIB)

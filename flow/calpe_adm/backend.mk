@@ -1,0 +1,51 @@
+# ---------------------------------------------------------------------------
+# backend.mk  Top-level scan stitching, clock tree and scan definitions
+# ---------------------------------------------------------------------------
+
+ifeq ($(DESIGN),calpe_adm)
+
+# ===========================================================================
+# Settings
+# ===========================================================================
+
+LOCKUP_CELL     := DLLx1_ASAP7_75t_R
+QUAD_SCANDEF    := build/adm_quad/adm_quad.scandef
+QUAD_GDS        := build/adm_quad/6_final.gds
+FAST_MACRO_LIBS := $(QUAD_VIEW_DIR)/adm_quad_fast.lib
+GDS_FILES       += $(QUAD_GDS)
+
+export LOCKUP_CELL QUAD_SCANDEF FAST_MACRO_LIBS CTS_DELAY_BUFFER CTS_DELAY_STEP_PS CTS_TRUNK_STEP
+
+# ===========================================================================
+# Scan chains
+# ===========================================================================
+
+INPUTS_top_stitch := $(STAGE_DIR)/3_placed.odb scripts/stitch_top_scan.py scripts/scan_groups.py $(QUAD_SCANDEF)
+VARS_top_stitch   := PARTITION LOCKUP_CELL DRIVER_CELL
+$(STAMP_DIR)/top_stitch.sha: | $(STAGE_DIR)/3_placed.odb
+
+$(STAGE_DIR)/4_1_scan.odb: $(STAMP_DIR)/top_stitch.sha
+	$(ODB_PYTHON) scripts/stitch_top_scan.py $(STAGE_DIR)/3_placed.odb $@ 2>&1 | tee $(LOG_DIR)/4_1_scan.log
+
+# ===========================================================================
+# Clock trees
+# ===========================================================================
+
+INPUTS_top_cts := $(STAGE_DIR)/4_1_scan.odb flow/calpe_adm/cts.tcl $(BACKEND_INPUTS) $(FAST_MACRO_LIBS)
+VARS_top_cts   := CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER CTS_DELAY_STEP_PS CTS_TRUNK_STEP HOLD_MARGIN CLOCK_LAYERS SIGNAL_LAYERS SDC_FILE DONT_USE
+$(STAMP_DIR)/top_cts.sha: | $(STAGE_DIR)/4_1_scan.odb $(FAST_CELL_LIBS)
+
+$(STAGE_DIR)/4_cts.odb: $(STAMP_DIR)/top_cts.sha
+	$(BACKEND) flow/calpe_adm/cts.tcl 2>&1 | tee $(LOG_DIR)/4_cts.log
+
+# ===========================================================================
+# GDS and scan definitions
+# ===========================================================================
+
+$(STAGE_DIR)/6_final.gds: $(QUAD_GDS)
+
+$(STAGE_DIR)/$(DESIGN).scandef: $(STAGE_DIR)/6_final.odb scripts/write_top_scandef.py scripts/scan_groups.py \
+                                $(QUAD_SCANDEF)
+	$(ODB_PYTHON) scripts/write_top_scandef.py $< $@ 2>&1 | tee $(LOG_DIR)/6_scandef.log
+
+endif
