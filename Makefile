@@ -324,6 +324,9 @@ scandef: $(STAGE_DIR)/$(DESIGN).scandef
 backend: gds scandef
 
 -include flow/calpe_adm/backend.mk
+include flow/own_checks.mk
+include flow/scan_sim.mk
+include flow/signoff.mk
 
 # A Tcl script of one's own in the flow's environment, for inspection
 .PHONY: run-tcl

@@ -323,6 +323,33 @@ lockup latch on the launching clock, or to an earlier group without a latch.
 Timing analysis sees a missing latch as a valid path, so only the scan shift
 simulation with the four phased clocks can find one.
 
+5.3 Scan chains
+---------------
+
+Each partition has four segments of 1,333 flops. Chain c = 4g + j starts
+with top flops of group g, passes segment j of one partition of group g and
+segment j of one partition of the paired group, and ends with top flops of
+that group. Groups 0 and 1 are paired over ``u_quad0`` to ``u_quad3``, and
+groups 2 and 3 over ``u_quad4`` to ``u_quad7``, so that no hop between
+partitions spans more than two partitions. The table gives the partitions
+of each kind of chain.
+
+============ ================ ================ ===================
+Chains       First segment    Second segment   Crossing
+============ ================ ================ ===================
+0 to 3       ``u_quad0``      ``u_quad2``      0 to 1, lockup latch
+4 to 7       ``u_quad3``      ``u_quad1``      1 to 0, none
+8 to 11      ``u_quad4``      ``u_quad6``      2 to 3, lockup latch
+12 to 15     ``u_quad7``      ``u_quad5``      3 to 2, none
+============ ================ ================ ===================
+
+Half of each group's top flops, the western half, start the chains of that
+group, and the other half end the chains that end there. Chains of one pair
+are then equal within a flop. The pairs differ by the difference in their
+top flops, which is 1.3% of a chain on the placed top. A first pairing of
+group 3 with group 0 put a 500 um hop on four chains, which missed the
+functional timing of the partitions' scan inputs at 800 ps by 247 ps.
+
 6. Power grid
 =============
 

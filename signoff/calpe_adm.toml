@@ -2,7 +2,7 @@
 # calpe_adm.toml  Sign-off configuration of the top level
 # ---------------------------------------------------------------------------
 
-include  = "signoff/calpe_adm.limits.toml"
+include  = ["signoff/calpe_adm.limits.toml", "signoff/calpe_adm.sources.toml"]
 design   = "design.json"
 patience = 4
 

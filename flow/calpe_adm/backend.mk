@@ -48,4 +48,22 @@ $(STAGE_DIR)/$(DESIGN).scandef: $(STAGE_DIR)/6_final.odb scripts/write_top_scand
                                 $(QUAD_SCANDEF)
 	$(ODB_PYTHON) scripts/write_top_scandef.py $< $@ 2>&1 | tee $(LOG_DIR)/6_scandef.log
 
+# ===========================================================================
+# Bumps and planted faults
+# ===========================================================================
+
+# The bump feed points of the routed top. sign-off reads the committed copy,
+# signoff/calpe_adm.sources.toml, which must equal this one.
+.PHONY: top-bumps top-scandef-plant slvt-share-plant
+top-bumps: $(STAGE_DIR)/6_final.odb scripts/top_bumps.py
+	$(ODB_PYTHON) scripts/top_bumps.py $< $(STAGE_DIR)/bumps 2>&1 | tee $(LOG_DIR)/bumps.log
+
+# Each passes only when its check fails on the planted fault: one lockup
+# latch taken out of its chain, and an SLVT limit below the design's share.
+top-scandef-plant: $(STAGE_DIR)/6_final.odb
+	! $(ODB_PYTHON) scripts/write_top_scandef.py --plant $< $(STAGE_DIR)/plant.scandef
+
+slvt-share-plant: $(STAGE_DIR)/6_final.odb
+	! $(ODB_PYTHON) scripts/slvt_share.py --partition build/adm_quad/6_final.odb --top $< --limit 5
+
 endif

@@ -1,0 +1,54 @@
+# ---------------------------------------------------------------------------
+# signoff.mk  Both levels from a clean checkout to sign-off
+# ---------------------------------------------------------------------------
+
+SIGNOFF_DIR     := build/signoff
+SIGNOFF_SUMMARY := $(SIGNOFF_DIR)/summary.txt
+SIGNOFF_RUN_JOBS ?= 8
+STEP            := scripts/run_step.sh $(SIGNOFF_SUMMARY)
+
+.PHONY: signoff signoff-build signoff-checks
+
+# ===========================================================================
+# Build
+# ===========================================================================
+
+# The partition goes first, and the top reads its routed views.
+signoff-build:
+	$(MAKE) DESIGN=adm_quad backend
+	$(MAKE) DESIGN=calpe_adm quad-views
+	$(MAKE) DESIGN=calpe_adm backend
+	$(MAKE) DESIGN=calpe_adm top-bumps
+
+# ===========================================================================
+# Sign-off and the project's own checks
+# ===========================================================================
+
+# Every step runs, whatever an earlier one gave, and the summary lists
+# each with its result. The target fails when any step failed.
+signoff-checks:
+	@mkdir -p $(SIGNOFF_DIR)
+	@rm -f $(SIGNOFF_SUMMARY)
+	$(STEP) signoff-adm_quad signoff run signoff/adm_quad.toml -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_DIR)/adm_quad
+	$(STEP) signoff-calpe_adm signoff run signoff/calpe_adm.toml -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_DIR)/calpe_adm
+	$(STEP) bump-sources cmp build/calpe_adm/bumps/power_sources.toml signoff/calpe_adm.sources.toml
+	$(STEP) flat-timing $(MAKE) DESIGN=calpe_adm flat-timing
+	$(STEP) shift-groups $(MAKE) DESIGN=calpe_adm shift-groups
+	$(STEP) check-routed $(MAKE) DESIGN=calpe_adm check-routed
+	$(STEP) slvt-share $(ODB_PYTHON) scripts/slvt_share.py --partition build/adm_quad/6_final.odb \
+	    --top build/calpe_adm/6_final.odb
+	$(STEP) four-state $(PYTHON) scripts/four_state_check.py
+	$(STEP) scan-sim-quad $(MAKE) scan-sim-quad
+	$(STEP) scan-sim-top $(MAKE) scan-sim-top
+	$(STEP) top-scandef-rules $(MAKE) DESIGN=calpe_adm build/calpe_adm/calpe_adm.scandef
+	@echo "Self-tests: each check must fail on its planted fault"
+	$(STEP) own-checks-selftest $(MAKE) DESIGN=calpe_adm own-checks-selftest
+	$(STEP) scan-sim-plant $(MAKE) scan-sim-plant
+	$(STEP) four-state-plant $(PYTHON) scripts/four_state_check.py --plant
+	$(STEP) top-scandef-plant $(MAKE) DESIGN=calpe_adm top-scandef-plant
+	$(STEP) slvt-share-plant $(MAKE) DESIGN=calpe_adm slvt-share-plant
+	@cat $(SIGNOFF_SUMMARY)
+	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
+
+signoff: signoff-build
+	$(MAKE) signoff-checks
