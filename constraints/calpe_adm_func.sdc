@@ -71,6 +71,24 @@ set_output_delay {*}$fabric -max 1250 $ahb_outputs
 set_output_delay {*}$fabric -min 0    $ahb_outputs
 
 # ===========================================================================
+# Scan data
+# ===========================================================================
+
+# test_mode at 0 holds the retimed scan enable low through its gate, so
+# every scan mux passes D and no scan input can change a register. Sign-off's
+# equivalence check compares the netlist with the RTL under exactly this
+# case. Setup into the scan inputs of the top's flops and of the partitions
+# is therefore false here, and shift mode times it. Hold stays checked, so
+# that repair in this mode also covers hold between flops of one group,
+# which shift on the same edge. The scan flops and chains exist from scan
+# insertion after global placement on.
+set scan_inputs [get_pins -quiet -hierarchical */SI]
+if {[llength $scan_inputs] > 0} {
+    set_false_path -setup -to $scan_inputs
+    set_false_path -setup -to [get_pins u_quad*/scan_in*]
+}
+
+# ===========================================================================
 # Fabric and core crossing
 # ===========================================================================
 

@@ -85,8 +85,10 @@ the later changes (rows B1 to B5), with its fix and the run that covers it.
      - A chain crossing to the next group without its lockup latch passes
        timing and loses a bit per shift
      - Serious
-     - Crossing rule checked by simulation with the four phased clocks
-     - Scan shift simulation (planned)
+     - Crossing rule checked by simulation with the four phased clocks, and
+       by the top's scan definitions writer
+     - Scan shift simulation, which fails with one lockup latch removed, and
+       ``write_top_scandef.py --plant``
    * - A10
      - Random profiles at power-up admit copies outside the shared pool
      - Minor
@@ -119,9 +121,13 @@ the later changes (rows B1 to B5), with its fix and the run that covers it.
        cycles
      - Serious
      - ``scan_en`` retimed through one unscanned flop on the group 3 shift
-       clock, so every group sees the change between 4.8 and 6.4 ns. Not
-       built yet, since scan is inserted after placement
-     - Scan shift simulation (planned)
+       clock and gated by ``test_mode``, so every group sees the change
+       between 4.8 and 6.4 ns (Interface 7). Shift mode times the retimed
+       enable against every group clock
+     - The scan shift simulation checks at gate level that the partitions'
+       ``scan_en`` pins change exactly once, at the group 3 edge, and stay
+       low in functional mode, and fails with the flop moved to group 1. The
+       RTL testbench has no such check, because the enable shows at no port
    * - B3
      - The scan ports have no shift clock or phase at the boundary
      - Serious

@@ -11,7 +11,22 @@ if {[info exists ::env(CTS_INPUT)]} {
 source flow/common/corners.tcl
 source flow/common/slack.tcl
 
-# The scan port buffers and lockup latches stand where they were put.
+# The scan port buffers and lockup latches stand where they were put, and
+# the chains' long hops get buffers. The port buffers are free for this
+# pass, since repair stops with RSZ-3006 where a load is dont_touch.
+detailed_placement -max_displacement {400 200}
+estimate_parasitics -placement
+set port_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend port_buffers $inst
+        $inst setDoNotTouch 0
+    }
+}
+repair_design
+foreach inst $port_buffers {
+    $inst setDoNotTouch 1
+}
 detailed_placement -max_displacement {400 200}
 
 # ===========================================================================

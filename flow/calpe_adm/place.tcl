@@ -15,6 +15,15 @@ source flow/common/timing.tcl
 estimate_parasitics -placement
 repair_design
 
+# The retimed scan enable is constant under the functional case, so the
+# pass above left its 1,575 loads on one unbuffered net. A second pass with
+# test mode on buffers it.
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 1 [get_ports test_mode]
+repair_design
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 0 [get_ports test_mode]
+
 # The global placer sees no rows and may leave a cell in a channel, up to
 # half a partition's height from the nearest row, so the legaliser may move
 # cells further than its default.
