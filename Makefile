@@ -256,13 +256,15 @@ $(STAGE_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sha
 
 endif
 
-# Global route
+# Global route (the top has its own)
+ifneq ($(DESIGN),calpe_adm)
 INPUTS_grt := $(STAGE_DIR)/4_cts.odb flow/common/global_route.tcl $(BACKEND_INPUTS)
 VARS_grt   := HOLD_MARGIN ROUTE_ADJUST CLOCK_LAYERS SIGNAL_LAYERS SDC_FILE
 $(STAMP_DIR)/grt.sha: | $(STAGE_DIR)/4_cts.odb
 
 $(STAGE_DIR)/5_1_grt.odb: $(STAMP_DIR)/grt.sha
 	$(BACKEND) flow/common/global_route.tcl 2>&1 | tee $(LOG_DIR)/5_1_grt.log
+endif
 
 # Detailed route
 INPUTS_route := $(STAGE_DIR)/5_1_grt.odb flow/common/route.tcl $(BACKEND_INPUTS)

@@ -17,8 +17,11 @@ typical-only macros and 25 ps of setup uncertainty, from ideal clocks and
 placement parasitics. Cells are standard cells without taps, fill and decap.
 Routed runs give slack after extraction at SS and FF together, and hold is
 the worse of the two corners. Global-route overflow and the router's DRC
-count were 0 in run Q10. Earlier runs stopped at placement. For the top, cells are its own standard cells and
-utilization is not given, since the partitions fill most of the core.
+count were 0 in runs Q10 to Q12, and earlier partition runs stopped at
+placement. Run T4 stopped at global route with 34,325 overflows, and its
+slack there is read on the global routes' parasitics. For the top, cells
+are its own standard cells and utilization is not given, since the
+partitions fill most of the core.
 
 .. list-table::
    :header-rows: 1
@@ -134,6 +137,16 @@ utilization is not given, since the partitions fill most of the core.
      - 57.0
      - Configuration request budget and macro straps; sign-off passes every
        check of the design, see the record of run Q11
+   * - Q12
+     - cf62371
+     - routed, GDS
+     - +1.5
+     - 0
+     - +7.0
+     - 30,247
+     - 54.5
+     - Core sized for the routed partition and a threshold-voltage ECO;
+       sign-off passes every check, see the record of run Q12
    * - T1
      - 309ef4e
      - placement
@@ -161,3 +174,13 @@ utilization is not given, since the partitions fill most of the core.
      - 8,288
      - n/a
      - Scan flops swapped after global placement
+   * - T4
+     - cf62371
+     - global route
+     - -443.3
+     - -12,909
+     - -104.1
+     - 10,892
+     - n/a
+     - Scan chains, clock trees and group balance; global route kept 34,325
+       overflows in the north strip and was stopped, see the record of run T4

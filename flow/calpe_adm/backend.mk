@@ -39,6 +39,17 @@ $(STAGE_DIR)/4_cts.odb: $(STAMP_DIR)/top_cts.sha
 	$(BACKEND) flow/calpe_adm/cts.tcl 2>&1 | tee $(LOG_DIR)/4_cts.log
 
 # ===========================================================================
+# Global route
+# ===========================================================================
+
+INPUTS_grt := $(STAGE_DIR)/4_cts.odb flow/calpe_adm/global_route.tcl $(BACKEND_INPUTS)
+VARS_grt   := HOLD_MARGIN ROUTE_ADJUST CLOCK_LAYERS SIGNAL_LAYERS SDC_FILE
+$(STAMP_DIR)/grt.sha: | $(STAGE_DIR)/4_cts.odb
+
+$(STAGE_DIR)/5_1_grt.odb: $(STAMP_DIR)/grt.sha
+	$(BACKEND) flow/calpe_adm/global_route.tcl 2>&1 | tee $(LOG_DIR)/5_1_grt.log
+
+# ===========================================================================
 # GDS and scan definitions
 # ===========================================================================
 

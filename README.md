@@ -13,72 +13,80 @@ SRAM macros.
 
 ![Placed top level: eight partitions under the north strip](doc/images/calpe_adm_placed.png)
 
-The picture is the placed top level of run T3, drawn by
-`scripts/draw_layout.py` (`make DESIGN=calpe_adm top-picture`).
+The picture is the top level of run T4 after its clock trees, drawn by
+`scripts/draw_layout.py` from `build/calpe_adm/4_cts.odb`. The top cells crowd the west half of the north strip, where global routing overflows.
 
 ## Status
 
-The design is **not signed off**. The partition `adm_quad` is stitched,
-clock-tree built, routed and streamed to GDS, and its full `signoff` run in
-`func` and `shift` modes gives **SIGNOFF PASS** (28 checks, run Q11). Its
-routed utilization of 57.0% is still above the 54% target. The top level
-is synthesized and placed with scan flops at 1.25 GHz. Its scan chains,
-clock tree, routing and full `signoff` run are open, so the design as a
-whole is not signed off.
+The design is **not signed off**. The partition `adm_quad` is routed,
+streamed to GDS and signed off at its own level: its full `signoff` run in
+`func` and `shift` modes gives **SIGNOFF PASS** (27 checks, run Q12). The
+top level is placed, its sixteen scan chains are stitched and its clock
+trees are built, but global routing left 34,325 overflows in the north
+strip (run T4), so the top has no routed database, no GDS and no full
+sign-off. Its sign-off run fails every check that needs the final
+database, and each such check stands in `signoff/pending`.
 
 The table gives each target of the specification against the measured
-result. Figures come from the runs named in each row, listed with their commits in
-`runs/runs.rst`, and from the testbench at the same commit.
+result. Figures come from the runs named in each row, listed with their
+commits in `runs/runs.rst`, and from the testbench at the same commit
+(run Q12 at commit cf62371, run T4 at commit cf62371 with the scripts of
+this README's commit).
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Throughput | 1000 descriptors per 1000 cycles | 1000 | bench `test=workload` | met |
 | Decision latency | 12 cycles | 8 | bench `test=workload` | met |
-| Setup, `func`, placed partition (SS, 5% OCV) | no worse than -40 ps at placement | WNS -2.9 ps | run Q9 | met at placement |
-| Setup, `func`, placed top (SS, 5% OCV) | no worse than -40 ps at placement | WNS +0.1 ps | run T3 | met at placement |
-| Setup and hold, `func` and `shift`, routed partition, all corners | no negative slack | setup +2.7 ps (func, SS), hold +2.7 ps (FF) | sign-off run of Q11 | met |
-| Setup and hold, routed top | no negative slack | not run | | open |
-| Partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 28 checks | sign-off run of Q11 | met |
-| SLVT share | 28% of cells | 9.6% partition, 6.5% top (placed) | runs Q9, T3 | met at placement |
-| Partition utilization | 54% | 53.3% placed, 57.0% routed | runs Q9, Q11 | open after routing |
-| Channels between partitions | 12 um | 10.368 um | run T3 | met |
-| Static IR drop, top share | 1.8% | 1.05% VDD, 1.20% VSS (early estimate, estimated power) | run T3 | estimate |
-| Static IR drop, partition share | 0.6% | 0.53% | sign-off run of Q11 | met |
-| Shift groups | 30% of scan flops, offsets 1.6 ns within 100 ps | not run | | open |
-| Instances as placed | 26,600 per partition, 8,300 top (corrected plan) | 26,575 and 8,288 | runs Q9, T3 | met |
+| Setup and hold, `func` and `shift`, routed partition, all corners | no negative slack | setup +1.5 ps (func, SS), hold +7.0 ps (FF) | sign-off of run Q12 | met |
+| Partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks | sign-off of run Q12 | met |
+| Partition utilization | 54% | 50.8% placed, 54.5% routed | run Q12 | met |
+| Static IR drop, partition share | 0.6% | passes sign-off's bar | sign-off of run Q12 | met |
+| Setup and hold, top | no negative slack | -8.7 ps after the clock trees (estimated parasitics); -443 ps on the congested global routes | run T4 | open |
+| Top routing, GDS and sign-off | SIGNOFF PASS | global route overflow 34,325; sign-off of the top fails every check that needs the final database | run T4 | open |
+| Shift-group shares | 30% of scan flops | 25.0%, 24.7%, 25.6%, 24.7% (flop counts of the stitched top) | run T4 | met, script not run |
+| Shift-group window | every sink within 40 ps of one insertion delay | spread of 42 to 166 ps within groups at SS on estimated parasitics | run T4 (clock tree stage's report) | open, script not run |
+| SLVT share | 28% of cells | 10.8% partition, 6.5% top | runs Q12, T4 | met at both levels |
+| Channels between partitions | 12 um | 10.368 um | run T4 | met |
+| Static IR drop, top share | 1.8% | not run on a routed top | | open |
+| Instances | 26,600 per partition, 8,300 top (corrected plan) | 26,749 and 8,409 placed | runs Q12, T4 | met |
 
 ## What is closed and what is open
 
 Closed:
 - Specification (`doc/interface.rst`, `doc/microarchitecture.rst`,
   `doc/plan.rst`) and the review table (`doc/design_review.rst`).
-- Reference model (`model/`) with its tests, including the charge function
-  over every size and survivor count.
-- RTL of every unit, at full size with 64 macros (`rtl/`).
+- Reference model (`model/`) with its tests.
+- RTL of every unit, at full size with 64 macros (`rtl/`), frozen at commit
+  3ee3599 with the outline derived from the measured area
+  (`runs/rtl-freeze.rst`).
 - Self-checking testbench (`tb/`) with ten runs; sign-off's design, bench,
   coverage and mutation checks pass at both levels.
-- Constraints for `func` and `shift` at both levels (`constraints/`), and
-  sign-off's early checks pass on the placed partition and the synthesized
-  top.
-- Synthesis, floorplan, power grid, scan flop insertion and placement of
-  both levels, with placed functional timing within the target.
-- The four-state reset check and the SLVT share script, each shown failing
-  on a bad input.
-- The partition's scan segments, clock tree, routing, GDS and scan
-  definitions, and its full `signoff` run with SIGNOFF PASS (records of
-  runs Q10 and Q11, figures in `runs/signoff.csv`).
+- Constraints for `func` and `shift` at both levels (`constraints/`).
+- The partition from synthesis to GDS with scan segments, clock tree,
+  routing, a threshold-voltage ECO stage and scan definitions, and its full
+  `signoff` run with SIGNOFF PASS (runs Q10 to Q12, figures in
+  `runs/signoff.csv`).
+- Top scan insertion: the `scan_en` retiming flop, sixteen balanced chains
+  with lockup latches and the top's scan definitions, checked by the
+  project's scan shift simulation with the four phased clocks, which fails
+  with one lockup latch removed.
+- The top's clock trees: trunks from the group muxes, one tree a group and
+  delay chains that bring the group means within 25 ps of each other.
+- `make signoff`, which builds both levels and runs sign-off and the
+  project's own checks, each with its planted fault.
 
 Open:
-- Partition: routed utilization 57.0% against 54%, since the clock tree
-  and hold buffers added 12% of cells after the core was sized at
-  placement.
-- Top scan chains, lockup latches, the `scan_en` retiming flop and the scan
-  shift simulation.
-- The top's clock tree, routing and GDS, and partition timing views from
-  extracted parasitics.
-- The full `signoff` run of the top, the project's flat timing and
-  shift-group scripts, and `make signoff`.
-- RTL freeze.
+- Top routing: the north strip does not carry the top's east-west buses
+  (run T4). A 24 um strip is being tried, and fewer bus bits or repeaters
+  in the channels are the other remedies.
+- The top's GDS, full `signoff` run, static IR drop and the shift-mode
+  power and IR variant (0.1 mW per macro), which also needs a shift
+  workload in the testbench.
+- Shift groups: the spread inside groups 0, 1 and 3 (75 to 166 ps) is above
+  the 80 ps window, so the shift-group script will fail once it can run on a
+  routed top.
+- Flat timing across the hierarchy and the routed checks of the top, which
+  need the routed top.
 
 ## Building and testing
 
