@@ -49,21 +49,28 @@ SCAN_NET            := scan_en_core*
 # ===========================================================================
 
 # Partitions stand in one row, west to east, on the grid of sites and M5
-# tracks. All top cells live in the north strip.
+# tracks. All top cells live in the north strip, which also carries every
+# east-west bus on M2 to M6. At 15 um it kept 34,325 overflows in global
+# routing and at 18 um it still needed extra iterations, while at 24 um
+# it routes with none. The west and east margins keep the die at 6:1.
 MACRO_GRID          := 0.432
 ROW_HEIGHT          := 0.27
 CHANNEL_WIDTH       := 10
 CHANNEL_LIMIT       := 12
 SOUTH_STRIP         := 3
-NORTH_STRIP         := 15
+NORTH_STRIP         := 24
 NORTH_HALO          := 0.27
-WEST_MARGIN         := 5
+WEST_MARGIN         := 30.5
 CORE_MARGIN         := 0.54
-EAST_MARGIN         := 5
+EAST_MARGIN         := 31
 PARTITION_HALO      := 0.54
 SPINE_SPAN          := 90
 CLOCK_SPAN          := 40
 SIGNAL_LAYERS       := M2 M7
+
+# The strip's rows are far below the partitions' density, so global
+# routing keeps 85% of each layer's tracks in place of the flow's 75%.
+ROUTE_ADJUST        := 0.15
 
 # ===========================================================================
 # Pins

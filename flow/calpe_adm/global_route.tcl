@@ -39,7 +39,9 @@ close $summary
 # (an edge usage of 65535), so the repaired placement is routed afresh.
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_hold
-detailed_placement
+# Hold buffers on the partitions' pins land over the partitions, up to half
+# a partition from the nearest row, so the legaliser may move them far.
+detailed_placement -max_displacement {400 200}
 global_route \
     -congestion_iterations  10 \
     -congestion_report_file $report_dir/5_1_congestion_repair.rpt \
