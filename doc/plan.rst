@@ -171,8 +171,15 @@ M4 (48 nm pitch) and M6 (64 nm pitch) give 36.5 horizontal tracks per um of
 strip height, and M2 is left to the cells. A 15 um strip offers 547 tracks,
 of which the 330 wires use 60%. The top's own cells (12,000 x 0.14 um2 at
 54%, or 3,110 um2) need only 4.3 um of the strip height when spread along
-its length, so routing sets the height. Global routing congestion of the
-first top placement replaces this estimate.
+its length, so routing sets the height.
+
+Global routing replaced this estimate. The placed top crowds its cells and
+the bus repeaters into the west half of the strip and around the spines,
+where the wires of the cut pass between rows already full of pins, and
+the 15 um strip kept 34,325 overflows (run T4). An 18 um strip still
+overflowed. A 24 um strip routes globally with no overflow (run T5). The
+west and east margins grow with it to 30.5 and 31 um, which keeps the die
+at 842.8 x 140.4 um and 6:1.
 
 3.5 Partition pins
 ------------------
@@ -473,11 +480,11 @@ power-up.
 7.2 Own checks
 --------------
 
-The project's own scripts cover the checks below. The floorplan checks of
-both levels, the four-state check and the SLVT share run today, each shown
-failing on a bad input. The scan shift simulation, flat timing and the
-shift-group offsets need the stitched chains and the clock trees, and are
-planned.
+The project's own scripts cover the checks below, and ``make signoff``
+runs each of them with its planted fault after both levels are built. The
+scan shift simulation has passed on the routed partition and on the
+stitched top before routing. Flat timing, the shift-group offsets and the
+routed floorplan checks read the routed top, which does not exist yet.
 
 =============================== ===============================================
 Check                           What it shows

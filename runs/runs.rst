@@ -175,7 +175,7 @@ partitions fill most of the core.
      - n/a
      - Scan flops swapped after global placement
    * - T4
-     - cf62371
+     - a76f358
      - global route
      - -443.3
      - -12,909
@@ -184,3 +184,13 @@ partitions fill most of the core.
      - n/a
      - Scan chains, clock trees and group balance; global route kept 34,325
        overflows in the north strip and was stopped, see the record of run T4
+   * - T5
+     - 8e93d3c
+     - detailed route (unfinished)
+     - -115.6
+     - -3,736
+     - -33.9
+     - n/a
+     - n/a
+     - 24 um north strip: global route with no overflow; setup and FF hold
+       misses between shift groups, see the record of run T5

@@ -100,7 +100,8 @@ partitions' north edges, over the spines and between them (x from 100 to
 300 um and from 450 to 550 um). A trial with the strip 18 um tall in
 place of 15 um, the die widened to keep 6:1 and a global-route adjustment
 of 0.15 in place of 0.25 still needed extra iterations, and its clock
-tree came out 200 ps short, so it was not pursued::
+tree came out 200 ps short, so it was stopped. The layers of this run's
+global route were::
 
     M2   770591   222832   28.92%   13 / 1 / 16458
     M4   678419   215702   31.79%   12 / 0 /  9276
@@ -111,9 +112,5 @@ routes' parasitics (``u_pool.delta_q[4]``) and fast hold at -104 ps, so
 the run was stopped before repair and detailed routing, which start only
 with no overflow and timing nearly met. The plan puts every east-west bus
 of the top in the strip on M2 to M6, since M7 is vertical and the
-partitions own M1 to M6. At 15 um the strip does not carry them. A taller
-strip alone did not clear it either, so the next attempt must also take
-wiring off the strip: fewer bits on the east-west buses (the pool deltas
-and configuration read data cross the whole strip), or repeater stages
-placed in the channels between partitions, which the floorplan now keeps
-free of rows.
+partitions own M1 to M6. At 15 um the strip does not carry them. Run T5 repeats this run with a
+24 um strip, which routes globally with no overflow.

@@ -22,16 +22,20 @@ The design is **not signed off**. The partition `adm_quad` is routed,
 streamed to GDS and signed off at its own level: its full `signoff` run in
 `func` and `shift` modes gives **SIGNOFF PASS** (27 checks, run Q12). The
 top level is placed, its sixteen scan chains are stitched and its clock
-trees are built, but global routing left 34,325 overflows in the north
-strip (run T4), so the top has no routed database, no GDS and no full
-sign-off. Its sign-off run fails every check that needs the final
-database, and each such check stands in `signoff/pending`.
+trees are built. With the 15 um north strip of the plan, global routing
+left 34,325 overflows (run T4). With a 24 um strip it routes globally with
+no overflow (run T5), but misses setup by 116 ps and hold at FF by 34 ps
+between shift groups, and its detailed routing had not converged when
+this README was written. The top therefore has no routed database, no GDS
+and no full sign-off. Its sign-off run (on run T4) fails every check that
+needs the final database, and each such check stands in
+`signoff/pending`.
 
 The table gives each target of the specification against the measured
 result. Figures come from the runs named in each row, listed with their
 commits in `runs/runs.rst`, and from the testbench at the same commit
-(run Q12 at commit cf62371, run T4 at commit cf62371 with the scripts of
-this README's commit).
+(run Q12 at commit cf62371, run T4 at commit a76f358 and run T5 at
+commit 8e93d3c).
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -41,12 +45,13 @@ this README's commit).
 | Partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks | sign-off of run Q12 | met |
 | Partition utilization | 54% | 50.8% placed, 54.5% routed | run Q12 | met |
 | Static IR drop, partition share | 0.6% | passes sign-off's bar | sign-off of run Q12 | met |
-| Setup and hold, top | no negative slack | -8.7 ps after the clock trees (estimated parasitics); -443 ps on the congested global routes | run T4 | open |
-| Top routing, GDS and sign-off | SIGNOFF PASS | global route overflow 34,325; sign-off of the top fails every check that needs the final database | run T4 | open |
+| Setup and hold, top | no negative slack | setup -115.6 ps (SS), hold -33.9 ps (FF) on the global routes' parasitics | run T5 | open |
+| Top routing, GDS and sign-off | SIGNOFF PASS | global route overflow 0 (T5, 24 um strip; 34,325 in T4); detailed routing not finished; sign-off fails every check that needs the final database | runs T4, T5 | open |
 | Shift-group shares | 30% of scan flops | 25.0%, 24.7%, 25.6%, 24.7% (flop counts of the stitched top) | run T4 | met, script not run |
 | Shift-group window | every sink within 40 ps of one insertion delay | spread of 42 to 166 ps within groups at SS on estimated parasitics | run T4 (clock tree stage's report) | open, script not run |
 | SLVT share | 28% of cells | 10.8% partition, 6.5% top | runs Q12, T4 | met at both levels |
-| Channels between partitions | 12 um | 10.368 um | run T4 | met |
+| Channels between partitions | 12 um | 10.368 um | runs T4, T5 | met |
+| Outline | 6:1 | 842.8 x 140.4 um (6.00:1) with the 24 um strip | run T5 | met |
 | Static IR drop, top share | 1.8% | not run on a routed top | | open |
 | Instances | 26,600 per partition, 8,300 top (corrected plan) | 26,749 and 8,409 placed | runs Q12, T4 | met |
 
@@ -76,9 +81,11 @@ Closed:
   project's own checks, each with its planted fault.
 
 Open:
-- Top routing: the north strip does not carry the top's east-west buses
-  (run T4). A 24 um strip is being tried, and fewer bus bits or repeaters
-  in the channels are the other remedies.
+- Top routing: at 15 um the north strip does not carry the top's
+  east-west buses (run T4). At 24 um it does (run T5), and the setup and
+  hold misses between shift groups at global route (-116 ps, -34 ps at FF)
+  must be closed before detailed routing converges: the groups are
+  balanced at SS only, and the spines stand further from their partitions.
 - The top's GDS, full `signoff` run, static IR drop and the shift-mode
   power and IR variant (0.1 mW per macro), which also needs a shift
   workload in the testbench.
