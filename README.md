@@ -94,6 +94,9 @@ Open:
   routed top.
 - Flat timing across the hierarchy and the routed checks of the top, which
   need the routed top.
+- A complete `make signoff` run, recorded in `runs/`. It stops where the top
+  fails to route; its steps have so far been run one by one (partition
+  sign-off, scan simulation of the partition, four-state check).
 
 ## Building and testing
 
@@ -112,6 +115,10 @@ machine (15 cores).
 | `make DESIGN=adm_quad backend` | Partition scan stitching, clock tree, routing, GDS and scan definitions |
 | `make DESIGN=calpe_adm quad-views` | Partition abstract and timing views |
 | `make DESIGN=calpe_adm top-place` | Top synthesis to placement, `build/calpe_adm/` |
+| `make DESIGN=calpe_adm backend` | Top scan chains, clock trees, routing, GDS and scan definitions |
+| `make signoff` | Both levels from a clean checkout to GDS, then `signoff` on each level, the project's own checks and their planted faults, with a summary in `build/signoff/summary.txt` |
+| `make scan-sim-quad`, `make scan-sim-top` | Scan shift simulation of the routed netlists |
+| `make DESIGN=calpe_adm flat-timing shift-groups check-routed` | Flat timing, shift-group offsets and routed floorplan checks |
 | `make DESIGN=calpe_adm top-ir` | Early static IR analysis of the placed top |
 | `python3 -m pytest model` | Reference model tests |
 | `python3 scripts/four_state_check.py` | Four-state check of control outputs after reset (Icarus) |
