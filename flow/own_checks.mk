@@ -36,6 +36,10 @@ FLAT_LIBS_fast          = $(call flat_libs,FF)
 
 .PHONY: flat-timing shift-groups check-routed own-checks-selftest
 
+# Each level's netlist and SPEF are written with its routed database.
+$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF): | $(ROUTED_TOP)
+$(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF): | $(ROUTED_PARTITION)
+
 # ===========================================================================
 # Flat timing
 # ===========================================================================

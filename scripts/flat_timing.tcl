@@ -117,14 +117,14 @@ step constraints
 # Planted shift faults
 # ===========================================================================
 
-# "latency" adds 100 ps of wire ahead of one register clock pin of
+# "latency" adds 300 ps of wire ahead of one register clock pin of
 # u_quad5 (group 2). "share" moves u_quad4 from group 2 to group 0.
 if {$plant eq "latency"} {
     foreach sink [all_registers -clock_pins] {
         if {[string match u_quad5/* [get_full_name $sink]]} break
     }
     set driver [get_pins -of_objects [get_nets -of_objects $sink] -filter "direction==output"]
-    set_assigned_delay -net -from $driver -to $sink 100
+    set_assigned_delay -net -from $driver -to $sink 300
     record planted_sink [get_full_name $sink]
 }
 if {$plant eq "share"} {

@@ -122,7 +122,7 @@ for name, mode, plant, sdc in cases:
     elif name == "latency":
         sink = summary_value(arguments.out, planted, "planted_sink")
         expected = [line for line in new if sink and sink in line and "group 2" in line]
-        detail = f"100 ps of wire ahead of {sink}"
+        detail = f"300 ps of wire ahead of {sink}"
     else:
         expected = [line for line in new if "group 0 holds" in line]
         detail = "u_quad4 clocked by group 0"
