@@ -56,22 +56,28 @@ set_load 5 [all_outputs]
 # Scan ports (group clocks, west edge)
 # ===========================================================================
 
+# Each group's mean arrival is taken once, since every call walks all
+# register clock pins of the flat design (about 15 s each).
+foreach group {0 1 2 3} {
+    set arrival($group) [at_mean_arrival shift_clk$group]
+}
+
 # Chain c starts with top flops of group c/4 and ends with top flops of
 # the paired group (0 with 1, 2 with 3), as the scan stitching orders it.
 for {set chain 0} {$chain < 16} {incr chain} {
     set first [expr {$chain / 4}]
     set last  [expr {$first ^ 1}]
-    set_input_delay  {*}[at_mean_arrival shift_clk$first] -max 1600 [get_ports "scan_in\[$chain\]"]
-    set_input_delay  {*}[at_mean_arrival shift_clk$first] -min 0    [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}[at_mean_arrival shift_clk$last]  -max 1600 [get_ports "scan_out\[$chain\]"]
-    set_output_delay {*}[at_mean_arrival shift_clk$last]  -min 0    [get_ports "scan_out\[$chain\]"]
+    set_input_delay  {*}$arrival($first) -max 1600 [get_ports "scan_in\[$chain\]"]
+    set_input_delay  {*}$arrival($first) -min 0    [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$arrival($last)  -max 1600 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$arrival($last)  -min 0    [get_ports "scan_out\[$chain\]"]
 }
 
 # scan_en switches in this mode. Its retiming flop on the group 3 clock
 # samples it, and the retimed enable must reach every group by the next
 # group 0 edge, which the group clocks time without an exception.
-set_input_delay  {*}[at_mean_arrival shift_clk3] -max 1600 [get_ports scan_en]
-set_input_delay  {*}[at_mean_arrival shift_clk3] -min 0    [get_ports scan_en]
+set_input_delay  {*}$arrival(3) -max 1600 [get_ports scan_en]
+set_input_delay  {*}$arrival(3) -min 0    [get_ports scan_en]
 
 # ===========================================================================
 # Functional ports
@@ -80,7 +86,7 @@ set_input_delay  {*}[at_mean_arrival shift_clk3] -min 0    [get_ports scan_en]
 # These links carry no data while the chains shift. They keep their
 # functional budgets against the group clock of the registers behind them,
 # so every endpoint stays constrained.
-set middle [at_mean_arrival shift_clk2]
+set middle $arrival(2)
 set_input_delay  {*}$middle -max 320 [get_ports {desc_valid desc_data*}]
 set_input_delay  {*}$middle -min 0   [get_ports {desc_valid desc_data*}]
 set_output_delay {*}$middle -max 320 [get_ports desc_ready]
@@ -90,7 +96,7 @@ set_output_delay {*}$middle -min 0   [get_ports {dec_valid dec_data*}]
 
 # Release link Q enters u_quadQ, which is in group Q/2.
 for {set quad 0} {$quad < 8} {incr quad} {
-    set group [at_mean_arrival shift_clk[expr {$quad / 2}]]
+    set group $arrival([expr {$quad / 2}])
     set_input_delay  {*}$group -max 280 [get_ports "rel${quad}_valid rel${quad}_data*"]
     set_input_delay  {*}$group -min 0   [get_ports "rel${quad}_valid rel${quad}_data*"]
     set_output_delay {*}$group -max 280 [get_ports rel${quad}_ready]

@@ -32,7 +32,7 @@ signoff-checks:
 	$(STEP) signoff-adm_quad signoff run signoff/adm_quad.toml -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_DIR)/adm_quad
 	$(STEP) signoff-calpe_adm signoff run signoff/calpe_adm.toml -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_DIR)/calpe_adm
 	$(STEP) bump-sources cmp build/calpe_adm/bumps/power_sources.toml signoff/calpe_adm.sources.toml
-	$(STEP) flat-timing $(MAKE) DESIGN=calpe_adm flat-timing
+	$(STEP) flat-timing $(MAKE) -j4 DESIGN=calpe_adm FLAT_THREADS=1 flat-timing
 	$(STEP) shift-groups $(MAKE) DESIGN=calpe_adm shift-groups
 	$(STEP) check-routed $(MAKE) DESIGN=calpe_adm check-routed
 	$(STEP) slvt-share $(ODB_PYTHON) scripts/slvt_share.py --partition build/adm_quad/6_final.odb \

@@ -47,8 +47,9 @@ commit 8e93d3c).
 | Static IR drop, partition share | 0.6% | passes sign-off's bar | sign-off of run Q12 | met |
 | Setup and hold, top | no negative slack | setup -115.6 ps (SS), hold -33.9 ps (FF) on the global routes' parasitics | run T5 | open |
 | Top routing, GDS and sign-off | SIGNOFF PASS | global route overflow 0 (T5, 24 um strip; 34,325 in T4); detailed routing not finished; sign-off fails every check that needs the final database | runs T4, T5 | open |
-| Shift-group shares | 30% of scan flops | 25.0%, 24.7%, 25.6%, 24.7% (flop counts of the stitched top) | run T4 | met, script not run |
-| Shift-group window | every sink within 40 ps of one insertion delay | spread of 42 to 166 ps within groups at SS on estimated parasitics | run T4 (clock tree stage's report) | open, script not run |
+| Shift-group shares | 30% of scan flops | 25.0%, 24.7%, 25.6%, 24.7% | `shift_groups.py` on run T4's clock trees (estimated parasitics) | met on an estimate |
+| Shift-group window and offsets | every sink within 40 ps of one insertion delay; consecutive groups 1.6 ns apart within 100 ps | sinks within +/-90.9 ps (SS) and +/-68.5 ps (FF); offsets 1,318 to 1,873 ps | `shift_groups.py` on run T4's clock trees (estimated parasitics) | open |
+| Flat timing across the hierarchy | no negative slack | func setup -15.6 ps (SS); shift setup -2,024 ps (retimed `scan_en` to `u_quad0`), shift hold -97 ps (FF) | `flat_timing.py` on run T4's clock trees (estimated parasitics) | open |
 | SLVT share | 28% of cells | 10.8% partition, 6.5% top | runs Q12, T4 | met at both levels |
 | Channels between partitions | 12 um | 10.368 um | runs T4, T5 | met |
 | Outline | 6:1 | 842.8 x 140.4 um (6.00:1) with the 24 um strip | run T5 | met |
