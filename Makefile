@@ -208,9 +208,11 @@ check:
 # Back end: scan stitching, clock tree, routing and GDS
 # ===========================================================================
 
-# Every back-end stage runs on six threads, whatever NUM_CORES says.
+# Every back-end stage runs on six threads, whatever NUM_CORES says, and
+# detailed routing on ROUTE_CORES, which a level may raise.
 BACKEND_CORES   := 6
 BACKEND         := NUM_CORES=$(BACKEND_CORES) openroad -no_init -no_splash -exit -threads $(BACKEND_CORES)
+ROUTE_CORES     ?= $(BACKEND_CORES)
 FAST_CELL_LIBS  := $(subst _$(CORNER)_,_FF_,$(CELL_LIBS))
 BACKEND_INPUTS  := flow/common/corners.tcl flow/common/slack.tcl flow/common/census.tcl $(SDC_FILES) \
                    $(CELL_LIBS) $(FAST_CELL_LIBS) $(MACRO_LIBS)
@@ -272,7 +274,8 @@ VARS_route   := SIGNAL_LAYERS
 $(STAMP_DIR)/route.sha: | $(STAGE_DIR)/5_1_grt.odb
 
 $(STAGE_DIR)/5_route.odb: $(STAMP_DIR)/route.sha
-	$(BACKEND) flow/common/route.tcl 2>&1 | tee $(LOG_DIR)/5_2_route.log
+	NUM_CORES=$(ROUTE_CORES) openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) flow/common/route.tcl \
+	    2>&1 | tee $(LOG_DIR)/5_2_route.log
 
 # Timing ECO on extracted parasitics
 INPUTS_eco := $(STAGE_DIR)/5_route.odb flow/common/eco.tcl scripts/apply_swaps.py $(BACKEND_INPUTS)

@@ -62,7 +62,8 @@
       "+test=minimum",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=shift"
     ],
     "timescale": "1ns/1ps"
   },

@@ -468,10 +468,18 @@ Run                        Stimulus and checks                      Sections
                            bits, admission disabled, hairpin, size  8.1 to 8.3
                            0, split, ``PEAK``, saturation and
                            clear-on-read
+``test=shift``             Test mode with ``scan_en`` high under    6.1, 7
+                           the core reset, a random stream on
+                           ``scan_in`` for 3,300 shift periods,
+                           the shift clock's period and duty, and
+                           outputs held low; then a reset and a
+                           short checked workload
 ========================== ======================================== ============
 
-Test mode is not simulated by the testbench. ``shift_clk_out`` is checked
-low in every functional cycle.
+The shift run gives the activity for the shift-mode power variant. It
+checks no ``scan_out`` value, since the chains exist only in the final
+netlist, where the project's scan shift simulation checks them.
+``shift_clk_out`` is checked low in every functional cycle.
 
 Sign-off repeats every run on the synthesized and final netlists from
 random and all-ones memory contents, which covers the random profiles at

@@ -72,6 +72,10 @@ SIGNAL_LAYERS       := M2 M7
 # routing keeps 85% of each layer's tracks in place of the flow's 75%.
 ROUTE_ADJUST        := 0.15
 
+# Detailed routing of the top took 15 to 20 minutes an iteration on six
+# threads (run T5).
+ROUTE_CORES         := 12
+
 # ===========================================================================
 # Pins
 # ===========================================================================
@@ -115,7 +119,9 @@ STRAP_M9_WIDTH      := 1.6
 # Placement
 # ===========================================================================
 
-PLACE_DENSITY       := 0.45
+# The strip is about a seventh full, so a low target spreads each unit's
+# gates, which the east-west buses must cross.
+PLACE_DENSITY       := 0.35
 
 # ===========================================================================
 # Early power analysis

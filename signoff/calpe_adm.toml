@@ -2,9 +2,13 @@
 # calpe_adm.toml  Sign-off configuration of the top level
 # ---------------------------------------------------------------------------
 
-include  = ["signoff/calpe_adm.limits.toml", "signoff/calpe_adm.sources.toml"]
+include  = ["signoff/calpe_adm.limits.toml", "signoff/calpe_adm.sources.toml", "signoff/calpe_adm.power-$variant.toml"]
 design   = "design.json"
 patience = 4
+
+# The shift-mode power and drop run is the variant shift (-D variant=shift).
+[vars]
+variant = "func"
 
 # ===========================================================================
 # Results of the flow
@@ -123,14 +127,3 @@ reason = "scan flops are stitched after placement, so the chains exist only in t
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches between shift groups"
-
-# ===========================================================================
-# Power
-# ===========================================================================
-
-[power]
-mode = "func"
-
-[power.macro_mw]
-fakeregfile_32x46 = 1.6
-fakeram_32x46     = 1.0

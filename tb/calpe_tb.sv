@@ -23,6 +23,11 @@ module calpe_tb;
   localparam real   FABRIC_HALF   = 1.25;
   localparam int    AHB_WAIT_MAX  = 400;
 
+  // The longest scan chain holds 2,782 flops, so the shift run opens its
+  // power window only once every chain carries the random stream.
+  localparam int    SHIFT_FILL    = 2800;
+  localparam int    SHIFT_WINDOW  = 500;
+
   localparam int    K_COPY    = 0;
   localparam int    K_RELEASE = 1;
   localparam int    K_MINIMUM = 2;
@@ -129,6 +134,7 @@ module calpe_tb;
   int    edge_count  = 0;
   bit    checks_on   = 0;
   bit    finished    = 0;
+  bit    links_held  = 0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.8;
@@ -161,7 +167,7 @@ module calpe_tb;
   always @(posedge shift_clk_out) if (test_mode) shift_rises.push_back($realtime);
   always @(negedge shift_clk_out) if (test_mode) shift_falls.push_back($realtime);
 
-  // No run needs more than about 15 us, so a hung design stops early.
+  // No run needs more than about 22 us, so a hung design stops early.
   initial begin
     #30000;
     $display("BENCH FAIL watchdog expired in test %s", test_name);
@@ -1060,7 +1066,8 @@ module calpe_tb;
       end
     end
     desc_valid = traffic_holding;
-    desc_data  = traffic_holding ? traffic_word : {random_word(), random_word()};
+    if (traffic_holding) desc_data = traffic_word;
+    else desc_data = links_held ? '0 : {random_word(), random_word()};
 
     if (!core_reset_active && checks_on) begin
       cycles_total++;
@@ -1078,7 +1085,7 @@ module calpe_tb;
       offer = release_enable && egress_queue[quad].size() > 0 && egress_queue[quad][0].due <= k + 1;
       rel_valid[quad] = offer;
       if (offer) rel_data[quad] = {egress_queue[quad][0].charge, egress_queue[quad][0].queue, egress_queue[quad][0].port};
-      else rel_data[quad] = random_word() & 20'hFFFFF;
+      else rel_data[quad] = links_held ? '0 : (random_word() & 20'hFFFFF);
       if (offer && rel_ready[quad] === 1'b1 && !core_reset_active && checks_on) begin
         model_release_accept(k + 1, quad, rel_data[quad]);
         void'(egress_queue[quad].pop_front());
@@ -1640,10 +1647,45 @@ module calpe_tb;
     core_cycles(60);
   endtask
 
+  // Edges that shift_clk_out made since test_mode rose at start_time
+  function automatic void check_shift_clock(real start_time, int rises_min);
+    real period, high_time;
+    if (shift_rises.size() < rises_min) begin
+      fail($sformatf("shift_clk_out rose %0d times with test_mode at 1, expected at least %0d", shift_rises.size(), rises_min));
+      return;
+    end
+    if (shift_rises[0] - start_time > 16.0 * core_period)
+      fail($sformatf("shift_clk_out first rose %.3f ns after test_mode", shift_rises[0] - start_time));
+    for (int i = 1; i < shift_rises.size(); i++) begin
+      period = shift_rises[i] - shift_rises[i - 1];
+      if (period < 8.0 * core_period - 0.005 || period > 8.0 * core_period + 0.005)
+        fail($sformatf("shift_clk_out period %.3f ns, expected 8 core periods", period));
+    end
+    for (int i = 0; i < shift_rises.size() - 1; i++) begin
+      if (i >= shift_falls.size() || shift_falls[i] < shift_rises[i] || shift_falls[i] > shift_rises[i + 1]) begin
+        fail("shift_clk_out rises without falling in between");
+        break;
+      end
+      high_time = shift_falls[i] - shift_rises[i];
+      if (high_time < 4.0 * core_period - 0.005 || high_time > 4.0 * core_period + 0.005)
+        fail($sformatf("shift_clk_out high for %.3f ns, expected 4 core periods", high_time));
+    end
+  endfunction
+
+  task automatic leave_test_mode();
+    @(negedge core_clk);
+    test_mode = 1'b0;
+    #0.05;
+    for (int i = 0; i < 16; i++) begin
+      if (shift_clk_out !== 1'b0) fail("shift_clk_out not low after test_mode returned to 0");
+      @(negedge core_clk);
+    end
+  endtask
+
   // Every core flop runs on the divided clocks while test_mode is 1, so no
   // other output is judged then, and a core reset follows the return.
   task automatic test_mode_check();
-    real start_time, period, high_time;
+    real start_time;
     traffic_mode  = TRAFFIC_OFF;
     checks_on     = 0;
     fabric_checks = 0;
@@ -1655,35 +1697,10 @@ module calpe_tb;
     test_mode  = 1'b1;
     start_time = $realtime;
     core_cycles(44);
-    if (shift_rises.size() < 4) begin
-      fail($sformatf("shift_clk_out rose %0d times in 44 cycles with test_mode at 1", shift_rises.size()));
-    end else begin
-      if (shift_rises[0] - start_time > 16.0 * core_period)
-        fail($sformatf("shift_clk_out first rose %.3f ns after test_mode", shift_rises[0] - start_time));
-      for (int i = 1; i < shift_rises.size(); i++) begin
-        period = shift_rises[i] - shift_rises[i - 1];
-        if (period < 8.0 * core_period - 0.005 || period > 8.0 * core_period + 0.005)
-          fail($sformatf("shift_clk_out period %.3f ns, expected 8 core periods", period));
-      end
-      for (int i = 0; i < shift_rises.size() - 1; i++) begin
-        if (i >= shift_falls.size() || shift_falls[i] < shift_rises[i]) begin
-          fail("shift_clk_out rises without falling in between");
-          break;
-        end
-        high_time = shift_falls[i] - shift_rises[i];
-        if (high_time < 4.0 * core_period - 0.005 || high_time > 4.0 * core_period + 0.005)
-          fail($sformatf("shift_clk_out high for %.3f ns, expected 4 core periods", high_time));
-      end
-    end
+    check_shift_clock(start_time, 4);
 
     // Held low again
-    @(negedge core_clk);
-    test_mode = 1'b0;
-    #0.05;
-    for (int i = 0; i < 16; i++) begin
-      if (shift_clk_out !== 1'b0) fail("shift_clk_out not low after test_mode returned to 0");
-      @(negedge core_clk);
-    end
+    leave_test_mode();
 
     // Core reset before functional use
     checks_on          = 1;
@@ -2336,6 +2353,104 @@ module calpe_tb;
     check_read_totals();
   endtask
 
+  // Shift from reset, then admission after a second reset
+  // The core reset is held through the shift, because its late gating is
+  // what keeps desc_ready, dec_valid and relQ_ready low while the scan flops
+  // behind them carry shift data. The shift leaves every flop and macro word
+  // random, so both domains are reset afterwards and the model starts over.
+  task automatic test_shift();
+    real         start_time;
+    int          shifts, rises_seen, quiet_cycles;
+    logic [31:0] ports;
+
+    // Test mode under reset
+    links_held         = 1;
+    fabric_checks      = 0;
+    core_reset_request = 1;
+    core_cycles(8);
+    @(negedge fabric_clk);
+    fabric_rst_n = 1'b0;
+    @(negedge core_clk);
+    checks_on = 0;
+    shift_rises.delete();
+    shift_falls.delete();
+    test_mode  = 1'b1;
+    scan_en    = 1'b1;
+    start_time = $realtime;
+
+    // One new bit a chain after each group 0 edge
+    shifts       = 0;
+    rises_seen   = 0;
+    quiet_cycles = 0;
+    while (shifts < SHIFT_FILL + SHIFT_WINDOW) begin
+      @(negedge core_clk);
+      if (desc_ready !== 1'b0 || dec_valid !== 1'b0 || rel_ready !== 8'h00)
+        fail($sformatf("desc_ready %b, dec_valid %b, relQ_ready %b in shift with the core reset asserted",
+                       desc_ready, dec_valid, rel_ready));
+      if (shift_rises.size() == rises_seen) begin
+        quiet_cycles++;
+        if (quiet_cycles > 16) begin
+          fail($sformatf("shift_clk_out stopped after %0d shift periods", shifts));
+          break;
+        end
+      end else begin
+        rises_seen   = shift_rises.size();
+        quiet_cycles = 0;
+        scan_in      = 16'(random_word());
+        shifts++;
+        if (shifts == SHIFT_FILL) $display("FIGURE shift_window_start_ns %0d", $rtoi($realtime));
+      end
+    end
+    $display("FIGURE shift_window_end_ns %0d", $rtoi($realtime));
+    check_shift_clock(start_time, SHIFT_FILL + SHIFT_WINDOW);
+
+    // Functional clocks, still in reset
+    scan_en = 1'b0;
+    core_cycles(8);
+    leave_test_mode();
+    model_power_up();
+    checks_on = 1;
+    core_cycles(8);
+    @(negedge fabric_clk);
+    fabric_rst_n = 1'b1;
+    release_core_reset();
+    core_cycles(2);
+    fabric_cycles(4);
+    fabric_checks = 1;
+    links_held    = 0;
+    wait_desc_ready();
+
+    // Registers at reset
+    reg_check(A_CTRL);
+    reg_check(A_POOL);
+    reg_check(A_STATUS);
+
+    // One lane of every partition, each lane position twice
+    ports = 32'h8421_8421;
+    for (int p = 0; p < 32; p++)
+      if (ports[p]) profile_write(p, 18, make_profile(3, 24, 6, p));
+    reg_write(A_POOL, 600);
+    reg_write(A_CTRL, 1);
+    traffic_mode      = TRAFFIC_RANDOM;
+    traffic_classes   = {18};
+    traffic_ports     = ports;
+    traffic_density   = 70;
+    traffic_size_min  = 1;
+    traffic_size_max  = 10;
+    release_delay_min = 4;
+    release_delay_max = 40;
+    core_cycles(400);
+    drain();
+    reg_check(A_SHARED);
+    reg_check(A_STATUS);
+    for (int p = 0; p < 32; p++)
+      if (ports[p]) counter_check(p, 18);
+    check_read_totals();
+    if (copies_admitted == 0 || copies_dropped == 0)
+      fail($sformatf("admission after test mode admitted %0d and dropped %0d copies, expected some of each",
+                     copies_admitted, copies_dropped));
+  endtask
+
   // =========================================================================
   // Main
   // =========================================================================
@@ -2369,6 +2484,7 @@ module calpe_tb;
       "core_reset":   test_core_reset();
       "fabric_reset": test_fabric_reset();
       "ahb":          test_ahb();
+      "shift":        test_shift();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;

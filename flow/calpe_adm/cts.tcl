@@ -102,16 +102,23 @@ proc clock_sinks {} {
 
 # Mean, least and greatest arrival of each group's sinks at the slow corner.
 # A partition counts with its own insertion delay.
-# Arrivals count from each group's mux output, which both modes share.
-# Before the muxes the fabric clock has a path of its own in functional
-# mode, and in shift mode every group starts at the dividers beside them.
+# Arrivals count from the root buffer at core_clk. The fabric clock has a
+# path of its own up to its mux in functional mode, so its sinks count from
+# the mux output plus group 0's path from the root to its mux, which it
+# shares in shift mode.
 proc group_latency {title} {
     global insertion report_dir roots
     set stats {}
+    set root_arrival [get_property [get_pins core_clk_root/Y] arrival_max_rise]
     set origin {}
     dict for {group mux} $roots {
-        dict set origin $group [get_property [get_pins "[$mux getName]/Y"] arrival_max_rise]
+        dict set origin $group $root_arrival
     }
+    set mux_arrival {}
+    foreach group {0 fabric} {
+        dict set mux_arrival $group [get_property [get_pins "[[dict get $roots $group] getName]/Y"] arrival_max_rise]
+    }
+    dict set origin fabric [expr {[dict get $mux_arrival fabric] - [dict get $mux_arrival 0] + $root_arrival}]
     foreach sink [clock_sinks] {
         lassign $sink inst pin group
         if {$group eq ""} {
@@ -147,9 +154,9 @@ proc group_latency {title} {
 # Clock port and group roots
 # ===========================================================================
 
-# core_clk reaches the dividers and the five muxes beside its pin. A root
-# buffer at the pin drives them, because the bare port took 180 ps and a
-# slew of 310 ps over those loads.
+# A root buffer at the core_clk pin drives the phase counter and the tree
+# below, because the bare port took 180 ps and a slew of 310 ps when it
+# drove the dividers and muxes.
 proc split_net {net name master} {
     set block [ord::get_db_block]
     set driver [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -172,11 +179,12 @@ set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 $root setLocation [$pin_box xMin] [expr {[[$block getCoreArea] yMax] - [[$root getMaster] getHeight]}]
 $root setPlacementStatus PLACED
 
-# Each group's mux stands at the middle beside the dividers, so both modes
-# share the path up to it. A trunk of repeaters carries its clock to the
-# middle of the group's sinks, where the tree builder starts the group's
-# tree. Left to the tree builder, the mux itself drove the wire to a root
-# buffer 350 um away, with 450 ps of delay and 200 ps of slew.
+# Each group's mux and divider flop stand at the middle of the group's two
+# partitions, and a symmetric tree of repeaters carries core_clk from the
+# middle of the die to the four of them. Every group then has the same
+# cells and wire ahead of its mux in both modes, so the groups track
+# across corners. With the muxes at the middle and trunks of unequal
+# length behind them, groups balanced at SS were 137 ps apart at FF.
 set roots {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -189,9 +197,135 @@ if {[dict size $roots] != 5} {
     error "found [dict size $roots] group clock muxes, five expected"
 }
 
+# Leaf points
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(PARTITION)} {
+        lappend partitions [list [[$inst getBBox] xMin] $inst]
+    }
+}
+set partitions [lsort -integer -index 0 $partitions]
+if {[llength $partitions] != 8} {
+    error "found [llength $partitions] partitions, eight expected"
+}
+set core       [$block getCoreArea]
+set strip_low  [[[lindex $partitions 0 1] getBBox] yMax]
+set tree_y     [expr {($strip_low + [$core yMax]) / 2}]
+set leaf_x {}
+foreach group {0 1 2 3} {
+    set west [[lindex $partitions [expr {2 * $group}] 1] getBBox]
+    set east [[lindex $partitions [expr {2 * $group + 1}] 1] getBBox]
+    lappend leaf_x [expr {([$west xMin] + [$east xMax]) / 2}]
+}
+set middle_x [expr {([lindex $leaf_x 1] + [lindex $leaf_x 2]) / 2}]
+
+# Divider flops and muxes
+proc move_inst {inst x y} {
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+}
+
+proc mux_cluster {mux} {
+    set cluster [list $mux]
+    foreach pin {A2 B2} {
+        set driver [driver_of [[$mux findITerm $pin] getNet]]
+        if {$driver ne "NULL" && [string match INV* [[[$driver getInst] getMaster] getName]]} {
+            lappend cluster [$driver getInst]
+        }
+    }
+    set net [[$mux findITerm B1] getNet]
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        lappend cluster $inst
+        if {[string match DFF* [[$inst getMaster] getName]]} break
+        set net [[$inst findITerm A] getNet]
+    }
+    return $cluster
+}
+
+set row_height [[$root getMaster] getHeight]
+foreach group {0 1 2 3 fabric} {
+    set leaf [expr {$group eq "fabric" ? 0 : $group}]
+    set x [lindex $leaf_x $leaf]
+    set y [expr {$tree_y + ($group eq "fabric" ? 2 * $row_height : 0)}]
+    foreach inst [mux_cluster [dict get $roots $group]] {
+        move_inst $inst $x $y
+        set x [expr {$x + 2 * $dbu}]
+    }
+}
+foreach inst [$block getInsts] {
+    if {[regexp {u_test_clock\W+u_shift_out_mux\W+u_mux$} [$inst getName]]} {
+        set x [lindex $leaf_x 0]
+        foreach member [mux_cluster $inst] {
+            move_inst $member [expr {$x - 4 * $dbu}] [expr {$tree_y - 2 * $row_height}]
+            set x [expr {$x - 2 * $dbu}]
+        }
+    }
+}
+
+# Core clock tree
+set tree_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+set tree_step   [expr {round($::env(CTS_TRUNK_STEP) * $dbu)}]
+set tree_count  0
+
+proc tree_arm {from_net from_x to_x stages} {
+    global block tree_master tree_y tree_count
+    set net $from_net
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set buffer [odb::dbInst_create $block $tree_master clktree_$tree_count]
+        set output [odb::dbNet_create $block clktree_net_$tree_count]
+        incr tree_count
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        move_inst $buffer [expr {$from_x + ($to_x - $from_x) * double($stage) / $stages}] $tree_y
+        set net $output
+    }
+    return $net
+}
+
+set root_net [[$root findITerm Y] getNet]
+set divider_sinks {}
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $root} {
+        lappend divider_sinks $iterm
+    }
+}
+set middle_net [tree_arm $root_net [lindex [$root getLocation] 0] $middle_x 1]
+set half_span [expr {([lindex $leaf_x 2] - [lindex $leaf_x 0]) / 2.0}]
+set arm_stages  [expr {max(1, int(ceil($half_span / $tree_step)))}]
+set leaf_stages [expr {max(1, int(ceil($half_span / 2.0 / $tree_step)))}]
+foreach side {west east} sign {-1 1} first {0 2} {
+    set branch_x [expr {$middle_x + $sign * $half_span}]
+    set branch_net [tree_arm $middle_net $middle_x $branch_x $arm_stages]
+    foreach group [list $first [expr {$first + 1}]] {
+        set leaf_net [tree_arm $branch_net $branch_x [lindex $leaf_x $group] $leaf_stages]
+        dict set leaf_nets $group $leaf_net
+    }
+}
+
+# Each leaf takes its mux's core clock input and its divider flop. The
+# phase counter stays on the root at the middle.
+foreach iterm $divider_sinks {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    set group ""
+    if {[regexp {g_group\W+(\d)\W+u_mux\W+u_mux$} $name -> group] ||
+        [regexp {shift_clock\W+(\d)\W} $name -> group]} {
+        $iterm disconnect
+        $iterm connect [dict get $leaf_nets $group]
+    }
+}
+puts [format "core clock tree: middle at %.1f um, leaves at %s um, %d + %d stages an arm" \
+    [expr {$middle_x / double($dbu)}] [lmap x $leaf_x {format %.1f [expr {$x / double($dbu)}]}] \
+    $arm_stages $leaf_stages]
+
+# A trunk of repeaters carries each mux's clock to the middle of its
+# group's sinks, where the tree builder starts the group's tree.
 set trunk_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
 set trunk_step   [expr {round($::env(CTS_TRUNK_STEP) * $dbu)}]
-set core         [$block getCoreArea]
 
 dict for {group mux} $roots {
     set net [[$mux findITerm Y] getNet]
@@ -265,7 +399,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-lassign [group_latency "Clock arrival from the group mux after the tree builder (ps, SS)"] stats text
+lassign [group_latency "Clock arrival from the core clock root after the tree builder (ps, SS)"] stats text
 set report [open $report_dir/4_cts_groups.txt w]
 puts $report $text
 write_db $stage_dir/4_2_tree.odb
@@ -410,7 +544,7 @@ foreach group {0 1 2 3} {
         }
     }
 }
-set stats [measure "Clock arrival from the group mux with each group balanced (ps, SS)"]
+set stats [measure "Clock arrival from the core clock root with each group balanced (ps, SS)"]
 
 # Across groups, every group waits for the latest. The first round takes
 # whole steps down, so that the second only adds.
@@ -437,7 +571,7 @@ foreach round {1 2} {
         incr changed
     }
     if {$changed == 0} break
-    set stats [measure "Clock arrival from the group mux after group round $round (ps, SS)"]
+    set stats [measure "Clock arrival from the core clock root after group round $round (ps, SS)"]
 }
 puts $report "Delay buffers: $delay_count"
 close $report
