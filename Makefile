@@ -278,12 +278,13 @@ $(STAGE_DIR)/5_route.odb: $(STAMP_DIR)/route.sha
 	    2>&1 | tee $(LOG_DIR)/5_2_route.log
 
 # Timing ECO on extracted parasitics
-INPUTS_eco := $(STAGE_DIR)/5_route.odb flow/common/eco.tcl scripts/apply_swaps.py $(BACKEND_INPUTS)
+ECO_TCL    ?= flow/common/eco.tcl
+INPUTS_eco := $(STAGE_DIR)/5_route.odb $(ECO_TCL) scripts/apply_swaps.py $(BACKEND_INPUTS)
 VARS_eco   := ECO_SETUP_MARGIN
 $(STAMP_DIR)/eco.sha: | $(STAGE_DIR)/5_route.odb
 
 $(STAGE_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.sha
-	$(BACKEND) flow/common/eco.tcl 2>&1 | tee $(LOG_DIR)/5_3_eco.log
+	$(BACKEND) $(ECO_TCL) 2>&1 | tee $(LOG_DIR)/5_3_eco.log
 	$(ODB_PYTHON) scripts/apply_swaps.py $(STAGE_DIR)/5_route.odb $(STAGE_DIR)/5_3_eco_swaps.txt $@ \
 	    2>&1 | tee -a $(LOG_DIR)/5_3_eco.log
 

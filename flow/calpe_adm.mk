@@ -76,6 +76,9 @@ ROUTE_ADJUST        := 0.15
 # threads (run T5).
 ROUTE_CORES         := 12
 
+# The routed top gets threshold-voltage swaps for setup, by its own script.
+ECO_TCL             := flow/calpe_adm/eco.tcl
+
 # ===========================================================================
 # Pins
 # ===========================================================================

@@ -55,4 +55,40 @@ from their partitions.
 ===================
 
 Detailed routing started with these misses, to give the first full pass
-of the top. Its first iteration left 15,144 violations.
+of the top. Its first iteration left 15,144 violations, mostly shorts and
+end-of-line keep-outs on M2 to M4, and the sixth 7,302, at 15 to 20
+minutes an iteration on six threads. The run was stopped there.
+
+4. Cause of the routing violations
+==================================
+
+A separate detailed route of the same global routes, stopped after its
+second iteration, wrote its violations with their places. Nearly all lie
+in three bands along the strip, which are also where the global router
+had its hot spots with M2 reserved more strongly. The table gives the
+count by position.
+
+================ ================ ==========================================
+x (um)           Violations       What lies there
+================ ================ ==========================================
+120 to 180       4,760            East edge of the AHB region
+240 to 300       1,812            East edge of the west spine region
+560 to 600       4,066            West edge of the east spine region
+elsewhere        323
+================ ================ ==========================================
+
+The scan flop swap after global placement creates each scan flop anew, and
+the new flop is in no placement group. Legalization then treats each unit
+region as a fence for cells outside its group, so the spines' and the AHB
+slave's registers and gates were pushed out of their regions and packed
+along the regions' edges. In a placement made the same way, the 20 um
+bins beside the regions held 15 to 43% of their area in cells, against
+under 10% elsewhere in the strip, and the regions themselves almost
+nothing. The global placer had already kept the
+gates out of the regions, since it also treats a region as a fence for
+cells outside its group, and had been run with -skip_io, so the ports did
+not pull on their logic.
+
+Run T6 places the unit registers in their regions in a first pass, holds
+them there, removes the regions and places everything else in a second
+pass with the ports counted.

@@ -145,12 +145,15 @@ def main():
     # of u_quad7 went to the reset pin at the middle, 370 um from its port,
     # and rel7_ready missed its budget by 77 ps. The core's own synchronizer
     # runs on group 2 and is merged with that group's pair when it has no
-    # flops of its own left, so that pair stays free between the middle
-    # outputs that it also gates and the release ports.
+    # flops of its own left. That pair also gates the decision outputs at
+    # the middle, so it joins the clock region there. Left free, it went
+    # 250 um west of its ports, and dec_valid missed setup by 109 ps (run T6).
     heights = {name: strip for name in regions}
     core_merged = not any(inst.getName().startswith("u_core_reset.release") for inst in block.getInsts())
     for group in range(len(partitions) // 2):
         if group == 2 and core_merged:
+            span_box, prefixes = regions["clock"]
+            regions["clock"] = (span_box, prefixes + tuple(f"g_rel_reset\\[{index}\\]." for index in (4, 5)))
             continue
         west_box, east_box = partitions[2 * group].getBBox(), partitions[2 * group + 1].getBBox()
         name = f"release_{group}"

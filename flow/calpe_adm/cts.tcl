@@ -381,7 +381,8 @@ dict for {group mux} $roots {
 # ===========================================================================
 
 # The tree builder balances each group's flops against its partitions'
-# insertion delay from their timing views. Trees carry no non-default rule,
+# insertion delay from their timing views. Without level balancing a
+# group's flops spread over 110 ps (run T6). Trees carry no non-default rule,
 # because repair_timing after the tree can stop with ODB-0445 on them.
 detailed_placement -max_displacement {400 200}
 clock_tree_synthesis \
@@ -389,6 +390,7 @@ clock_tree_synthesis \
     -root_buf  $::env(CTS_ROOT_BUFFER) \
     -buf_list  $::env(CTS_BUFFERS) \
     -sink_clustering_enable \
+    -balance_levels \
     -apply_ndr none
 
 # The tree builder places some buffers over the partitions, where the
