@@ -76,6 +76,12 @@ ROUTE_ADJUST        := 0.15
 # threads (run T5).
 ROUTE_CORES         := 12
 
+# Hold margin at global route. The extracted clock trees took up to 48 ps
+# of it in run T7, but a margin of 50 ps left the repair running for over
+# ten minutes on 2,223 endpoints.
+GRT_HOLD_MARGIN     := 25
+export GRT_HOLD_MARGIN
+
 # The routed top gets threshold-voltage swaps for setup, by its own script.
 ECO_TCL             := flow/calpe_adm/eco.tcl
 

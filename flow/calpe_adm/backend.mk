@@ -9,6 +9,7 @@ ifeq ($(DESIGN),calpe_adm)
 # ===========================================================================
 
 LOCKUP_CELL     := DLLx1_ASAP7_75t_R
+SHIFT_SDC       := constraints/calpe_adm_shift.sdc
 QUAD_SCANDEF    := build/adm_quad/adm_quad.scandef
 QUAD_GDS        := build/adm_quad/6_final.gds
 FAST_MACRO_LIBS := $(QUAD_VIEW_DIR)/adm_quad_fast.lib
@@ -42,12 +43,13 @@ $(STAGE_DIR)/4_cts.odb: $(STAMP_DIR)/top_cts.sha
 # Global route
 # ===========================================================================
 
-INPUTS_grt := $(STAGE_DIR)/4_cts.odb flow/calpe_adm/global_route.tcl $(BACKEND_INPUTS)
-VARS_grt   := HOLD_MARGIN ROUTE_ADJUST CLOCK_LAYERS SIGNAL_LAYERS SDC_FILE
+INPUTS_grt := $(STAGE_DIR)/4_cts.odb flow/calpe_adm/global_route.tcl flow/calpe_adm/shift_hold.tcl $(BACKEND_INPUTS)
+VARS_grt   := HOLD_MARGIN GRT_HOLD_MARGIN ROUTE_ADJUST CLOCK_LAYERS SIGNAL_LAYERS SDC_FILE
 $(STAMP_DIR)/grt.sha: | $(STAGE_DIR)/4_cts.odb
 
 $(STAGE_DIR)/5_1_grt.odb: $(STAMP_DIR)/grt.sha
 	$(BACKEND) flow/calpe_adm/global_route.tcl 2>&1 | tee $(LOG_DIR)/5_1_grt.log
+	SDC_FILE=$(SHIFT_SDC) $(BACKEND) flow/calpe_adm/shift_hold.tcl 2>&1 | tee $(LOG_DIR)/5_1_grt_shift.log
 
 # ===========================================================================
 # GDS and scan definitions

@@ -35,9 +35,24 @@ set summary [open $report_dir/5_1_grt_before_repair.txt w]
 puts $summary [corner_slack routed]
 close $summary
 
+# Slews and loads are repaired with the test ports free. Under their case
+# analysis, the nets that test_mode and the dividers drive carry no
+# transition, so the muxes at the leaves kept slews of up to 4.5 ns, and a
+# final buffer before the east spine 448 ps (run T7).
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
 # Incremental global routing stopped inside setup repair with GRT-0228
 # (an edge usage of 65535), so the repaired placement is routed afresh.
 repair_timing -setup -setup_margin 5 -repair_tns 100
+
+# Extracted hold came out 48 ps (FF) worse than this stage's estimate in
+# run T7, most of it in the clock trees' wires, so hold is repaired here
+# with a margin of its own.
+set ::env(HOLD_MARGIN) $::env(GRT_HOLD_MARGIN)
 repair_hold
 # Hold buffers on the partitions' pins land over the partitions, up to half
 # a partition from the nearest row, so the legaliser may move them far.
@@ -62,4 +77,4 @@ check_antennas -report_file $report_dir/5_1_antenna.txt
 
 estimate_parasitics -global_routing
 stage_reports 5_1_grt
-write_db $stage_dir/5_1_grt.odb
+write_db $stage_dir/5_1_grt_func.odb
