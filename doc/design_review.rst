@@ -80,7 +80,9 @@ the later changes (rows B1 to B5), with its fix and the run that covers it.
      - Serious
      - 40 ps insertion window per group, partition clock pins on the register
        tree, fabric shift path padded (Design Plan 5.2)
-     - Shift-group offset script at both corners (planned)
+     - Shift-group offset script at both corners on the routed top (run
+       T7): shares pass, the window and offsets miss (sinks -157 to +157 ps
+       from the common insertion delay, offsets 1,163 to 2,018 ps)
    * - A9
      - A chain crossing to the next group without its lockup latch passes
        timing and loses a bit per shift
@@ -132,8 +134,8 @@ the later changes (rows B1 to B5), with its fix and the run that covers it.
      - The scan ports have no shift clock or phase at the boundary
      - Serious
      - Port ``shift_clk_out`` (Interface 2.1, 7)
-     - Every run checks ``shift_clk_out`` low in functional mode. Test mode is
-       not simulated yet
+     - Every run checks ``shift_clk_out`` low in functional mode, and
+       ``test=shift`` checks its period and duty in test mode
    * - B4
      - An AHB access just after a fabric reset is accepted and lost
      - Serious
@@ -146,8 +148,8 @@ the later changes (rows B1 to B5), with its fix and the run that covers it.
      - Serious
      - Internal resets assert synchronously, and the crossing payload is
        unreset and held stable (Microarchitecture 4.2, 4.3)
-     - ``test=fabric_reset`` (reset during a profile commit). Sign-off's
-       crossing check at the top is planned
+     - ``test=fabric_reset`` (reset during a profile commit), and sign-off's
+       crossing check on the routed top (run T8)
 
 "Interface", "Microarchitecture" and "Design Plan" give sections of the
 Calpe-ADM Interface Specification, the Calpe-ADM Microarchitecture and the

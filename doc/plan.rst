@@ -330,6 +330,17 @@ lockup latch on the launching clock, or to an earlier group without a latch.
 Timing analysis sees a missing latch as a valid path, so only the scan shift
 simulation with the four phased clocks can find one.
 
+The core clock reaches the groups through a symmetric tree of repeaters. A
+root buffer at the ``core_clk`` pin drives the phase counter and one stage
+to the middle of the die, and from there three stages run to the branch
+point of each half and two to each leaf, at the middle of each group's two
+partitions. Each leaf drives its group's divider flop and clock mux, so
+every group has the same cells and wire ahead of its mux in both modes. A
+trunk of repeaters carries each mux output to the middle of the group's
+sinks, where the tree builder starts a level-balanced tree over the group's
+partitions and flops. Delay buffers then bring each group's flops to its
+partitions' insertion delay, and the group means to each other.
+
 5.3 Scan chains
 ---------------
 

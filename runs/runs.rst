@@ -17,9 +17,11 @@ typical-only macros and 25 ps of setup uncertainty, from ideal clocks and
 placement parasitics. Cells are standard cells without taps, fill and decap.
 Routed runs give slack after extraction at SS and FF together, and hold is
 the worse of the two corners. Global-route overflow and the router's DRC
-count were 0 in runs Q10 to Q12, and earlier partition runs stopped at
-placement. Run T4 stopped at global route with 34,325 overflows, and its
-slack there is read on the global routes' parasitics. For the top, cells
+count were 0 in runs Q10 to Q12 and T6 to T8, and earlier partition runs
+stopped at placement. Run T4 stopped at global route with 34,325
+overflows, and the slack of runs T4 and T5 is read on the global routes'
+parasitics. Routed top runs give the slack of their own extracted
+reports after the threshold-voltage ECO. For the top, cells
 are its own standard cells and utilization is not given, since the
 partitions fill most of the core.
 
@@ -193,4 +195,35 @@ partitions fill most of the core.
      - n/a
      - n/a
      - 24 um north strip: global route with no overflow; setup and FF hold
-       misses between shift groups, see the record of run T5
+       misses between shift groups; routing violations packed at the
+       regions' edges, see the record of run T5
+   * - T6
+     - 6cacdec
+     - GDS
+     - -92.9
+     - -314
+     - -28.9
+     - 11,471
+     - n/a
+     - Symmetric core clock tree, regions for the first placement pass
+       only; routed with no violations, see the record of runs T6 to T8
+   * - T7
+     - f55f1c0
+     - GDS, sign-off
+     - -40.7
+     - -84
+     - -53.2
+     - 11,525
+     - n/a
+     - Level-balanced group trees; extracted hold 48 ps under the global
+       routes' estimate
+   * - T8
+     - 91d3a5b
+     - GDS, sign-off
+     - -83.6
+     - -436
+     - -33.0
+     - 13,585
+     - n/a
+     - Shift-mode hold session and slews repaired with the test ports free;
+       crossing paths lengthened by the shift hold buffers

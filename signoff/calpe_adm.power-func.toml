@@ -2,10 +2,7 @@
 # calpe_adm.power-func.toml  Functional power and drop of the top
 # ---------------------------------------------------------------------------
 
-# Each partition counts with the power of its own sign-off run.
+# Each partition counts with the power of its own sign-off run, which
+# takes 1.6 mW for each counter macro and 1.0 mW for each profile macro.
 [power]
 mode = "func"
-
-[power.macro_mw]
-fakeregfile_32x46 = 1.6
-fakeram_32x46     = 1.0

@@ -18,6 +18,4 @@ to_ns     = "shift_window_end_ns"
 # transitions a core cycle), and each of its eight macros adds 0.1 mW. That
 # gives 11.0 mW.
 [power.macro_mw]
-fakeregfile_32x46 = 0.1
-fakeram_32x46     = 0.1
-adm_quad          = 11.0
+adm_quad = 11.0

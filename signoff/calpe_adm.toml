@@ -52,6 +52,11 @@ driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
+name    = "scan_*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
 name    = "shift_clk_out"
 modes   = ["shift"]
 driver  = "BUFx2_ASAP7_75t_R"
@@ -109,17 +114,67 @@ gds  = "build/adm_quad/6_final.gds"
 lib  = { slow = "build/adm_quad/views/adm_quad_slow.lib", typical = "build/adm_quad/views/adm_quad_typical.lib", fast = "build/adm_quad/views/adm_quad_fast.lib" }
 
 # ===========================================================================
+# Clock domain crossings
+# ===========================================================================
+
+# The configuration handshake between fabric_clk and core_clk. Each flag
+# passes a two-flop synchronizer of its own.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.req", "u_cfg.ack", "u_cfg.busy", "u_cfg.down"]
+reason = "request and acknowledge flags of the configuration handshake"
+
+# The request's payload holds from req until the fabric side sees ack and
+# busy low, and the response from ack until req falls.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.req_op", "u_ahb.req_addr", "u_ahb.req_wdata"]
+reason = "request payload, taken once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg.rsp_rdata"]
+reason = "response data, taken once the synchronized acknowledge is seen"
+
+# Each asynchronous reset passes a synchronizer of its own domain.
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "fabric_rst_n"]
+modes  = ["func"]
+reason = "asynchronous assertion, synchronized release"
+
+# In shift mode the fabric flops shift on group 0's edges, and the chains
+# cross from fabric flops into the partitions' scan inputs.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "fabric_rst_n"]
+modes  = ["shift"]
+reason = "resets are held inactive while shifting"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_ahb.*"]
+to     = ["u_quad0.scan_in"]
+reason = "scan path: the partition reads scan_in only with scan_en high, when both ends shift on group 0's edges"
+
+# ===========================================================================
 # Scan
 # ===========================================================================
 
 # The retimed enable reaches the scan flops through a gate on test_mode, so
-# functional mode holds both ports low. The chains also rewire the
-# partitions' scan inputs, which the RTL ties low.
+# functional mode holds both ports low.
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*", "u_quad*/scan_in*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are stitched after placement, so the chains exist only in the final netlist"
+
+# AHB-Lite slaves treat NONSEQ and SEQ alike and answer IDLE and BUSY with
+# OKAY, so HTRANS[0] carries nothing that the slave uses.
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "HTRANS[1] alone tells a transfer from IDLE and BUSY"
 
 # Each chain passes from a group to the next later group through a lockup
 # latch on the launching group's clock.
