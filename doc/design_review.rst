@@ -66,7 +66,9 @@ the later changes (rows B1 to B5), with its fix and the run that covers it.
      - Sources spread over each pad footprint, wide M8 and M9 under the bumps,
        1.8% top and 0.6% partition (Design Plan 6.2)
      - Early drop analysis of the placed top, run T1 (1.07% on VDD, 1.20% on
-       VSS). Sign-off ir in both modes is planned
+       VSS). Sign-off's ir on the routed top, run T8: 3.27% on VDD and 3.73%
+       on VSS in functional mode, over the 1.8% top share and still open,
+       and 0.59% in shift mode
    * - A7
      - A size target tuned at synthesis is overrun by 2,200 to 3,100 hold
        buffers after the clock tree

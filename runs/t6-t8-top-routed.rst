@@ -130,3 +130,45 @@ of checks that needed a routed top and now passed:
 - ``crossings``: no ``[[crossing]]`` entries yet.
 - ``equiv`` and ``rtl``: the partitions' scan inputs differ from the RTL,
   which ties them low. ``[[inserted]]`` takes only top-level ports.
+
+7. Sign-off of run T8
+=====================
+
+The full sign-off of run T8 ran on the configuration of commit 46201b7.
+Seven checks passed outright, and fifteen more failed only on rows of
+``signoff/pending`` that the routed top had cleared. With those rows
+removed, a second run gave SIGNOFF OPEN with 21 checks passed, and wrote
+its figures to ``runs/signoff.csv``. The table gives what stays open.
+
+=============== ============================================================
+Check           Result
+=============== ============================================================
+slack           Setup -83.6 ps at SS on 9 bounded crossings (AHB slave to
+                configuration engine). Clock domains met (core_clk
+                +5.4 ps). Hold -5.9 ps at SS (1 endpoint), -23.8 ps at FF
+                (37), shift hold -3.3 ps at FF (3)
+ir              3.27% on VDD and 3.73% on VSS, against the 1.8% top share,
+                with each partition at 69.15 mW
+drc             Rule M4.W.3, 1,977 markers in the 255 of 1,275 windows
+                checked, all inside the partitions beside their macro
+                columns
+electrical      70 pins over the 320 ps slew limit at SS, worst 1.44 ns on
+                ``core_rst_n`` into a release synchronizer
+clocks          Port skew 64 ps against 40 ps at one release synchronizer,
+                clock slew 162 ps against 60 ps at one flop (TT)
+constrained     No functional-mode budgets on the scan ports, and no bound on
+                the chains' paths between the clock domains
+rtl, equiv      The 32 partition scan inputs that the chains rewire. rtl also
+                leaves two registers of ``u_charge.half_count_q`` undecided
+=============== ============================================================
+
+The shift variant (``-D variant=shift``) gave 89.8 mW, of it 88.0 mW for
+the partitions at their estimated 11.0 mW, and a drop of 0.59%. Functional
+power is 560.9 mW, of it 553.2 mW in the partitions. The project's own
+checks on the extracted netlists of run T8 gave these results:
+
+- flat timing: shift setup -586.2 ps on 3,364 endpoints, the retimed
+  ``scan_en`` through each partition's enable chain,
+- shift groups: sinks from -155.4 to +155.4 ps of the common insertion
+  delay at SS, and offsets of 1,214 to 2,000 ps,
+- routed checks and the scan shift simulation of all sixteen chains: pass.

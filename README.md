@@ -11,31 +11,31 @@ the descriptor path, charge and pool logic, AHB slave and test clocking,
 and eight hardened partitions `adm_quad` each serve four ports with eight
 SRAM macros.
 
-![Placed top level: eight partitions under the north strip](doc/images/calpe_adm_placed.png)
+![Routed top level: eight partitions under the north strip, M2 to M6](doc/images/calpe_adm_routed.png)
 
-The picture is the top level of run T4 after its clock trees, drawn by
-`scripts/draw_layout.py` from `build/calpe_adm/4_cts.odb`. The top cells crowd the west half of the north strip, where global routing overflows.
+The picture is the routed top level of run T8, drawn by
+`scripts/render_gds.py` from `build/calpe_adm/6_final.gds` with M2 to M6
+and their vias shown. The east-west buses of the top run in the north
+strip, above the partitions' own routing.
 
 ## Status
 
 The design is **not signed off**. The partition `adm_quad` is routed,
 streamed to GDS and signed off at its own level: its full `signoff` run in
 `func` and `shift` modes gives **SIGNOFF PASS** (27 checks, run Q12). The
-top level is placed, its sixteen scan chains are stitched and its clock
-trees are built. With the 15 um north strip of the plan, global routing
-left 34,325 overflows (run T4). With a 24 um strip it routes globally with
-no overflow (run T5), but misses setup by 116 ps and hold at FF by 34 ps
-between shift groups, and its detailed routing had not converged when
-this README was written. The top therefore has no routed database, no GDS
-and no full sign-off. Its sign-off run (on run T4) fails every check that
-needs the final database, and each such check stands in
-`signoff/pending`.
+top level is placed, scan-stitched, clock-tree synthesized, detail-routed
+with no router violations, given a threshold-voltage ECO and streamed to
+GDS (run T8). Its full `signoff` run gives **SIGNOFF OPEN**: 21 checks
+pass, and the eight that do not (equiv, rtl, ir, drc, slack, clocks,
+electrical and constrained) stand in `signoff/pending` and in the table
+below. The largest misses are the static IR drop of the top grid, a layout
+rule broken inside the partitions, the bounded crossings from the AHB
+slave, and the shift-group window.
 
 The table gives each target of the specification against the measured
 result. Figures come from the runs named in each row, listed with their
 commits in `runs/runs.rst`, and from the testbench at the same commit
-(run Q12 at commit cf62371, run T4 at commit a76f358 and run T5 at
-commit 8e93d3c).
+(run Q12 at commit cf62371, run T8 at commit 91d3a5b).
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -45,15 +45,21 @@ commit 8e93d3c).
 | Partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks | sign-off of run Q12 | met |
 | Partition utilization | 54% | 50.8% placed, 54.5% routed | run Q12 | met |
 | Static IR drop, partition share | 0.6% | passes sign-off's bar | sign-off of run Q12 | met |
-| Setup and hold, top | no negative slack | setup -115.6 ps (SS), hold -33.9 ps (FF) on the global routes' parasitics | run T5 | open |
-| Top routing, GDS and sign-off | SIGNOFF PASS | global route overflow 0 (T5, 24 um strip; 34,325 in T4); detailed routing not finished; sign-off fails every check that needs the final database | runs T4, T5 | open |
-| Shift-group shares | 30% of scan flops | 25.0%, 24.7%, 25.6%, 24.7% | `shift_groups.py` on run T4's clock trees (estimated parasitics) | met on an estimate |
-| Shift-group window and offsets | every sink within 40 ps of one insertion delay; consecutive groups 1.6 ns apart within 100 ps | sinks within +/-90.9 ps (SS) and +/-68.5 ps (FF); offsets 1,318 to 1,873 ps | `shift_groups.py` on run T4's clock trees (estimated parasitics) | open |
-| Flat timing across the hierarchy | no negative slack | func setup -15.6 ps (SS); shift setup -2,024 ps (retimed `scan_en` to `u_quad0`), shift hold -97 ps (FF) | `flat_timing.py` on run T4's clock trees (estimated parasitics) | open |
-| SLVT share | 28% of cells | 10.8% partition, 6.5% top | runs Q12, T4 | met at both levels |
-| Channels between partitions | 12 um | 10.368 um | runs T4, T5 | met |
-| Outline | 6:1 | 842.8 x 140.4 um (6.00:1) with the 24 um strip | run T5 | met |
-| Static IR drop, top share | 1.8% | not run on a routed top | | open |
+| Setup, top, clock domains | no negative slack | core_clk +5.4 ps (SS), fabric_clk +658 ps | sign-off of run T8 | met |
+| Setup, top, bounded crossings | no negative slack | -83.6 ps on 9 endpoints (AHB slave to configuration engine) | sign-off of run T8 | open |
+| Hold, top | no negative slack | func -5.9 ps (SS, 1 endpoint), -23.8 ps (FF, 37); shift -3.3 ps (FF, 3) | sign-off of run T8 | open |
+| Top routing and GDS | no router violations | 0 violations, 365 mm global route, no overflow | run T8 | met |
+| Top layout rules | no violations | 1,977 markers of rule M4.W.3 in the 255 windows checked, all inside the partitions beside their macro columns; 188,090 markers of 19 rules that stock blocks also break are not judged | sign-off of run T8 | open |
+| Top sign-off, every check | SIGNOFF PASS | SIGNOFF OPEN, 21 checks pass, 8 open | sign-off of run T8, figures in `runs/signoff.csv` | open |
+| Shift-group shares | 30% of scan flops | 25.0%, 24.8%, 25.7%, 24.5% | `shift_groups.py` on run T8 (extracted) | met |
+| Shift-group window and offsets | every sink within 40 ps of one insertion delay; consecutive groups 1.6 ns apart within 100 ps | sinks from -155.4 to +155.4 ps (SS); offsets 1,214 to 2,000 ps | `shift_groups.py` on run T8 (extracted) | open |
+| Flat timing across the hierarchy | no negative slack | func setup -83.6 ps, hold -5.9 ps (SS) and -28.2 ps (FF); shift setup -586.2 ps (retimed `scan_en` through each partition's enable chain), shift hold -3.3 ps (FF) | `flat_timing.py` on run T8 (extracted) | open |
+| Static IR drop, top share | 1.8% | 3.27% VDD, 3.73% VSS (func); 0.59% (shift) | sign-off of run T8 | open |
+| Power, functional peak | reported | 560.9 mW, of it 553.2 mW for the partitions at the 69.15 mW of their own run | sign-off of run T8 | reported |
+| Power, shift | reported | 89.8 mW, of it 88.0 mW for the partitions at an estimated 11.0 mW each | sign-off of run T8, variant shift | estimate |
+| SLVT share | 28% of cells | 10.8% partition, 3.7% top | runs Q12, T8 | met at both levels |
+| Channels between partitions | 12 um | 10.368 um | `check_routed.py` on run T8 | met |
+| Outline | 6:1 | 842.8 x 140.4 um (6.00:1) with the 24 um strip | run T8 | met |
 | Instances | 26,600 per partition, 8,300 top (corrected plan) | 26,749 and 8,409 placed | runs Q12, T4 | met |
 
 ## What is closed and what is open
@@ -65,39 +71,51 @@ Closed:
 - RTL of every unit, at full size with 64 macros (`rtl/`), frozen at commit
   3ee3599 with the outline derived from the measured area
   (`runs/rtl-freeze.rst`).
-- Self-checking testbench (`tb/`) with ten runs; sign-off's design, bench,
-  coverage and mutation checks pass at both levels.
+- Self-checking testbench (`tb/`) with eleven runs, among them a shift-mode
+  run that gives the activity of the shift power variant; sign-off's
+  design, bench, coverage and mutation checks pass at both levels, and
+  gate-level simulation passes on the routed top.
 - Constraints for `func` and `shift` at both levels (`constraints/`).
 - The partition from synthesis to GDS with scan segments, clock tree,
   routing, a threshold-voltage ECO stage and scan definitions, and its full
   `signoff` run with SIGNOFF PASS (runs Q10 to Q12, figures in
   `runs/signoff.csv`).
-- Top scan insertion: the `scan_en` retiming flop, sixteen balanced chains
-  with lockup latches and the top's scan definitions, checked by the
-  project's scan shift simulation with the four phased clocks, which fails
-  with one lockup latch removed.
-- The top's clock trees: trunks from the group muxes, one tree a group and
-  delay chains that bring the group means within 25 ps of each other.
-- `make signoff`, which builds both levels and runs sign-off and the
-  project's own checks, each with its planted fault.
+- Top scan insertion: the `scan_en` retiming flop and its buffer tree,
+  sixteen balanced chains with lockup latches and the top's scan
+  definitions. The project's scan shift simulation with the four phased
+  clocks passes all sixteen chains of the routed top netlist (run T8) and
+  fails with one lockup latch removed.
+- The top from synthesis to GDS (run T8): a symmetric core clock tree to
+  the group muxes, level-balanced group trees, global routing with no
+  overflow, detailed routing with no violations, a threshold-voltage ECO,
+  fill and GDS. The routed-floorplan check passes.
+- Clock-domain crossings of the top, which sign-off's crossing check
+  passes.
 
 Open:
-- Top routing: at 15 um the north strip does not carry the top's
-  east-west buses (run T4). At 24 um it does (run T5), and the setup and
-  hold misses between shift groups at global route (-116 ps, -34 ps at FF)
-  must be closed before detailed routing converges: the groups are
-  balanced at SS only, and the spines stand further from their partitions.
-- The top's GDS, full `signoff` run, static IR drop and the shift-mode
-  power and IR variant (0.1 mW per macro), which also needs a shift
-  workload in the testbench.
-- Shift groups: the spread inside groups 0, 1 and 3 (75 to 166 ps) is above
-  the 80 ps window, so the shift-group script will fail once it can run on a
-  routed top.
-- Flat timing across the hierarchy and the routed checks of the top, which
-  need the routed top.
-- A complete `make signoff` run, recorded in `runs/`. It stops where the top
-  fails to route; its steps have so far been run one by one (partition
-  sign-off, scan simulation of the partition, four-state check).
+- The top's sign-off misses listed in `signoff/pending` and the table above:
+  layout rules, static IR drop, the bounded crossings' setup, the
+  remaining hold endpoints, slews on the reset nets into the south strip,
+  one port register's skew and one clock pin's slew, and the scan ports'
+  functional-mode budgets.
+- `rtl` and `equiv` stay open on a limit of the sign-off command
+  (`[[inserted]]` takes top-level ports only), so the partitions' scan
+  inputs, which the chains rewire, show as differences. The top's scan
+  definitions writer and the scan shift simulation stand in.
+- The shift-group window and offsets. The partitions' own trees spread
+  their flops over about 110 ps, and the retiming flop of `scan_en` is a
+  lone group 3 sink at the middle.
+- Shift-mode setup of the retimed `scan_en` across the hierarchy (-586 ps):
+  each partition distributes its enable through a chain of about 40
+  buffers, which needs a tree and a new partition run.
+- The partitions' shift-mode power (11.0 mW each) is an estimate from their
+  functional run, since the partition has no shift power run of its own.
+- The false paths to scan inputs in functional mode rest on the case
+  analysis of `test_mode`, and on the scan simulation's check that the
+  partitions' `scan_en` stays low in functional mode. They have no formal
+  proof.
+- A complete `make signoff` run, recorded in `runs/`. Its steps have so far
+  been run one by one.
 
 ## Building and testing
 
@@ -106,8 +124,8 @@ tests, the four-state check with its planted fault,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 partition's flow from synthesis to placement with its floorplan and
 constraint checks, and `signoff run --early` on the placed partition and the
-synthesized top. From an empty build folder it took 20 minutes on this
-machine (15 cores).
+synthesized top. From an empty build folder it took 33 minutes on this
+machine (15 cores), with the top's sign-off run beside it.
 
 | Command | Result |
 |---|---|
@@ -124,6 +142,8 @@ machine (15 cores).
 | `python3 -m pytest model` | Reference model tests |
 | `python3 scripts/four_state_check.py` | Four-state check of control outputs after reset (Icarus) |
 | `make slvt-share` | SLVT share of both levels and the whole design |
+| `signoff run signoff/calpe_adm.toml -D variant=shift --only power,ir` | Shift-mode power and static drop of the routed top |
+| `$PYTHON_EXE scripts/render_gds.py build/calpe_adm/6_final.gds doc/images/calpe_adm_routed.png 1800 330` | Layout picture of the routed top |
 
 The project needs these tools on the machine: the `signoff` command (the
 project's sign-off), OpenROAD, Yosys with `read_slang`, Verilator, Icarus
