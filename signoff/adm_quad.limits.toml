@@ -22,3 +22,8 @@ ir_drop_pct = 0.6                   # partition share of 2.4% (3% at 1.25 times 
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline at RTL freeze: 54% utilization of the measured cell and memory area
+[[goal]]
+figure = "die_area_um2"
+max = 10030

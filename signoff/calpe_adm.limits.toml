@@ -80,3 +80,9 @@ min = 1000
 [[goal]]
 figure = "bench_decision_latency_cycles"
 max = 12
+
+# Outline at RTL freeze: eight partitions at 54%, 10.4 um channels, the
+# routed north strip, 6:1
+[[goal]]
+figure = "die_area_um2"
+max = 118400
