@@ -137,7 +137,11 @@ the later changes (rows B1 to B5), with its fix and the run that covers it.
      - Serious
      - Port ``shift_clk_out`` (Interface 2.1, 7)
      - Every run checks ``shift_clk_out`` low in functional mode, and
-       ``test=shift`` checks its period and duty in test mode
+       ``test=shift`` checks its period and duty in test mode. ``test=shift``
+       and ``test=core_reset`` release a core reset in test mode and check
+       that each ``relQ_ready`` rises on its own group's edge, a quarter
+       shift period per group after ``shift_clk_out``, so a stopped or
+       misphased group divider fails
    * - B4
      - An AHB access just after a fabric reset is accepted and lost
      - Serious

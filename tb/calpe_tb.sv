@@ -135,6 +135,7 @@ module calpe_tb;
   bit    checks_on   = 0;
   bit    finished    = 0;
   bit    links_held  = 0;
+  bit    scan_noise  = 0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.8;
@@ -167,7 +168,17 @@ module calpe_tb;
   always @(posedge shift_clk_out) if (test_mode) shift_rises.push_back($realtime);
   always @(negedge shift_clk_out) if (test_mode) shift_falls.push_back($realtime);
 
-  // No run needs more than about 22 us, so a hung design stops early.
+  // Ready rises, kept only while test_mode is 1
+  real release_ready_rises [8][$];
+  real desc_ready_rises [$];
+
+  for (genvar quad = 0; quad < 8; quad++) begin : g_ready_watch
+    always @(posedge rel_ready[quad]) if (test_mode) release_ready_rises[quad].push_back($realtime);
+  end
+
+  always @(posedge desc_ready) if (test_mode) desc_ready_rises.push_back($realtime);
+
+  // No run needs more than about 23 us, so a hung design stops early.
   initial begin
     #30000;
     $display("BENCH FAIL watchdog expired in test %s", test_name);
@@ -1038,6 +1049,18 @@ module calpe_tb;
     end
   endfunction
 
+  // The ready outputs fall without a clock edge. This block holds the only
+  // delay of the core-side checks, so the per-cycle block below stays free of
+  // timing controls and compiles as plain functions.
+  always @(negedge core_rst_n) begin
+    #0.05;
+    if (checks_on) begin
+      if (desc_ready !== 1'b0) fail("desc_ready did not fall without a clock edge at core reset");
+      if (rel_ready !== 8'h00) fail("relQ_ready did not fall without a clock edge at core reset");
+      if (dec_valid !== 1'b0) fail("dec_valid did not fall without a clock edge at core reset");
+    end
+  end
+
   always @(negedge core_clk) begin
     int k;
     k = edge_count;
@@ -1047,12 +1070,7 @@ module calpe_tb;
       core_rst_n         = 1'b0;
       core_reset_active  = 1;
       model_core_reset();
-      #0.05;
-      if (checks_on && desc_ready !== 1'b0) fail("desc_ready did not fall without a clock edge at core reset");
-      if (checks_on && rel_ready !== 8'h00) fail("relQ_ready did not fall without a clock edge at core reset");
-    end
-
-    if (checks_on) begin
+    end else if (checks_on) begin
       if (shift_clk_out !== 1'b0) fail("shift_clk_out not low with test_mode at 0");
       check_ready_outputs(k);
       if (!core_reset_active) check_decision_output(k);
@@ -1077,6 +1095,16 @@ module calpe_tb;
       end else begin
         model_no_accept(k + 1);
       end
+    end
+
+    // Scan inputs toggling in functional mode
+    // They follow a hash of the edge count, so the traffic's random stream
+    // stays as it was.
+    if (scan_noise && !test_mode) begin
+      logic [31:0] mix;
+      mix     = 32'(k) * 32'h9E37_79B1;
+      scan_en = mix[29];
+      scan_in = mix[31:16];
     end
 
     // Releases for edge k + 1
@@ -1672,6 +1700,81 @@ module calpe_tb;
     end
   endfunction
 
+  // Time from the latest group 0 edge at or before the given time
+  function automatic real group_0_lag(real when);
+    real latest = -1.0;
+    foreach (shift_rises[i]) if (shift_rises[i] <= when + 0.001) latest = shift_rises[i];
+    return (latest < 0.0) ? -1.0 : when - latest;
+  endfunction
+
+  // Core reset released in test mode, with scan_en low. Each quad's partition
+  // and its relQ_ready register run on the shift clock of group Q/2, so the
+  // ready rises after the sweep at an edge of that group, a quarter shift
+  // period per group after group 0. A group whose clock is stopped keeps its
+  // two quads closed. The core reset must be asserted on entry, and is
+  // asserted again on return.
+  task automatic check_test_mode_reset();
+    real shift_period, release_time, elapsed, lag, expected;
+    shift_period = 8.0 * core_period;
+    foreach (release_ready_rises[quad]) release_ready_rises[quad].delete();
+    desc_ready_rises.delete();
+
+    @(negedge core_clk);
+    if (desc_ready !== 1'b0 || dec_valid !== 1'b0 || rel_ready !== 8'h00)
+      fail($sformatf("desc_ready %b, dec_valid %b, relQ_ready %b in test mode with the core reset asserted",
+                     desc_ready, dec_valid, rel_ready));
+    core_rst_n   = 1'b1;
+    release_time = $realtime;
+
+    // Outputs while the sweep runs and after it
+    repeat (8 * (READY_MAX + 4)) begin
+      @(negedge core_clk);
+      if (dec_valid !== 1'b0) fail("dec_valid high in test mode with no descriptor sent");
+      for (int quad = 0; quad < 8; quad++)
+        if (release_ready_rises[quad].size() > 0 && rel_ready[quad] !== 1'b1)
+          fail($sformatf("rel%0d_ready fell in test mode with no release sent", quad));
+      if (desc_ready_rises.size() > 0 && desc_ready !== 1'b1) fail("desc_ready fell in test mode with no access waiting");
+    end
+
+    // Release ready of each quad on its group's edges
+    for (int quad = 0; quad < 8; quad++) begin
+      if (release_ready_rises[quad].size() == 0) begin
+        fail($sformatf("rel%0d_ready still low %0d shift periods after a core reset released in test mode",
+                       quad, READY_MAX + 4));
+        continue;
+      end
+      elapsed  = release_ready_rises[quad][0] - release_time;
+      lag      = group_0_lag(release_ready_rises[quad][0]);
+      expected = (quad / 2) * shift_period / 4.0;
+      if (elapsed < SWEEP_MIN * shift_period || elapsed > READY_MAX * shift_period)
+        fail($sformatf("rel%0d_ready rose %.1f shift periods after a core reset released in test mode, expected %0d to %0d",
+                       quad, elapsed / shift_period, SWEEP_MIN, READY_MAX));
+      if (lag < expected - 0.005 || lag > expected + 0.005)
+        fail($sformatf("rel%0d_ready rose %.3f ns after a group 0 edge, expected the group %0d edge at %.3f ns",
+                       quad, lag, quad / 2, expected));
+    end
+
+    // Descriptor ready
+    // Its hold crosses between groups, which moves the rise by a shift period
+    // or two against the functional count, so only the sweep bounds apply.
+    if (desc_ready_rises.size() == 0) begin
+      fail($sformatf("desc_ready still low %0d shift periods after a core reset released in test mode", READY_MAX + 4));
+    end else begin
+      elapsed = desc_ready_rises[0] - release_time;
+      if (elapsed < SWEEP_MIN * shift_period || elapsed > READY_MAX * shift_period)
+        fail($sformatf("desc_ready rose %.1f shift periods after a core reset released in test mode, expected %0d to %0d",
+                       elapsed / shift_period, SWEEP_MIN, READY_MAX));
+    end
+
+    // Closed again without a clock edge
+    core_reset_request = 1;
+    wait (core_rst_n === 1'b0);
+    #0.05;
+    if (desc_ready !== 1'b0 || dec_valid !== 1'b0 || rel_ready !== 8'h00)
+      fail($sformatf("desc_ready %b, dec_valid %b, relQ_ready %b did not fall at a core reset in test mode",
+                     desc_ready, dec_valid, rel_ready));
+  endtask
+
   task automatic leave_test_mode();
     @(negedge core_clk);
     test_mode = 1'b0;
@@ -1682,8 +1785,9 @@ module calpe_tb;
     end
   endtask
 
-  // Every core flop runs on the divided clocks while test_mode is 1, so no
-  // other output is judged then, and a core reset follows the return.
+  // Every core flop runs on the divided clocks while test_mode is 1, so only
+  // the ready outputs of a core reset are judged then, and a core reset
+  // follows the return.
   task automatic test_mode_check();
     real start_time;
     traffic_mode  = TRAFFIC_OFF;
@@ -1697,14 +1801,18 @@ module calpe_tb;
     test_mode  = 1'b1;
     start_time = $realtime;
     core_cycles(44);
+
+    // Core reset on the group clocks
+    core_reset_request = 1;
+    core_cycles(32);
+    check_test_mode_reset();
     check_shift_clock(start_time, 4);
 
     // Held low again
     leave_test_mode();
 
-    // Core reset before functional use
-    checks_on          = 1;
-    core_reset_request = 1;
+    // Core reset before functional use, still asserted
+    checks_on = 1;
     core_cycles(8);
     @(negedge fabric_clk);
     release_core_reset();
@@ -1770,7 +1878,8 @@ module calpe_tb;
   task automatic test_random();
     int classes[$];
     int rounds;
-    classes = {4, 5};
+    classes    = {4, 5};
+    scan_noise = 1;
     reg_write(A_POOL, random_range(200, 3000));
     reg_write(A_SPLIT, 32'h0000_0020);
     reg_write(A_HAIRPIN, random_word());
@@ -2404,8 +2513,14 @@ module calpe_tb;
     $display("FIGURE shift_window_end_ns %0d", $rtoi($realtime));
     check_shift_clock(start_time, SHIFT_FILL + SHIFT_WINDOW);
 
-    // Functional clocks, still in reset
+    // Capture on the group clocks
+    // The reset is held for eight shift periods with scan_en low, so that the
+    // synchronous resets reach every flop that the shift has loaded.
     scan_en = 1'b0;
+    core_cycles(64);
+    check_test_mode_reset();
+
+    // Functional clocks, still in reset
     core_cycles(8);
     leave_test_mode();
     model_power_up();
