@@ -71,21 +71,66 @@ set_output_delay {*}$fabric -max 1250 $ahb_outputs
 set_output_delay {*}$fabric -min 0    $ahb_outputs
 
 # ===========================================================================
+# Scan ports (west edge)
+# ===========================================================================
+
+# The tester drives scan_in and samples scan_out only while shifting, and
+# shift mode times both against the group clocks. Here each port keeps its
+# hold check on the clock of the register behind it, with no outside share,
+# and its setup is cut with the scan data below.
+set fabric_registers [lmap cell [all_registers -clock fabric_clk -cells] {get_full_name $cell}]
+
+foreach port [get_ports scan_in*] {
+    set clock $core
+    foreach cell [get_fanout -from $port -endpoints_only -only_cells -flat] {
+        if {[get_full_name $cell] in $fabric_registers} {
+            set clock $fabric
+        }
+    }
+    set_input_delay {*}$clock -max 0 $port
+    set_input_delay {*}$clock -min 0 $port
+}
+
+foreach port [get_ports scan_out*] {
+    set clock $core
+    foreach cell [get_fanin -to $port -startpoints_only -only_cells -flat] {
+        if {[get_full_name $cell] in $fabric_registers} {
+            set clock $fabric
+        }
+    }
+    set_output_delay {*}$clock -max 0 $port
+    set_output_delay {*}$clock -min 0 $port
+}
+
+# ===========================================================================
 # Scan data
 # ===========================================================================
 
 # test_mode at 0 holds the retimed scan enable low through its gate, so
 # every scan mux passes D and no scan input can change a register. Sign-off's
-# equivalence check compares the netlist with the RTL under exactly this
-# case. Setup into the scan inputs of the top's flops and of the partitions
-# is therefore false here, and shift mode times it. Hold stays checked, so
-# that repair in this mode also covers hold between flops of one group,
-# which shift on the same edge. The scan flops and chains exist from scan
-# insertion after global placement on.
-set scan_inputs [get_pins -quiet -hierarchical */SI]
-if {[llength $scan_inputs] > 0} {
-    set_false_path -setup -to $scan_inputs
-    set_false_path -setup -to [get_pins u_quad*/scan_in*]
+# equivalence check compares the netlist with the RTL in this case. Case
+# analysis alone leaves these paths timed, because the SI setup and hold
+# checks of SDFHx1 keep an unconditional arc beside the two that depend on
+# SE. The scan flops and chains exist from scan insertion after global
+# placement on.
+set core_scan_inputs   [get_pins -quiet -of_objects [all_registers -clock core_clk -cells] -filter "name == SI"]
+set fabric_scan_inputs [get_pins -quiet -of_objects [all_registers -clock fabric_clk -cells] -filter "name == SI"]
+
+# Setup into the scan inputs within each clock is false here, and shift mode
+# times it. Hold stays checked, so that repair in this mode also covers hold
+# between flops of one group, which shift on the same edge. A chain hop
+# between a fabric flop and a core flop is left to the crossing bound below.
+if {[llength $core_scan_inputs] > 0} {
+    # Core flops and partitions read scan data only while shifting
+    set_false_path -setup -from [get_clocks core_clk] -to [concat $core_scan_inputs [get_pins u_quad*/scan_in*]]
+
+    # scan_out carries the functional value of the last flop of its chain,
+    # which nothing samples in this mode
+    set_false_path -setup -to [get_ports scan_out*]
+}
+if {[llength $fabric_scan_inputs] > 0} {
+    # Fabric flops read scan data only while shifting
+    set_false_path -setup -from [get_clocks fabric_clk] -to $fabric_scan_inputs
 }
 
 # ===========================================================================
@@ -96,11 +141,14 @@ if {[llength $scan_inputs] > 0} {
 # synchronized ack falls, and req passes a two-flop synchronizer. One core
 # period bounds the payload against req, so the payload has settled before
 # the core samples it, and hold between the unrelated clocks does not apply.
+# The same bound holds the chain hops from fabric flops into core flops and
+# partitions, which carry data only while shifting.
 set_max_delay 800 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
 # The response, ack, busy and down come back the same way. The response is
 # held until req falls, and the three levels pass two-flop synchronizers.
+# The chain hops from core flops into fabric flops are bounded alike.
 set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 

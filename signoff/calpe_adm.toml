@@ -162,9 +162,12 @@ reason = "scan path: the partition reads scan_in only with scan_en high, when bo
 # ===========================================================================
 
 # The retimed enable reaches the scan flops through a gate on test_mode, so
-# functional mode holds both ports low.
+# functional mode holds both ports low. The chains rewire the partitions'
+# scan inputs, which the RTL ties low. A partition reads them only while its
+# own scan_en is high, and its own equivalence proves that, so they are held
+# low here as well.
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0, test_mode = 0, "u_quad*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are stitched after placement, so the chains exist only in the final netlist"
