@@ -333,6 +333,7 @@ backend: gds scandef
 include flow/own_checks.mk
 include flow/scan_sim.mk
 include flow/signoff.mk
+include flow/handoff.mk
 
 # A Tcl script of one's own in the flow's environment, for inspection
 .PHONY: run-tcl

@@ -1,0 +1,600 @@
+.. ===========================================================================
+.. integration.rst  Calpe-ADM views and notes for chip integration
+.. ===========================================================================
+
+==================================
+Calpe-ADM Integration Notes
+==================================
+
+1. Design
+=========
+
+Calpe-ADM is the multicast admission and accounting unit of a 32-port
+shared-buffer switch, built in ASAP7 for 1.25 GHz at the SS corner (0.63 V,
+100 C). It sits between the packet buffer to the north and the egress queue
+managers to the south. The top level ``calpe_adm`` holds the descriptor
+path, the charge and shared-pool logic, the AHB-Lite slave and the test
+clocking in a strip along the north edge. Eight copies of the hardened
+partition ``adm_quad`` (``u_quad0`` to ``u_quad7``) stand in one row below
+it, each serving four ports with eight SRAM macros.
+
+The views described here come from run T8 of the top and run Q12 of the
+partition. The partition passes sign-off at its own level. The top does not:
+its sign-off run gives SIGNOFF OPEN, and section 9 lists what is open. The
+main figures are given below.
+
+============================= ================================================== ========
+Item                          Value                                              Run
+============================= ================================================== ========
+Die                           842.832 x 140.4 um (6:1)                           T8
+Partition outline             88.56 x 113.13 um                                  Q12
+Channels between partitions   10.368 um                                          T8
+Standard cells, routed        30,247 per partition, 13,585 in the top            Q12, T8
+Macros                        32 ``fakeregfile_32x46`` and 32 ``fakeram_32x46``  Q12
+Routing layers                M1 to M6 in a partition, M1 to M7 at the top,
+                              M8 and M9 for power
+Power, functional peak        560.9 mW (TT, workload run)                        T8
+Power, shift                  89.8 mW, an estimate (section 6.3)                 T8
+============================= ================================================== ========
+
+2. Ports
+========
+
+2.1 Pins
+--------
+
+All signal pins are 0.024 um wide and 0.48 um deep, on M5 on the north and
+south edges and on M4 on the west edge. The table gives each interface
+with its place, counted from the die's lower left corner, the clock of the
+registers behind it and its budget. Release link Q is placed beneath
+``u_quadQ``, so its pins lie 98.928 um further east for each Q.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 20 6 12 16
+
+   * - Interface
+     - Ports
+     - Place (um)
+     - Layer
+     - Clock
+     - Budget in / out
+   * - Descriptor
+     - ``desc_valid``, ``desc_data[63:0]``, ``desc_ready``
+     - north, x 408.7 to 421.2
+     - M5
+     - ``core_clk``
+     - 320 ps / 320 ps
+   * - Decision
+     - ``dec_valid``, ``dec_data[47:0]``
+     - north, x 421.6 to 430.8
+     - M5
+     - ``core_clk``
+     - / 360 ps
+   * - Core clock and reset
+     - ``core_clk`` (x 421.40), ``core_rst_n`` (x 408.54)
+     - north
+     - M5
+     - 
+     - reset 800 ps
+   * - Release, quad Q
+     - ``relQ_valid``, ``relQ_data[19:0]``, ``relQ_ready``
+     - south, x 71.4 to 75.5 for Q = 0
+     - M5
+     - ``core_clk``
+     - 280 ps / 280 ps
+   * - AHB-Lite
+     - ``fabric_clk``, ``fabric_rst_n``, ``ahb_*``
+     - west, y 103.5 to 138.4
+     - M4
+     - ``fabric_clk``
+     - 1.25 ns / 1.25 ns, reset 800 ps
+   * - Test
+     - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``,
+       ``shift_clk_out``
+     - west, y 90.0 to 103.1
+     - M4
+     - group clocks
+     - 1.6 ns / 1.6 ns in shift mode (section 5.4)
+
+An input budget is the time after the clock edge at the registers behind
+the port by which the chip must present the input at the pin. An output
+budget is the time that the chip needs after the pin before the edge that
+captures the output. Minimum delays are 0 on every port, so an input need
+not be held after the clock edge at the registers, and an output keeps its
+value up to that edge. Budgets count from
+the mean clock arrival at the block's registers (section 3.2), with a
+``BUFx2_ASAP7_75t_R`` driver and 5 fF of load on every port. The resets are
+bounded at 800 ps from the pin to their synchronizers, with no clock
+relation.
+
+2.2 Meaning
+-----------
+
+The words on these ports and the AHB-Lite address map are specified in the
+Calpe-ADM Interface Specification, sections 2 to 8. The decision for a
+descriptor accepted at edge A leaves at edge A + 8, and ``desc_ready`` is
+low only during reset, the sweep after it, and one cycle for each
+configuration access that has waited 32 cycles.
+
+3. Clocks
+=========
+
+3.1 Clocks and uncertainties
+----------------------------
+
+The block has two clock inputs and makes its own shift clocks. The clocks
+and their uncertainties are listed below.
+
+================== ============================== ========= ======= ======= ============
+Clock              Source                         Period    Setup   Hold    Mode
+================== ============================== ========= ======= ======= ============
+``core_clk``       port ``core_clk``              800 ps    25 ps   8 ps    func, shift
+``fabric_clk``     port ``fabric_clk``            2.5 ns    60 ps   8 ps    func
+``shift_clk0..3``  ``core_clk`` divided by 8,     6.4 ns    25 ps   8 ps    shift
+                   group g lagging by g x 1.6 ns
+``shift_clk_out``  port, group 0 clock            6.4 ns                    shift
+================== ============================== ========= ======= ======= ============
+
+``core_clk`` and ``fabric_clk`` are asynchronous. The configuration
+handshake between them passes two-flop synchronizers, and its payload is
+bounded at 800 ps each way. Timing uses 5% OCV derates on cells and nets,
+and 10% on the memories, which have a typical view only.
+
+3.2 Insertion delay
+-------------------
+
+The mean arrival of each clock at the top's own registers, from its edge at
+the source, is given below for run T8, timed with the partitions as their
+models (section 8.3). The port budgets of section 2.1 count from these
+arrivals.
+
+=================== ============ ============
+Clock               SS           FF
+=================== ============ ============
+``core_clk``        780.7 ps     470.6 ps
+``fabric_clk``      547.4 ps     293.1 ps
+``shift_clk0``      886.7 ps     509.3 ps
+``shift_clk1``      836.2 ps     502.1 ps
+``shift_clk2``      890.0 ps     531.5 ps
+``shift_clk3``      818.2 ps     474.4 ps
+=================== ============ ============
+
+4. Resets
+=========
+
+Both resets are active low, assert asynchronously and release through
+synchronizers. ``core_rst_n`` must stay low for at least four cycles of
+``core_clk``. The table gives what each reset does when asserted alone and
+when each port accepts again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Reset
+     - Effect
+     - Ports after the reset
+   * - ``core_rst_n``
+     - Clears the admission pipeline, the release FIFOs, ``SHARED_USED`` and
+       the top registers, then a sweep of 32 cycles writes zero to every
+       counter word. Profiles keep their contents. ``ADM_EN`` is 0 after
+       the reset, so no copy is admitted until software sets it.
+     - ``desc_ready`` falls without a clock edge and every ``relQ_ready``
+       is low from the assertion, and ``dec_valid`` stays low.
+       ``desc_ready`` rises 36 cycles after the release of the core reset
+       synchronizer, which follows ``core_rst_n`` by two or three cycles.
+       Each ``relQ_ready`` rises once the sweep has ended, no earlier than
+       32 cycles after ``core_rst_n`` rises. Until then an AHB access to
+       core state gets ERROR, and ``STATUS`` reads with ``SWEEP`` at 1.
+   * - ``fabric_rst_n``
+     - Resets the AHB slave and its holding registers. Admission runs on.
+       An access in the crossing is performed whole or not at all.
+     - The AHB slave takes an address phase in the first fabric cycles
+       after the release and stretches its data phase with
+       ``ahb_hreadyout`` low until its internal reset ends. ``ahb_hready``
+       must be high while the reset is asserted and no data phase of the
+       slave is in progress.
+
+Releases of copies admitted before a core reset find zero depths. They are
+clamped at zero and set ``STATUS.UNDERFLOW``. A configuration access in the
+crossing when ``core_rst_n`` falls is performed after the sweep.
+
+5. Test
+=======
+
+5.1 Test mode and shift groups
+------------------------------
+
+``test_mode`` and ``scan_en`` are 0 in functional operation. With
+``test_mode`` at 1 the flops run on four shift clocks, each ``core_clk``
+divided by 8 (156.25 MHz), whose rising edges lag group 0 by g x 1.6 ns to
+spread the shift current. Each group holds two partitions and the top flops
+above them. The fabric flops shift with group 0 through their own clock
+mux. The groups of run T8 are given below.
+
+====== ======================== ============= ============ ============
+Group  Partitions               Rising edge   Scan flops   Share
+====== ======================== ============= ============ ============
+0      ``u_quad0``, ``u_quad1`` 0             10,992       25.0%
+1      ``u_quad2``, ``u_quad3`` 1.6 ns        10,902       24.8%
+2      ``u_quad4``, ``u_quad5`` 3.2 ns        11,325       25.7%
+3      ``u_quad6``, ``u_quad7`` 4.8 ns        10,775       24.5%
+====== ======================== ============= ============ ============
+
+``scan_en`` is retimed by one unscanned flop on the group 3 clock, so a
+change at the pin takes effect from the next group 0 edge after the group 3
+edge that samples it. ``test_mode`` at 0 holds the retimed enable low.
+
+5.2 Scan chains
+---------------
+
+The block has 16 chains from ``scan_in[c]`` to ``scan_out[c]``. Chain
+c = 4g + j starts with top flops of group g, passes segment j of one
+partition of group g and segment j of one partition of the paired group,
+and ends with top flops of the paired group. A chain that moves to the next
+later group passes a negative-level lockup latch (``DLLx1_ASAP7_75t_R``).
+The chains of run T8 are listed below. The order of every chain is in the
+scan definitions file of each level (section 8).
+
+========= ================= ================= ============ ================
+Chains    First segment     Second segment    Groups       Length (bits)
+========= ================= ================= ============ ================
+0 to 3    ``u_quad0``       ``u_quad2``       0, then 1    2,736 to 2,737,
+                                                           one latch
+4 to 7    ``u_quad3``       ``u_quad1``       1, then 0    2,736 to 2,737
+8 to 11   ``u_quad4``       ``u_quad6``       2, then 3    2,762 to 2,763,
+                                                           one latch
+12 to 15  ``u_quad7``       ``u_quad5``       3, then 2    2,761 to 2,763
+========= ================= ================= ============ ================
+
+A full load therefore takes 2,763 shift cycles, or 17.7 us.
+
+5.3 Shift clock output
+----------------------
+
+``shift_clk_out`` carries the group 0 shift clock to the tester while
+``test_mode`` is 1, from at most two shift periods after ``test_mode``
+rises. It is held low while ``test_mode`` is 0. In run T8 its rising edge
+leaves the pin 811.6 to 922.8 ps (SS) and 524.7 to 595.0 ps (FF) after the
+``core_clk`` edge at the pin, within OCV. The group 0 registers see the same
+edge at 886.7 ps (SS) and 509.3 ps (FF) on average (section 3.2).
+
+5.4 Tester timing
+-----------------
+
+Every scan port is timed against the shift clock of the registers behind
+it, with 1.6 ns (a quarter of the shift period) each way. Group g's edge
+comes g x 1.6 ns after the rising edge of ``shift_clk_out``, so the tester
+drives and strobes the scan ports in the windows below, counted from a
+rising edge of ``shift_clk_out``.
+
+=================== ========= =========================================
+Ports               Clock     Window from a ``shift_clk_out`` rising edge
+=================== ========= =========================================
+``scan_in[3:0]``    group 0   may change from 0 to 1.6 ns
+``scan_in[7:4]``    group 1   may change from 1.6 to 3.2 ns
+``scan_in[11:8]``   group 2   may change from 3.2 to 4.8 ns
+``scan_in[15:12]``  group 3   may change from 4.8 to 6.4 ns
+``scan_en``         group 3   may change from 4.8 to 6.4 ns
+``scan_out[3:0]``   group 1   valid from 0 to 1.6 ns
+``scan_out[7:4]``   group 0   valid from 4.8 to 6.4 ns
+``scan_out[11:8]``  group 3   valid from 3.2 to 4.8 ns
+``scan_out[15:12]`` group 2   valid from 1.6 to 3.2 ns
+=================== ========= =========================================
+
+An input must be stable outside its window, and an output is valid for the
+1.6 ns before the edge of its group. The windows hold to within the spread
+of the group edges at the registers, which run T8 does not yet meet
+(section 9).
+
+6. Power grid
+=============
+
+6.1 Pins and bumps
+------------------
+
+The block is supplied only through its M9 pins. VDD and VSS alternate in
+vertical M9 straps of 1.6 um at a pitch of 4 um (8 um between straps of one
+net) over the full height of the die, 105 for VDD and 106 for VSS. M8 carries
+the same mesh horizontally, M7 straps of 0.544 um at a 5.4 um pitch join
+the partitions' M6 pins, and the partitions' own grids run on M1, M2, M5 and
+M6.
+
+Each rail's bumps lie on a 50 um grid, and the VSS grid is offset from the
+VDD grid by 25 um in x and y. The pad is taken as 16 um square until the
+package drawing gives it, so each pad covers two M9 straps of its own net.
+The bump centres are listed below.
+
+====== ====== ====================================== =================
+Rail   Bumps  x (um)                                 y (um)
+====== ====== ====================================== =================
+VDD    34     8.916 + 50 i, i = 0 to 16              32.7 and 82.7
+VSS    34     33.916 + 50 i, i = 0 to 16             57.7 and 107.7
+====== ====== ====================================== =================
+
+Sign-off feeds each bump at points 2 um apart on every M9 strap of its net
+under the pad.
+
+6.2 Current and drop
+--------------------
+
+The static drop limit is 3% per rail at 1.25 times peak power, which is
+2.4% at the measured workload power. The drops of the two levels add, so the
+limit is shared between them. The table gives the current per bump, taken
+as the power of run T8 over 0.63 V and shared evenly by the 34 bumps of a
+rail, and the drop measured by sign-off.
+
+=================== ============ ============ ==================================
+Figure              Functional   Shift        Run
+=================== ============ ============ ==================================
+Power               560.9 mW     89.8 mW      T8
+Current per bump    26.2 mA      4.2 mA       T8
+At 1.25 times       32.7 mA      5.2 mA       T8
+Top share           1.8%         1.8%         specification
+Top drop            3.27% VDD,   0.59%        T8
+                    3.73% VSS
+Partition share     0.6%         0.6%         specification
+Partition drop      0.51% VDD,   not run      Q12
+                    0.45% VSS
+=================== ============ ============ ==================================
+
+The worst top drop lies over ``u_quad2`` and ``u_quad6``.
+
+6.3 Estimates
+-------------
+
+The top's power takes each partition at the 69.15 mW of the partition's
+own sign-off run, which counts 1.6 mW for each counter macro and 1.0 mW for
+each profile macro. In shift mode it takes 11.0 mW for each partition,
+estimated from that run, since the partition has no shift power run of its
+own. The shift figures above are therefore
+estimates, as is every figure that rests on the memories' abstract views.
+
+7. Partition abstract
+=====================
+
+The partition is delivered as an abstract, a timing model at three corners,
+its netlist and its GDS. Its abstract is described below.
+
+==================== ========================================================
+Item                 Value
+==================== ========================================================
+Size                 88.56 x 113.13 um, class BLOCK
+Signal pins          199 on the north edge, 22 on the south edge, all M5,
+                     0.024 x 0.48 um
+Supply pins          VDD and VSS, 21 horizontal M6 straps each, 0.288 um
+                     wide at a 5.4 um pitch, from x 1.08 to 87.48 um
+Obstructions         M1 to M6 and the threshold-voltage layers over x 1.08
+                     to 87.48 um, full height
+==================== ========================================================
+
+The top places the eight copies in orientation R0 at y = 2.97 um and
+x = 30.672 + 98.928 k um for ``u_quadk``. Top signals reach the north pins
+from the strip and the south pins from the die edge, and cross a partition
+only on M7, which is vertical. The top's M7 straps join the partition's M6
+supply pins. The top's own flow and sign-off time the partition with its
+timing model, the slow view for setup and the fast view for hold. The
+partition's clock pin ``clk`` is on its group's register tree, and the
+model's arcs count from that pin.
+
+8. Views
+========
+
+8.1 Files
+---------
+
+``make handoff`` builds every view from the final databases of both levels
+into ``build/handoff`` (``HANDOFF_DIR``). The databases are read from
+``build/adm_quad`` and ``build/calpe_adm`` (``HANDOFF_QUAD``,
+``HANDOFF_TOP``), which ``make DESIGN=adm_quad backend`` and
+``make DESIGN=calpe_adm backend`` make, and the constraints from
+``constraints`` (``HANDOFF_SDC``). Each level has a folder of its own.
+The views and the commands that make them are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - File
+     - Corner
+     - Made by
+   * - ``adm_quad.gds``
+     - all
+     - copy of the partition's stream, checked (section 8.2)
+   * - ``calpe_adm.gds``
+     - all
+     - top stream with ``adm_quad.gds`` merged in by KLayout, checked
+   * - ``adm_quad.v``, ``calpe_adm.v``
+     - all
+     - final netlist of each level (``write_verilog`` after fill)
+   * - ``adm_quad.scandef``, ``calpe_adm.scandef``
+     - all
+     - scan definitions from each routed database
+   * - ``adm_quad.lef``
+     - all
+     - ``write_abstract_lef -bloat_occupied_layers`` in the slow session
+   * - ``calpe_adm.lef``
+     - all
+     - the same for the top, blocking M1 to M9 over the die
+   * - ``adm_quad_slow.lib``, ``_typical``, ``_fast``
+     - SS, TT, FF
+     - ``write_timing_model``, one session a corner, from the routed
+       database, its SPEF and the functional SDC
+   * - ``calpe_adm_slow.lib``, ``_typical``, ``_fast``
+     - SS, TT, FF
+     - the same for the top, with the partition's model of that corner
+   * - ``*_slow.spef``, ``_typical``, ``_fast``
+     - SS, TT, FF
+     - the flow's extraction after fill (``extract_parasitics``)
+   * - ``sdc/*.sdc``
+     - all
+     - copies of the constraints of each level, ``func`` and ``shift``
+       with the files that they source
+
+The timing models are written with no driving cell on the clock ports,
+because ``write_timing_model`` would count it into every arc. They describe
+functional mode only (``scan_en`` and ``test_mode`` at 0). ``scan_en``,
+``test_mode`` and ``shift_clk_out`` therefore have no arcs, and the scan
+inputs have hold arcs only, since their setup is false in that mode. At the
+top, ``core_rst_n`` and ``fabric_rst_n`` carry a setup arc that stands for
+their 800 ps bound. Both models also list ``VDD`` and ``VSS`` as input pins
+without arcs.
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+are one file under three names. The top's SPEF covers the top's nets only.
+A flat analysis reads each partition's SPEF once for every copy.
+
+The SDC files source ``sdc.tcl`` of the sign-off installation
+(``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which takes the register
+nearest the mean clock arrival as the reference of each port budget. That
+file is not part of the views.
+
+8.2 GDS check
+-------------
+
+The kit has no layout for ``fakeram_32x46`` and ``fakeregfile_32x46``, so
+both stay empty cells in every GDS. Each GDS is checked before it is
+delivered: every master of its level's DEF must be in it, every cell below
+the top must have layout except exactly these two memories, every cell that
+the kit's GDS also holds must equal the kit's copy, and the merged top must
+hold the partition's layout unchanged, eight times. With the partition cell
+emptied in a copy of the merged top, the check reports the partition cell
+as empty and different from the partition's GDS, and fails.
+
+The top's own stream of run T8 holds every shape of the 153 kit cells that
+both levels use exactly twice, because the flow streams it with the
+partition's GDS added to the kit's. The merge replaces those cells and the
+partition with the partition's copies, and the merged top passes the check,
+while the top's own stream fails it on those 153 cells.
+
+8.3 Timing model against flat timing
+------------------------------------
+
+The top of run T8 was timed on the partition's models of run Q12 in the
+four sessions of the flat timing (``make handoff-timing``), and compared
+with the flat timing of both netlists with their SPEF on the same run. The
+model's totals equal those of the top's sign-off run. The totals are given
+below.
+
+============ ====== ========== ============ ===== ========= ========= =====
+Session      Timing Setup WNS  Setup TNS    Ends  Hold WNS  Hold TNS  Ends
+============ ====== ========== ============ ===== ========= ========= =====
+func, SS     flat   -83.6      -436.0       10    -5.9      -5.9      1
+func, SS     model  -83.6      -435.8       9     -5.9      -5.9      1
+func, FF     flat   230.9      0            0     -28.2     -547.5    54
+func, FF     model  220.3      0            0     -23.8     -392.0    37
+shift, SS    flat   -586.2     -827,682.4   3,364 5.7       0         0
+shift, SS    model  469.3      0            0     5.7       0         0
+shift, FF    flat   326.5      0            0     -3.3      -5.7      3
+shift, FF    model  584.6      0            0     -3.3      -5.7      3
+============ ====== ========== ============ ===== ========= ========= =====
+
+Slack is in ps, and Ends counts the failing endpoints. Paths between top
+registers agree exactly. Paths from the ports move by 5.9 ps at SS and
+10.6 ps at FF, because the mean clock arrival that their budgets count from
+takes in only the top's registers when the partitions are models. Paths into
+a partition are checked at its pins by the model, and there the model is
+optimistic, as the worst cases below show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 10 12 12 22
+
+   * - Path, run T8
+     - Check
+     - Flat
+     - Model
+     - Model checks at
+   * - ``u_spine_east.cfg_valid[1]`` to ``u_quad5`` (FF)
+     - hold
+     - -28.2 ps
+     - -16.5 ps
+     - ``u_quad5/cfg_valid``
+   * - ``u_spine_east.cfg_wdata[29]`` to ``u_quad5`` (FF)
+     - hold
+     - -25.4 ps
+     - -23.0 ps
+     - ``u_quad5/cfg_wdata[29]``
+   * - ``rel0_data[1]`` to ``u_quad0`` (FF)
+     - setup
+     - 231.2 ps
+     - 267.5 ps
+     - ``u_quad0/rel_data[1]``
+   * - ``group_rst[2]`` to ``rel_ready`` in ``u_quad5`` (SS)
+     - setup
+     - -0.2 ps
+     - 49.8 ps
+     - ``u_quad5/rst``
+
+In shift mode the model has no arcs through ``scan_en``, so the 3,364
+setup misses of the retimed enable inside the partitions are seen only
+flat. The chip must therefore time the boundary flat, with both netlists
+and their SPEF, and treat the models as estimates for paths into a
+partition (up to 11.7 ps optimistic in hold and 50 ps in setup in run T8).
+
+9. Limits and open items
+========================
+
+The design is not signed off. The partition passes every sign-off check
+(run Q12). Sign-off of the top of run T8 gives SIGNOFF OPEN with 21
+checks passed, and the project's own checks add two more misses. The items
+below stand as they are in run T8 and will change with the next top run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Item
+     - State in run T8
+   * - Setup
+     - -83.6 ps at SS on 9 bounded crossings from ``u_ahb.req_addr`` and
+       ``req_op`` into ``u_cfg.cfg_valid``, lengthened by shift-mode hold
+       buffers. Both clock domains meet setup (``core_clk`` +5.4 ps).
+   * - Hold
+     - -5.9 ps at SS (1 endpoint), -23.8 ps at FF (37 endpoints) in
+       functional mode, -3.3 ps at FF (3 endpoints) in shift mode.
+       Flat timing gives -28.2 ps at FF (54 endpoints).
+   * - Shift setup
+     - -586.2 ps on 3,364 endpoints in flat timing, where the retimed
+       ``scan_en`` passes the enable chain of about 40 buffers in each
+       partition.
+   * - Shift groups
+     - Sinks from -155.4 to +155.4 ps of the common insertion delay at SS
+       against +/-20 ps, and offsets between groups of 1,214 to 2,000 ps
+       against 1,500 to 1,700 ps. Group shares pass.
+   * - Static drop
+     - 3.27% on VDD and 3.73% on VSS against the top's 1.8% in functional
+       mode, worst over ``u_quad2`` and ``u_quad6``. Shift mode gives 0.59%.
+   * - Layout rules
+     - 1,977 markers of rule M4.W.3 in 255 of 1,275 windows checked, all
+       inside the partitions beside their macro columns.
+   * - Slew and clocks
+     - 70 pins over the 320 ps slew limit at SS, worst 1.44 ns on
+       ``core_rst_n`` into the release synchronizer of ``u_quad1``. Port
+       skew of 64 ps against 40 ps at one release synchronizer, and clock
+       slew of 162 ps against 60 ps at one flop (TT).
+   * - Constraints
+     - ``scan_in`` and ``scan_out`` have no input or output delay in
+       functional mode, and the chains' paths between ``core_clk`` and
+       ``fabric_clk`` have no bound there.
+   * - Equivalence
+     - Sign-off's equivalence and RTL checks see the 32 partition scan
+       inputs that the chains rewire as differences, since its list of
+       inserted ports takes top-level ports only. The scan definitions
+       writer and the scan shift simulation, which passes all 16 chains,
+       stand in.
+   * - Memories
+     - No layout in the kit, and a typical timing view only, derated by
+       10%. Timing and power that rest on them are estimates.
+   * - Power
+     - The partitions' shift power (11.0 mW each) is an estimate.
+   * - False paths
+     - The functional false paths to the scan inputs rest on the case
+       analysis of ``test_mode``, and on the scan simulation's check that
+       the partitions' ``scan_en`` stays low. They have no formal proof.
+   * - Timing models
+     - Functional mode only, and optimistic into a partition (section 8.3).
+
+A complete ``make signoff`` run has not yet been made. Its steps have been
+run one by one.
