@@ -131,7 +131,7 @@ $(STAMP_DIR)/gplace.sha: | $(STAGE_DIR)/2_floorplan.odb
 $(STAGE_DIR)/3_1_gplace.odb: $(STAMP_DIR)/gplace.sha
 	$(OPENROAD) flow/common/global_place.tcl 2>&1 | tee $(LOG_DIR)/3_1_gplace.log
 
-INPUTS_place := $(STAGE_DIR)/3_1_gplace.odb flow/common/place.tcl flow/common/census.tcl flow/common/timing.tcl $(SDC_FILES) $(LOAD_INPUTS)
+INPUTS_place := $(STAGE_DIR)/3_1_gplace.odb flow/common/place.tcl flow/common/fanout_tree.tcl flow/common/census.tcl flow/common/timing.tcl $(SDC_FILES) $(LOAD_INPUTS)
 VARS_place   := SIGNAL_LAYERS SCAN_ENABLE SDC_FILE
 $(STAMP_DIR)/place.sha: | $(STAGE_DIR)/3_1_gplace.odb
 
@@ -261,7 +261,7 @@ endif
 # Global route (the top has its own)
 ifneq ($(DESIGN),calpe_adm)
 INPUTS_grt := $(STAGE_DIR)/4_cts.odb flow/common/global_route.tcl $(BACKEND_INPUTS)
-VARS_grt   := HOLD_MARGIN ROUTE_ADJUST CLOCK_LAYERS SIGNAL_LAYERS SDC_FILE
+VARS_grt   := HOLD_MARGIN GRT_HOLD_MARGIN ROUTE_ADJUST CLOCK_LAYERS SIGNAL_LAYERS SDC_FILE
 $(STAMP_DIR)/grt.sha: | $(STAGE_DIR)/4_cts.odb
 
 $(STAGE_DIR)/5_1_grt.odb: $(STAMP_DIR)/grt.sha
@@ -288,10 +288,13 @@ $(STAGE_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.sha
 	$(ODB_PYTHON) scripts/apply_swaps.py $(STAGE_DIR)/5_route.odb $(STAGE_DIR)/5_3_eco_swaps.txt $@ \
 	    2>&1 | tee -a $(LOG_DIR)/5_3_eco.log
 
-# Fill, final database and netlist
-INPUTS_finish := $(STAGE_DIR)/5_3_eco.odb flow/common/finish.tcl $(BACKEND_INPUTS)
-VARS_finish   := FILL_CELLS
-$(STAMP_DIR)/finish.sha: | $(STAGE_DIR)/5_3_eco.odb
+# Fill, final database and netlist. A level with a routed ECO of its own
+# finishes from that stage's database (FINISH_DB).
+FINISH_DB     ?= 5_3_eco.odb
+export FINISH_DB
+INPUTS_finish := $(STAGE_DIR)/$(FINISH_DB) flow/common/finish.tcl $(BACKEND_INPUTS)
+VARS_finish   := FILL_CELLS FINISH_DB
+$(STAMP_DIR)/finish.sha: | $(STAGE_DIR)/$(FINISH_DB)
 
 $(STAGE_DIR)/6_final.odb: $(STAMP_DIR)/finish.sha
 	$(BACKEND) flow/common/finish.tcl 2>&1 | tee $(LOG_DIR)/6_final.log

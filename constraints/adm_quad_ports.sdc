@@ -81,7 +81,15 @@ set_output_delay {*}$outside -max $lane_side [get_ports rel_ready]
 set_output_delay {*}$outside -min 0          [get_ports rel_ready]
 
 # Scan
-set_input_delay  {*}$outside -max $top_side [get_ports {scan_en scan_in*}]
-set_input_delay  {*}$outside -min 0         [get_ports {scan_en scan_in*}]
+set_input_delay  {*}$outside -max $top_side [get_ports scan_in*]
+set_input_delay  {*}$outside -min 0         [get_ports scan_in*]
 set_output_delay {*}$outside -max $top_side [get_ports scan_out*]
 set_output_delay {*}$outside -min 0         [get_ports scan_out*]
+
+# The retimed scan_en leaves the top's group 3 flop one group offset (a
+# quarter of the shift period) before the group 0 edge that must see it.
+# The top takes half of that, so the partition keeps an eighth of the
+# period for its enable tree.
+set enable_side [expr {0.875 * $period}]
+set_input_delay  {*}$outside -max $enable_side [get_ports scan_en]
+set_input_delay  {*}$outside -min 0            [get_ports scan_en]

@@ -11,12 +11,10 @@ create_clock -name shift_clk -period 6400 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks shift_clk]
 set_clock_uncertainty -hold  8  [get_clocks shift_clk]
 
-# ===========================================================================
-# Mode
-# ===========================================================================
-
-# Scan shift is on, so every flop loads its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free in this mode. The top retimes it on the group 3
+# clock, so its change at the end of a shift reaches the group 0
+# partitions one group offset (1.6 ns) before their next edge, and both
+# the scan and the capture paths are timed.
 
 # ===========================================================================
 # Ports

@@ -2,8 +2,12 @@
 # adm_quad.toml  Sign-off configuration of the partition
 # ---------------------------------------------------------------------------
 
-include = "signoff/adm_quad.limits.toml"
+include = ["signoff/adm_quad.limits.toml", "signoff/adm_quad.power-$variant.toml"]
 design  = "designs/adm_quad.json"
+
+# The shift-mode power and drop run is the variant shift (-D variant=shift).
+[vars]
+variant = "func"
 
 # ===========================================================================
 # Results of the flow
@@ -75,6 +79,15 @@ input_pct  = [0, 50]
 driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 5
 
+# The top retimes scan_en on the group 3 clock, a quarter of the shift
+# period before the group 0 edge, and keeps half of that quarter, so the
+# partition's enable tree has an eighth of the period.
+[[timing.port]]
+name       = "scan_en"
+input_pct  = [0, 87.5]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 5
+
 [[timing.port]]
 name       = "*"
 input_pct  = [0, 75]
@@ -105,14 +118,3 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are stitched after placement, so the chains exist only in the final netlist"
-
-# ===========================================================================
-# Power
-# ===========================================================================
-
-[power]
-mode = "func"
-
-[power.macro_mw]
-fakeregfile_32x46 = 1.6
-fakeram_32x46     = 1.0

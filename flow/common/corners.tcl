@@ -6,18 +6,28 @@ set_thread_count $::env(NUM_CORES)
 suppress_message STA 1212
 
 # The memories have one typical view, read into both corners. The SDC
-# derates it by 10% each way.
-define_corners slow fast
-foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
-    read_liberty -corner slow $lib
+# derates it by 10% each way. A session may load one corner alone
+# (CORNERS), because with both loaded a generated clock's latency mixes
+# them.
+set corners {slow fast}
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
+    set corners $::env(CORNERS)
+}
+define_corners {*}$corners
+if {"slow" in $corners} {
+    foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty -corner slow $lib
+    }
 }
 # A hardened partition has a view of its own for the fast corner.
 set fast_macro_libs $::env(MACRO_LIBS)
 if {[info exists ::env(FAST_MACRO_LIBS)] && $::env(FAST_MACRO_LIBS) ne ""} {
     set fast_macro_libs $::env(FAST_MACRO_LIBS)
 }
-foreach lib [concat $::env(FAST_CELL_LIBS) $fast_macro_libs] {
-    read_liberty -corner fast $lib
+if {"fast" in $corners} {
+    foreach lib [concat $::env(FAST_CELL_LIBS) $fast_macro_libs] {
+        read_liberty -corner fast $lib
+    }
 }
 read_db $input_db
 

@@ -4,7 +4,7 @@
 
 set stage_dir  $::env(STAGE_DIR)
 set report_dir $::env(REPORT_DIR)
-set input_db   $stage_dir/5_3_eco.odb
+set input_db   $stage_dir/$::env(FINISH_DB)
 set ::clock_tree_built 1
 source flow/common/corners.tcl
 source flow/common/slack.tcl

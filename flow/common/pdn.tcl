@@ -70,4 +70,46 @@ add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
+# ===========================================================================
+# Macro supply bars
+# ===========================================================================
+
+# The memories have no layout, so each strap via leaves an M4 patch of the
+# bar's 96 nm height in the GDS, an even multiple of the M4 width that rule
+# M4.W.3 forbids (1,977 markers at the top in run T8). A 120 nm M4 cover,
+# a width of the layer's width table, runs along the whole of each bar and
+# swallows the patches. Sign-off draws the black boxes' LEF pins in when it
+# checks the partition alone, and a cover that started 0.384 um in from the
+# bar's west end made a step with the drawn bar there (rule M4.AUX.3, run
+# Q13).
+set block  [ord::get_db_block]
+set m4     [[[ord::get_db] getTech] findLayer M4]
+set cover  [expr {round(0.120 * $dbu)}]
+set covers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set outline [$inst getBBox]
+    set orient  [$inst getOrient]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$net isSpecial]} continue
+        set swire [lindex [$net getSWires] 0]
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] ne $m4} continue
+                set x0 [expr {[$outline xMin] + [$box xMin]}]
+                set x1 [expr {[$outline xMin] + [$box xMax]}]
+                switch $orient {
+                    R0      { set middle [expr {[$outline yMin] + ([$box yMin] + [$box yMax]) / 2}] }
+                    MX      { set middle [expr {[$outline yMax] - ([$box yMin] + [$box yMax]) / 2}] }
+                    default { error "macro [$inst getName] stands in $orient" }
+                }
+                odb::dbSBox_create $swire $m4 $x0 [expr {$middle - $cover / 2}] $x1 [expr {$middle + $cover / 2}] STRIPE
+                incr covers
+            }
+        }
+    }
+}
+puts "Macro supply bars covered: $covers"
+
 write_db $stage_dir/2_4_pdn.odb

@@ -39,8 +39,13 @@ foreach term [$block getBTerms] {
 }
 
 # The scan enable reaches every flop, but the functional case analysis
-# makes it a constant, which repair_design leaves unbuffered. The case is
-# lifted for the repair, so the enable gets its buffer tree.
+# makes it a constant, which repair_design leaves unbuffered. With the case
+# lifted, repair strung its 5,300 loads on a chain of about 40 buffers
+# (1.7 ns in shift mode), so the enable gets a buffer tree first, and the
+# repair then only mends its slews.
+source flow/common/fanout_tree.tcl
+fanout_tree [[ord::get_db_block] findNet $::env(SCAN_ENABLE)] 16 BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+
 estimate_parasitics -placement
 unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 repair_design
