@@ -235,7 +235,7 @@ KLAYOUT_TECH    := $(PLATFORM_COPY)/klayout.lyt
 export FAST_CELL_LIBS SCAN_SEGMENTS SCAN_BAND CLOCK_PORT CLOCK_LAYERS CTS_ROOT_BUFFER CTS_BUFFERS CTS_GATE_LEVELS CTS_GATE_CELL
 export HOLD_MARGIN ROUTE_ADJUST FILL_CELLS ECO_SETUP_MARGIN
 
-.PHONY: stitch cts global-route route eco finish gds scandef backend
+.PHONY: stitch cts global-route route eco route-eco finish gds scandef backend
 
 # The top has stitching and clock tree stages of its own (flow/calpe_adm).
 ifneq ($(DESIGN),calpe_adm)
@@ -261,7 +261,7 @@ endif
 # Global route (the top has its own)
 ifneq ($(DESIGN),calpe_adm)
 INPUTS_grt := $(STAGE_DIR)/4_cts.odb flow/common/global_route.tcl $(BACKEND_INPUTS)
-VARS_grt   := HOLD_MARGIN GRT_HOLD_MARGIN ROUTE_ADJUST CLOCK_LAYERS SIGNAL_LAYERS SDC_FILE
+VARS_grt   := HOLD_MARGIN ROUTE_ADJUST CLOCK_LAYERS SIGNAL_LAYERS SDC_FILE
 $(STAMP_DIR)/grt.sha: | $(STAGE_DIR)/4_cts.odb
 
 $(STAGE_DIR)/5_1_grt.odb: $(STAMP_DIR)/grt.sha
@@ -288,9 +288,21 @@ $(STAGE_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.sha
 	$(ODB_PYTHON) scripts/apply_swaps.py $(STAGE_DIR)/5_route.odb $(STAGE_DIR)/5_3_eco_swaps.txt $@ \
 	    2>&1 | tee -a $(LOG_DIR)/5_3_eco.log
 
-# Fill, final database and netlist. A level with a routed ECO of its own
-# finishes from that stage's database (FINISH_DB).
-FINISH_DB     ?= 5_3_eco.odb
+# Hold and setup ECO after routing, with new and resized cells routed
+# incrementally on the swapped database
+ECO_HOLD_MARGIN  ?= 5
+export ECO_HOLD_MARGIN
+INPUTS_route_eco := $(STAGE_DIR)/5_3_eco.odb $(STAGE_DIR)/5_3_eco_before.spef flow/common/route_eco.tcl \
+                    $(BACKEND_INPUTS)
+VARS_route_eco   := ECO_SETUP_MARGIN ECO_HOLD_MARGIN SIGNAL_LAYERS
+$(STAMP_DIR)/route_eco.sha: | $(STAGE_DIR)/5_3_eco.odb
+
+$(STAGE_DIR)/5_4_route_eco.odb: $(STAMP_DIR)/route_eco.sha
+	NUM_CORES=$(ROUTE_CORES) openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) flow/common/route_eco.tcl \
+	    2>&1 | tee $(LOG_DIR)/5_4_route_eco.log
+
+# Fill, final database and netlist
+FINISH_DB     ?= 5_4_route_eco.odb
 export FINISH_DB
 INPUTS_finish := $(STAGE_DIR)/$(FINISH_DB) flow/common/finish.tcl $(BACKEND_INPUTS)
 VARS_finish   := FILL_CELLS FINISH_DB
@@ -327,6 +339,7 @@ cts: $(STAGE_DIR)/4_cts.odb
 global-route: $(STAGE_DIR)/5_1_grt.odb
 route: $(STAGE_DIR)/5_route.odb
 eco: $(STAGE_DIR)/5_3_eco.odb
+route-eco: $(STAGE_DIR)/5_4_route_eco.odb
 finish: $(STAGE_DIR)/6_final.odb
 gds: $(STAGE_DIR)/6_final.gds
 scandef: $(STAGE_DIR)/$(DESIGN).scandef

@@ -303,27 +303,41 @@ equal size in each group and the top flops shared by location, each group
 holds close to 25%.
 
 Every pair of flops in consecutive groups must be offset by 1.6 ns within
-100 ps at the flops, at the slow and the fast corner. The budget is split
-as follows.
+100 ps at the flops, at the slow and the fast corner. The offset is the
+difference of the two flops' clock arrival at that corner, which is when the
+edges reach them and the shift current flows. The on-chip variation derates
+are a margin of timing analysis and are covered by the setup and hold checks
+of shift mode, so they are not charged to the offset. Each group's sinks must
+lie in a window about one common insertion delay, and the group means may
+differ by a small amount, so that two windows and the difference of their
+means stay within 100 ps. The budget is split between the levels as follows.
 
 ================================ ========= =================================
-Part                             Budget    Rule
+Part                             Budget    Held by
 ================================ ========= =================================
-Insertion window per group       40 ps     Every sink of group g within a
-                                           40 ps window centred on
-                                           g x 1.6 ns plus one common
-                                           insertion delay
-On-chip variation                60 ps     5% late on one group, 5% early
-                                           on the other
-Total                            100 ps
+Partition flops about their      +/-25 ps  Partition clock tree (measured
+mean                                       +/-22 ps at SS and +/-13 ps at
+                                           FF in run Q12)
+Partition pins of all groups     +/-5 ps   One branch of alike repeaters
+                                           for every partition pin
+Top flops about the partitions'  +/-40 ps  Level-balanced trees, padded to
+flops                                      the partitions' mean in 25 ps
+                                           steps
+Group window                     80 ps     The wider of the two above
+Group means                      20 ps     Delay padding and the alike
+                                           branches
+Total                            100 ps    40 + 40 + 20
 ================================ ========= =================================
 
-Two flops of consecutive groups can differ by the full 40 ps window, and
-the derates add 10% of the clock path below the point that the groups share.
-That path must therefore stay under 600 ps at the slow corner. The
-partition clock pins are placed on the register tree, not the macro tree,
-and the fabric flops' shift path is padded to the common insertion delay, so
-that every group can meet the window.
+The partitions hold 96% of the flops, so the top gives every partition clock
+pin the same path from its group mux: a buffer beside the mux and one arm of
+repeaters to each pin, with the same cells and wire for all eight pins. The
+pins then track across corners by construction. The top's own flops in the
+north strip, the release synchronizers in the south strip and the fabric
+flops each get a set of their own, whose mean is padded with delay buffers
+to the partitions' flops at the slow corner. A chain of delay buffers tracks
+the tree's buffers across corners when both are of one threshold voltage, so
+the delay buffers are LVT like the trees.
 
 A chain crosses only to the next later group, through a negative-level
 lockup latch on the launching clock, or to an earlier group without a latch.
@@ -335,11 +349,14 @@ root buffer at the ``core_clk`` pin drives the phase counter and one stage
 to the middle of the die, and from there three stages run to the branch
 point of each half and two to each leaf, at the middle of each group's two
 partitions. Each leaf drives its group's divider flop and clock mux, so
-every group has the same cells and wire ahead of its mux in both modes. A
-trunk of repeaters carries each mux output to the middle of the group's
-sinks, where the tree builder starts a level-balanced tree over the group's
-partitions and flops. Delay buffers then bring each group's flops to its
-partitions' insertion delay, and the group means to each other.
+every group has the same cells and wire ahead of its mux in both modes.
+Each mux drives three buffers beside it, one for each set of sinks: the
+partition branch, a trunk of repeaters to the middle of the group's north
+strip flops, where the tree builder starts a level-balanced tree, and a
+wire down the channel between the group's partitions to its release
+synchronizers. Delay buffers go in after those first buffers, so every
+mux keeps the same load. Once balanced, the clock buffers are set
+dont_touch, so that no later repair sizes, clones or buffers them.
 
 5.3 Scan chains
 ---------------
@@ -367,6 +384,16 @@ are then equal within a flop. The pairs differ by the difference in their
 top flops, which is 1.3% of a chain on the placed top. A first pairing of
 group 3 with group 0 put a 500 um hop on four chains, which missed the
 functional timing of the partitions' scan inputs at 800 ps by 247 ps.
+
+The scan enable is retimed on the group 3 clock, so a change reaches every
+flop before the next group 0 edge, one group offset (1.6 ns, a quarter of
+the shift period) later. The top keeps half of that for its retiming flop,
+its buffer tree along the strip and the wire to each partition's pin, and
+the partition the other half for its own tree. The partition's shift-mode
+constraints therefore give ``scan_en`` an input delay of 87.5% of the
+period. Both levels build the enable as a tree of buffers, each driving up
+to 16 neighbouring loads, because repair left to itself strung the
+partition's 5,300 loads on a chain of about 40 buffers.
 
 6. Power grid
 =============
@@ -421,6 +448,91 @@ In shift mode the macros draw 0.1 mW each (6.4 mW in all), and the
 staggered group edges keep the flop current of one edge to about a quarter
 of the design.
 
+6.3 Top grid sizing
+-------------------
+
+Sign-off judges the drop at the typical corner, so the top's 1.8% share is
+12.6 mV of the 0.7 V supply. The routed top draws 560.9 mW in the workload
+run, of it 69.15 mW in each partition and 7.8 mW in the top cells. Each rail
+therefore carries 0.80 A through its 34 bumps, 23.6 mA a bump, and each
+partition takes 98.8 mA.
+
+The drop analysis reads a partition as its abstract. It draws the whole
+current of a partition at the middle of each of its M6 supply pins, about
+4.7 mA at each of the 21 pins of a rail. That current must flow sideways on
+M8 from the bump columns to the middle line of the partition, down the M7
+straps nearest that line, and along the last stretch of the 0.288 um M6 pin
+at 1.32 ohm/um. The nearest bump column of a rail lies 8.5 to 16.5 um from
+the middle of a partition, since the bump pitch of 50 um drifts by 1.07 um a
+partition against half the partition pitch. It is farthest for VDD at
+``u_quad0`` to ``u_quad2`` and for VSS at ``u_quad5`` to ``u_quad7``. The M7
+straps at 5.4 um did not line up with the middles either, since the
+partition pitch of 98.928 um is 18.32 strap pitches. The nearest VSS straps
+of ``u_quad6`` lay 2.6 and 2.8 um from its middle, and the nearest VDD strap
+of ``u_quad2`` lay 1.4 um east with the next one 4.0 um west, so these two
+partitions were the worst. The split of their drop along the path is given
+below, from a solution of the analysis's own resistor network, with the new
+grid alongside.
+
+================================= ============ ============ ============
+Part of the path                  u_quad2 VDD  u_quad6 VSS  u_quad6 VSS
+                                  5.4 um M7    5.4 um M7    new grid
+================================= ============ ============ ============
+Bumps to M8 at the middle line    12.5 mV      13.9 mV      8.1 mV
+M7 and V7                         1.9 mV       1.1 mV       0.9 mV
+V6 and M6 pin to its middle       8.7 mV       11.4 mV      2.3 mV
+Total                             23.1 mV      26.4 mV      11.3 mV
+================================= ============ ============ ============
+
+The grid is sized from these parts as follows.
+
+1. A VSS and a VDD strap of M7, 0.544 um wide and 0.072 um apart, straddle
+   the middle of every partition, each 0.308 um from it. The pair pitch is
+   2.748 um, 1/36 of the partition pitch, so one offset serves all eight
+   partitions. V6 arrays at a cut pitch of 0.078 um hold 4 x 7 cuts
+   (0.29 ohm) where the earlier pitch of 0.34 x 0.08 um held 6 (1.37 ohm).
+   An M6 pin then sees 0.46 ohm to its straps in place of 2.2 ohm, which is
+   2.2 mV at 4.7 mA.
+2. M8 and M9 straps are 2.0 um wide, the deck's largest, at a pitch of
+   6.0 um for each rail. The deck asks 1 um between long wide straps, so
+   each rail gets a third of each layer, against a fifth with 1.6 um straps
+   at 8 um. The sideways drop falls in the same ratio, from 13.9 to about
+   8.3 mV.
+3. V7 arrays keep the cut pitch of 0.114 um, 18 x 5 cuts (0.09 ohm) where
+   an M7 strap crosses M8. V8 arrays keep 0.114 um, which the GDS needs,
+   with 17 x 18 cuts (0.02 ohm) at each crossing.
+
+The sum is 11.3 mV (1.61%) for the worst partition. Top signals keep room
+on M7, as the table below shows against the routed top, whose signals used
+16 M7 tracks (32.6 um of wire), all in the north strip.
+
+================ ============================ ============================
+Region           Free M7 tracks, 5.4 um pitch Free M7 tracks, new grid
+================ ============================ ============================
+North strip      9,665 of 13,170 (73%)        6,789 of 13,170 (52%)
+Channels         829 of 1,133 (73%)           618 of 1,133 (55%)
+Over partitions  8,121 of 11,072 (73%)        5,653 of 11,072 (51%)
+================ ============================ ============================
+
+The same pitch is used over the strip and the channels. A denser pattern
+over the partitions alone, as a grid of the partition, takes the top's M5 to
+M7 out of the 3 um south strip, whose cells then lose their supply.
+
+The drop of the new grid, built on the routed database of run T8 and
+judged by sign-off with the bumps' feed points on the new M9 straps, is
+given below.
+
+============ ================ ================ =========
+Mode         VDD              VSS              Limit
+============ ================ ================ =========
+Functional   1.45% (10.1 mV)  1.60% (11.2 mV)  1.8%
+Shift        0.23% (1.6 mV)   0.37% (2.6 mV)   1.8%
+============ ================ ================ =========
+
+The worst points are ``u_quad2`` on VDD and ``u_quad6`` on VSS in
+functional mode. In shift mode the worst VSS point is the clock root in
+the north strip.
+
 7. Test plan
 ============
 
@@ -455,7 +567,8 @@ Run                        Stimulus and checks                      Sections
                            releases, counter and profile reads,     5.4, 5.5
                            profile writes and register reads, two
                            seeds. Every copy appears in exactly one
-                           counter read
+                           counter read, while ``scan_en`` and
+                           ``scan_in`` toggle in functional mode
 ``test=queue``             Back-to-back copies to one queue under   4.3, 4.5,
                            static and dynamic limits, split         4.6
                            charges
@@ -468,10 +581,13 @@ Run                        Stimulus and checks                      Sections
 ``test=minimum``           Minima moved up and down on busy         4.7, 5.4
                            queues. ``SHARED`` returns to 0 when
                            every queue drains
-``test=core_reset``        Core reset alone in mid-traffic, no      6.1, 6.3
+``test=core_reset``        Core reset alone in mid-traffic, no      6.1, 6.3, 7
                            transfer until the sweep ends, registers
                            at zero, clamped releases, a counter
-                           read caught in the crossing
+                           read caught in the crossing; then a
+                           core reset released in test mode, with
+                           each ``relQ_ready`` rising on its own
+                           group's edge
 ``test=fabric_reset``      Fabric reset alone in mid-traffic, a     6.2
                            write in the first fabric cycle after
                            it, a reset during a profile commit
@@ -483,8 +599,11 @@ Run                        Stimulus and checks                      Sections
                            the core reset, a random stream on
                            ``scan_in`` for 3,300 shift periods,
                            the shift clock's period and duty, and
-                           outputs held low; then a reset and a
-                           short checked workload
+                           outputs held low; then the reset
+                           released on the group clocks, each
+                           ``relQ_ready`` rising 32 to 48 shift
+                           periods later on its group's edge, and
+                           a short checked workload
 ========================== ======================================== ============
 
 The shift run gives the activity for the shift-mode power variant. It

@@ -73,14 +73,3 @@ MACRO_STRAP_WIDTH   := 0.312
 # ===========================================================================
 
 PLACE_DENSITY       := 0.62
-
-# ===========================================================================
-# Global route
-# ===========================================================================
-
-# Run Q13 repaired hold at global route with the 15 ps margin of the tree
-# stage and read 7.1 ps there, but -7.6 ps in sign-off's extraction on the
-# input pool_free[12], whose flop sits 50 ps late on the tree.
-GRT_HOLD_MARGIN     := 25
-export GRT_HOLD_MARGIN
-

@@ -109,20 +109,23 @@ PINS_SOUTH          := rel%_valid rel%_data rel%_ready
 # ===========================================================================
 
 # Each rail's bumps lie on a 50 um grid, and the VSS grid is offset by
-# 25 um in x and y. M8 and M9 are meshes of alternating VDD and VSS straps
-# at 4 um, so every pad covers two straps of its own net on M9. The pad is
-# taken as 16 um square until the package drawing gives it.
+# 25 um in x and y. M8 and M9 are meshes of alternating VSS and VDD straps
+# 2 um wide (the deck's largest) with the 1 um spacing that the deck asks
+# of wide metal, so every pad covers two or three straps of its own net on
+# M9. The pad is taken as 16 um square until the package drawing gives it.
+# The M7 pitch is 1/36 of the 98.928 um partition pitch, so that a pair
+# straddles the middle of every partition.
 TAP_DISTANCE        := 25
 BUMP_PITCH          := 50
 BUMP_PAD            := 16
 STRAP_M5_PITCH      := 2.16
 STRAP_M6_PITCH      := 4.32
-STRAP_M7_PITCH      := 5.4
+STRAP_M7_PITCH      := 2.748
 STRAP_M7_WIDTH      := 0.544
-STRAP_M8_PITCH      := 8
-STRAP_M8_WIDTH      := 1.6
-STRAP_M9_PITCH      := 8
-STRAP_M9_WIDTH      := 1.6
+STRAP_M8_PITCH      := 6
+STRAP_M8_WIDTH      := 2.0
+STRAP_M9_PITCH      := 6
+STRAP_M9_WIDTH      := 2.0
 
 # ===========================================================================
 # Placement
@@ -149,7 +152,7 @@ TOP_CELL_MW         := 5.3
 
 # Trunks from the group muxes at the middle to each group's tree have a
 # repeater every 80 um. Groups are balanced with chains of one buffer,
-# about 30 ps each at SS with its wire.
+# about 25 ps each at SS with its wire.
 CTS_TRUNK_STEP      := 80
-CTS_DELAY_BUFFER    := BUFx4_ASAP7_75t_R
-CTS_DELAY_STEP_PS   := 30
+CTS_DELAY_BUFFER    := BUFx4_ASAP7_75t_L
+CTS_DELAY_STEP_PS   := 25

@@ -121,7 +121,7 @@ for name, mode, plant, sdc in cases:
         detail = f"{summary_value(arguments.out, planted, 'unlinked')} unlinked cells"
     elif name == "latency":
         sink = summary_value(arguments.out, planted, "planted_sink")
-        expected = [line for line in new if sink and sink in line and "group 2" in line]
+        expected = [line for line in new if sink and sink in line and "offset" in line]
         detail = f"300 ps of wire ahead of {sink}"
     else:
         expected = [line for line in new if "group 0 holds" in line]

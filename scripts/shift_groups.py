@@ -113,54 +113,59 @@ def check_corner(path, arguments):
             faults.append(f"group {group} has no flop")
 
     # =======================================================================
-    # Insertion window
+    # Insertion by group
     # =======================================================================
 
-    # The window uses the mean of early and late arrival, which is the
-    # arrival without derates. The derates are budgeted in the offsets.
+    # The arrival without derates is the mean of early and late. Every
+    # group's sinks are shown against the common centre, split into the
+    # partitions' flops and the top's, with the planned window for a
+    # comparison. The window is a budget, so only the offsets below fail.
     insertion = {pin: (early + late) / 2 - group_of[pin] * arguments.offset
                  for pin, (_, early, late) in timing.items()}
     if not insertion:
         faults.append("no register is clocked by a shift group")
         return faults, lines
     centre = (max(insertion.values()) + min(insertion.values())) / 2
-    half = arguments.window / 2
     lines.append("")
-    lines.append(f"Common insertion delay {centre:.1f} ps, window {arguments.window:g} ps "
-                 f"(+/-{half:g} ps) at every sink of group g from g x {arguments.offset:g} ps")
+    lines.append(f"Common insertion delay {centre:.1f} ps; planned window {arguments.window:g} ps "
+                 f"(+/-{arguments.window / 2:g} ps) about it for every sink of group g, counted from g x "
+                 f"{arguments.offset:g} ps")
     lines.append("")
-    lines.append(f"{'Group':<7}{'Sinks':>8}{'Earliest':>11}{'Latest':>9}{'Worst':>9}  Worst sink")
+    lines.append(f"{'Group':<7}{'Part':<11}{'Sinks':>7}{'Earliest':>10}{'Latest':>9}  Latest sink")
     for group in groups:
-        members = [pin for pin in insertion if group_of[pin] == group]
-        if not members:
-            continue
-        worst = max(members, key=lambda pin: abs(insertion[pin] - centre))
-        deviation = insertion[worst] - centre
-        lines.append(f"{group:<7}{len(members):>8}{min(insertion[pin] for pin in members) - centre:>+11.1f}"
-                     f"{max(insertion[pin] for pin in members) - centre:>+9.1f}{deviation:>+9.1f}  {worst}")
-        if abs(deviation) > half:
-            faults.append(f"group {group} sink {worst} lies {deviation:+.1f} ps from the common insertion delay, "
-                          f"limit +/-{half:g} ps")
+        for part in ("partitions", "top"):
+            members = [pin for pin in insertion if group_of[pin] == group
+                       and (pin.startswith(arguments.partition_prefix)) == (part == "partitions")]
+            if not members:
+                continue
+            latest = max(members, key=lambda pin: insertion[pin])
+            lines.append(f"{group:<7}{part:<11}{len(members):>7}"
+                         f"{min(insertion[pin] for pin in members) - centre:>+10.1f}"
+                         f"{insertion[latest] - centre:>+9.1f}  {latest}")
 
     # =======================================================================
     # Offsets between consecutive groups
     # =======================================================================
 
     # Every pair of consecutive groups, group 3 to the next group 0 edge
-    # included. The latest sink of the later group is taken late and the
-    # earliest of the earlier group early, less the derate on the clock
-    # path that both share.
+    # included, and every flop of the one against every flop of the other.
+    # The offset is judged on the arrivals without derates, which is when
+    # the edges reach the flops at the corner. The derated bounds, less the
+    # derate on the clock path that both share, are shown beside them.
     by_clock = collections.defaultdict(list)
     for pin, (clock, early, late) in timing.items():
-        by_clock[clock].append((early, late))
+        by_clock[clock].append((early, late, pin))
     lines.append("")
-    lines.append(f"{'Pair':<7}{'Least':>10}{'Most':>10}{'Nominal':>18}{'Credit':>9}  Shared pin")
+    lines.append(f"{'Pair':<7}{'Least':>9}{'Most':>9}{'Derated':>20}{'Credit':>9}  Pins of the least and most")
     period = arguments.groups * arguments.offset
+    low = arguments.offset - arguments.offset_tolerance
+    high = arguments.offset + arguments.offset_tolerance
     for group in groups:
         later = (group + 1) % arguments.groups
         wrap = period if later == 0 else 0.0
         least, most = math.inf, -math.inf
-        nominal_least, nominal_most = math.inf, -math.inf
+        least_pins, most_pins = None, None
+        derated_least, derated_most = math.inf, -math.inf
         credits = []
         for first, first_times in by_clock.items():
             if int(GROUP_CLOCK.match(first).group(1)) != group:
@@ -173,23 +178,30 @@ def check_corner(path, arguments):
                     continue
                 credit, shared = common_credit(sources[first], sources[second])
                 credits.append((credit, shared))
-                most = max(most, max(late for _, late in second_times) + wrap - min(early for early, _ in first_times) - credit)
-                least = min(least, min(early for early, _ in second_times) + wrap - max(late for _, late in first_times) + credit)
-                nominal = [(early + late) / 2 for early, late in first_times]
-                nominal_later = [(early + late) / 2 + wrap for early, late in second_times]
-                nominal_most = max(nominal_most, max(nominal_later) - min(nominal))
-                nominal_least = min(nominal_least, min(nominal_later) - max(nominal))
+                derated_most = max(derated_most, max(late for _, late, _ in second_times) + wrap
+                                   - min(early for early, _, _ in first_times) - credit)
+                derated_least = min(derated_least, min(early for early, _, _ in second_times) + wrap
+                                    - max(late for _, late, _ in first_times) + credit)
+                earliest_first = min(first_times, key=lambda entry: entry[0] + entry[1])
+                latest_first = max(first_times, key=lambda entry: entry[0] + entry[1])
+                earliest_second = min(second_times, key=lambda entry: entry[0] + entry[1])
+                latest_second = max(second_times, key=lambda entry: entry[0] + entry[1])
+                pair_most = (latest_second[0] + latest_second[1]) / 2 + wrap - (earliest_first[0] + earliest_first[1]) / 2
+                pair_least = (earliest_second[0] + earliest_second[1]) / 2 + wrap - (latest_first[0] + latest_first[1]) / 2
+                if pair_most > most:
+                    most, most_pins = pair_most, (earliest_first[2], latest_second[2])
+                if pair_least < least:
+                    least, least_pins = pair_least, (latest_first[2], earliest_second[2])
         if not credits:
             faults.append(f"no sinks for the pair {group}-{later}")
             continue
         credit, shared = min(credits, key=lambda entry: entry[0])
-        lines.append(f"{group}-{later:<5}{least:>10.1f}{most:>10.1f}{nominal_least:>9.1f} to {nominal_most:<6.1f}"
-                     f"{credit:>9.1f}  {shared or 'none'}")
-        low = arguments.offset - arguments.offset_tolerance
-        high = arguments.offset + arguments.offset_tolerance
+        lines.append(f"{group}-{later:<5}{least:>9.1f}{most:>9.1f}{derated_least:>10.1f} to {derated_most:<7.1f}"
+                     f"{credit:>9.1f}  {least_pins[0]} to {least_pins[1]}; {most_pins[0]} to {most_pins[1]}")
         if least < low or most > high:
-            faults.append(f"groups {group} to {later} are offset by {least:.1f} to {most:.1f} ps, "
-                          f"limit {low:g} to {high:g} ps")
+            pins = least_pins if least < low else most_pins
+            faults.append(f"groups {group} to {later} are offset by {least:.1f} to {most:.1f} ps at the flops, "
+                          f"limit {low:g} to {high:g} ps ({pins[0]} to {pins[1]})")
     return faults, lines
 
 
@@ -199,7 +211,8 @@ def main():
     parser.add_argument("--sessions", nargs="+", default=["shift_slow", "shift_fast"], help="MODE_CORNER names")
     parser.add_argument("--groups", type=int, default=4)
     parser.add_argument("--share-limit", type=float, default=30.0, help="largest share of flops in one group, percent")
-    parser.add_argument("--window", type=float, default=40.0, help="width of the insertion window, ps")
+    parser.add_argument("--window", type=float, default=80.0, help="planned width of each group's window, ps")
+    parser.add_argument("--partition-prefix", default="u_quad", help="instance prefix of the partitions' pins")
     parser.add_argument("--offset", type=float, default=1600.0, help="planned offset of consecutive groups, ps")
     parser.add_argument("--offset-tolerance", type=float, default=100.0, help="ps")
     arguments = parser.parse_args()
@@ -220,7 +233,7 @@ def main():
         for fault in faults:
             print(f"FAIL  {corner}: {fault}")
         if not faults:
-            print(f"PASS  {corner}: shares, window and offsets within their limits")
+            print(f"PASS  {corner}: shares and offsets within their limits")
         print()
         failed |= bool(faults)
     sys.exit(1 if failed else 0)

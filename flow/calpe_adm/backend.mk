@@ -32,7 +32,7 @@ $(STAGE_DIR)/4_1_scan.odb: $(STAMP_DIR)/top_stitch.sha
 # Clock trees
 # ===========================================================================
 
-INPUTS_top_cts := $(STAGE_DIR)/4_1_scan.odb flow/calpe_adm/cts.tcl $(BACKEND_INPUTS) $(FAST_MACRO_LIBS)
+INPUTS_top_cts := $(STAGE_DIR)/4_1_scan.odb flow/calpe_adm/cts.tcl flow/calpe_adm/clock_groups.tcl $(BACKEND_INPUTS) $(FAST_MACRO_LIBS)
 VARS_top_cts   := CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER CTS_DELAY_STEP_PS CTS_TRUNK_STEP HOLD_MARGIN CLOCK_LAYERS SIGNAL_LAYERS SDC_FILE DONT_USE
 $(STAMP_DIR)/top_cts.sha: | $(STAGE_DIR)/4_1_scan.odb $(FAST_CELL_LIBS)
 
@@ -43,13 +43,25 @@ $(STAGE_DIR)/4_cts.odb: $(STAMP_DIR)/top_cts.sha
 # Global route
 # ===========================================================================
 
-INPUTS_grt := $(STAGE_DIR)/4_cts.odb flow/calpe_adm/global_route.tcl flow/calpe_adm/shift_hold.tcl $(BACKEND_INPUTS)
+INPUTS_top_groups := $(STAGE_DIR)/4_cts.odb flow/calpe_adm/group_balance.tcl flow/calpe_adm/clock_groups.tcl \
+                     flow/calpe_adm/grt_rc.tcl $(BACKEND_INPUTS)
+VARS_top_groups   := CTS_DELAY_BUFFER CTS_DELAY_STEP_PS ROUTE_ADJUST SIGNAL_LAYERS CLOCK_LAYERS SDC_FILE
+$(STAMP_DIR)/top_groups.sha: | $(STAGE_DIR)/4_cts.odb
+
+$(STAGE_DIR)/4_3_groups.odb: $(STAMP_DIR)/top_groups.sha
+	$(BACKEND) flow/calpe_adm/group_balance.tcl 2>&1 | tee $(LOG_DIR)/4_3_groups.log
+
+INPUTS_grt := $(STAGE_DIR)/4_3_groups.odb flow/calpe_adm/global_route.tcl flow/calpe_adm/clock_groups.tcl flow/calpe_adm/grt_rc.tcl flow/calpe_adm/shift_hold.tcl $(BACKEND_INPUTS)
 VARS_grt   := HOLD_MARGIN GRT_HOLD_MARGIN ROUTE_ADJUST CLOCK_LAYERS SIGNAL_LAYERS SDC_FILE
-$(STAMP_DIR)/grt.sha: | $(STAGE_DIR)/4_cts.odb
+$(STAMP_DIR)/grt.sha: | $(STAGE_DIR)/4_3_groups.odb
 
 $(STAGE_DIR)/5_1_grt.odb: $(STAMP_DIR)/grt.sha
 	$(BACKEND) flow/calpe_adm/global_route.tcl 2>&1 | tee $(LOG_DIR)/5_1_grt.log
-	SDC_FILE=$(SHIFT_SDC) $(BACKEND) flow/calpe_adm/shift_hold.tcl 2>&1 | tee $(LOG_DIR)/5_1_grt_shift.log
+	SDC_FILE=$(SHIFT_SDC) CORNERS=fast SHIFT_INPUT=$(STAGE_DIR)/5_1_grt_func.odb \
+	    SHIFT_OUTPUT=$(STAGE_DIR)/5_1_grt_shift_fast.odb $(BACKEND) flow/calpe_adm/shift_hold.tcl \
+	    2>&1 | tee $(LOG_DIR)/5_1_grt_shift_fast.log
+	SDC_FILE=$(SHIFT_SDC) CORNERS=slow SHIFT_INPUT=$(STAGE_DIR)/5_1_grt_shift_fast.odb \
+	    SHIFT_OUTPUT=$@ $(BACKEND) flow/calpe_adm/shift_hold.tcl 2>&1 | tee $(LOG_DIR)/5_1_grt_shift_slow.log
 
 # ===========================================================================
 # GDS and scan definitions

@@ -36,119 +36,10 @@ detailed_placement -max_displacement {400 200}
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
+source flow/calpe_adm/clock_groups.tcl
 
-# Group g leaves the mux g_group[g], the fabric flops the fabric mux,
-# which shifts on the group 0 edges.
-proc sink_group {iterm} {
-    set net [$iterm getNet]
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        set driver [driver_of $net]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set name [[$driver getInst] getName]
-        if {[regexp {u_test_clock\W+g_group\W+(\d)\W+u_mux\W+u_mux$} $name -> group]} {
-            return $group
-        }
-        if {[regexp {u_test_clock\W+u_fabric_mux\W+u_mux$} $name]} {
-            return fabric
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    return ""
-}
-
-# The partition's own insertion delay, from its timing view. Its flops
-# spread between the least and greatest clock tree path, so the middle of
-# the two is matched to the top's flops.
-proc view_insertion {lib} {
-    set text [read [open $lib]]
-    set pattern {_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
-    foreach bound {min max} {
-        if {![regexp $bound$pattern $text -> value($bound)]} {
-            error "no ${bound}_clock_tree_path in $lib"
-        }
-    }
-    return [expr {($value(min) + $value(max)) / 2.0}]
-}
 set insertion [view_insertion [lindex $::env(MACRO_LIBS) 0]]
 puts "Partition insertion delay at the slow corner: $insertion ps"
-
-proc clock_sinks {} {
-    set block [ord::get_db_block]
-    set sinks {}
-    foreach inst [$block getInsts] {
-        set master [[$inst getMaster] getName]
-        if {$master eq $::env(PARTITION)} {
-            set pin clk
-        } elseif {[regexp {^(SDFH|DFF|DLL|ICG)} $master]} {
-            set pin CLK
-        } else {
-            continue
-        }
-        set iterm [$inst findITerm $pin]
-        lappend sinks [list $inst $pin [sink_group $iterm]]
-    }
-    return $sinks
-}
-
-# Mean, least and greatest arrival of each group's sinks at the slow corner.
-# A partition counts with its own insertion delay.
-# Arrivals count from the root buffer at core_clk. The fabric clock has a
-# path of its own up to its mux in functional mode, so its sinks count from
-# the mux output plus group 0's path from the root to its mux, which it
-# shares in shift mode.
-proc group_latency {title} {
-    global insertion report_dir roots
-    set stats {}
-    set root_arrival [get_property [get_pins core_clk_root/Y] arrival_max_rise]
-    set origin {}
-    dict for {group mux} $roots {
-        dict set origin $group $root_arrival
-    }
-    set mux_arrival {}
-    foreach group {0 fabric} {
-        dict set mux_arrival $group [get_property [get_pins "[[dict get $roots $group] getName]/Y"] arrival_max_rise]
-    }
-    dict set origin fabric [expr {[dict get $mux_arrival fabric] - [dict get $mux_arrival 0] + $root_arrival}]
-    foreach sink [clock_sinks] {
-        lassign $sink inst pin group
-        if {$group eq ""} {
-            continue
-        }
-        set arrival [expr {[get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise] \
-            - [dict get $origin $group]}]
-        if {$pin eq "clk"} {
-            set kind partition
-            set arrival [expr {$arrival + $insertion}]
-        } else {
-            set kind top
-        }
-        dict lappend stats "$group $kind" $arrival
-    }
-    set lines [list $title [format "%-12s %-10s %6s %9s %9s %9s" Group Sinks Count Least Mean Greatest]]
-    foreach key [lsort [dict keys $stats]] {
-        set values [dict get $stats $key]
-        set sum 0.0
-        foreach value $values {
-            set sum [expr {$sum + $value}]
-        }
-        lassign $key group kind
-        lappend lines [format "%-12s %-10s %6d %9.1f %9.1f %9.1f" $group $kind [llength $values] \
-            [tcl::mathfunc::min {*}$values] [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]]
-    }
-    set text [join $lines "\n"]
-    puts $text
-    return [list $stats $text]
-}
 
 # ===========================================================================
 # Clock port and group roots
@@ -185,17 +76,7 @@ $root setPlacementStatus PLACED
 # cells and wire ahead of its mux in both modes, so the groups track
 # across corners. With the muxes at the middle and trunks of unequal
 # length behind them, groups balanced at SS were 137 ps apart at FF.
-set roots {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[regexp {u_test_clock\W+g_group\W+(\d)\W+u_mux\W+u_mux$} $name -> group] ||
-        [regexp {u_test_clock\W+u_(fabric)_mux\W+u_mux$} $name -> group]} {
-        dict set roots $group $inst
-    }
-}
-if {[dict size $roots] != 5} {
-    error "found [dict size $roots] group clock muxes, five expected"
-}
+set roots [group_roots]
 
 # Leaf points
 set partitions {}
@@ -322,68 +203,153 @@ puts [format "core clock tree: middle at %.1f um, leaves at %s um, %d + %d stage
     [expr {$middle_x / double($dbu)}] [lmap x $leaf_x {format %.1f [expr {$x / double($dbu)}]}] \
     $arm_stages $leaf_stages]
 
-# A trunk of repeaters carries each mux's clock to the middle of its
-# group's sinks, where the tree builder starts the group's tree.
+# ===========================================================================
+# Group branches
+# ===========================================================================
+
+# Each group's sinks fall into three sets: its two partitions' clock pins,
+# the top's flops in the north strip and the release synchronizers in the
+# south strip. The partitions hold 96% of the flops, so their clock comes
+# through a branch of its own, built alike for every group: a buffer
+# beside the mux, then one arm of repeaters to each clock pin. With the
+# partitions all in one orientation and at one pitch, every arm has the
+# same cells and the same wire, so the eight pins stay together at every
+# corner. The other sets are matched to the partitions' flops afterwards.
+# In run T8, where the tree builder also reached the partitions, the
+# groups' partition pins spread over 87 ps once extracted, against 22 ps
+# in the global route's estimate.
 set trunk_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
 set trunk_step   [expr {round($::env(CTS_TRUNK_STEP) * $dbu)}]
+set ::south_edge [south_edge]
+
+proc repeater {name input x y} {
+    global block trunk_master
+    set buffer [odb::dbInst_create $block $trunk_master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    move_inst $buffer $x $y
+    return $output
+}
+
+
+# Longest arm of any group, so that every arm gets the same stage count
+set arm_length 0
+dict for {group mux} $roots {
+    if {$group eq "fabric"} continue
+    set pins {}
+    foreach iterm [[[$mux findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq $::env(PARTITION)} {
+            lappend pins [pin_xy $iterm]
+        }
+    }
+    set middle [expr {([lindex $pins 0 0] + [lindex $pins 1 0]) / 2}]
+    foreach pin $pins {
+        lassign $pin x y
+        set arm_length [expr {max($arm_length, abs($x - $middle) + abs($tree_y - $y))}]
+    }
+}
+set branch_stages [expr {max(1, int(ceil(double($arm_length) / $trunk_step)))}]
 
 dict for {group mux} $roots {
     set net [[$mux findITerm Y] getNet]
-    set sinks {}
+    lassign [$mux getLocation] mux_x mux_y
+    set partition_pins {}
+    set south_sinks {}
+    set north_sinks {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend sinks $iterm
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq $::env(PARTITION)} {
+            lappend partition_pins $iterm
+        } elseif {[lindex [$inst getLocation] 1] < $::south_edge} {
+            lappend south_sinks $iterm
+        } else {
+            lappend north_sinks $iterm
         }
     }
+
+    # Partition branch
+    if {[llength $partition_pins] > 0} {
+        set middle 0
+        foreach iterm $partition_pins {
+            incr middle [lindex [pin_xy $iterm] 0]
+        }
+        set middle [expr {$middle / [llength $partition_pins]}]
+        set branch [repeater clkpart_${group} $net $middle $tree_y]
+        foreach iterm $partition_pins {
+            lassign [pin_xy $iterm] pin_x pin_y
+            set side [expr {$pin_x < $middle ? "west" : "east"}]
+            set arm $branch
+            for {set stage 1} {$stage <= $branch_stages} {incr stage} {
+                if {$stage < $branch_stages} {
+                    set x [expr {$middle + ($pin_x - $middle) * double($stage) / $branch_stages}]
+                    set y $tree_y
+                } else {
+                    set x $pin_x
+                    set y [expr {$strip_low + $row_height}]
+                }
+                set arm [repeater clkpart_${group}_${side}_$stage $arm $x $y]
+            }
+            $iterm disconnect
+            $iterm connect $arm
+        }
+        puts [format "group %-6s partition branch at %.1f um, %d arms of %d stages" $group \
+            [expr {$middle / double($dbu)}] [llength $partition_pins] $branch_stages]
+    }
+
+    # South strip
+    if {[llength $south_sinks] > 0} {
+        set south [repeater clksouth_${group}_1 $net $mux_x $mux_y]
+        set south [repeater clksouth_${group}_2 $south $mux_x [expr {$strip_low + $row_height}]]
+        foreach iterm $south_sinks {
+            $iterm disconnect
+            $iterm connect $south
+        }
+        puts [format "group %-6s %d sinks in the south strip" $group [llength $south_sinks]]
+    }
+
+    # The north strip's flops get a trunk to their middle, where the tree
+    # builder starts their tree. Every set's first buffer stands beside
+    # the mux, so the muxes see alike loads. With the trunks' first
+    # repeaters 33 to 63 um away, the partition pins of the four groups
+    # came out 31 ps apart.
     set sum_x 0
     set sum_y 0
-    foreach iterm $sinks {
+    foreach iterm $north_sinks {
         lassign [[$iterm getInst] getLocation] x y
         incr sum_x $x
         incr sum_y $y
     }
-    set target_x [expr {$sum_x / [llength $sinks]}]
-    set target_y [expr {$sum_y / [llength $sinks]}]
-    lassign [$mux getLocation] mux_x mux_y
-
-    # The tap net takes every sink, and the mux drives the trunk.
-    set tap [odb::dbNet_create $block shift_group_clk_$group]
-    $tap setSigType CLOCK
-    foreach iterm $sinks {
-        $iterm disconnect
-        $iterm connect $tap
-    }
+    set target_x [expr {$sum_x / [llength $north_sinks]}]
+    set target_y [expr {$sum_y / [llength $north_sinks]}]
     set distance [expr {abs($target_x - $mux_x) + abs($target_y - $mux_y)}]
     set stages [expr {max(1, int(ceil(double($distance) / $trunk_step)))}]
-    set previous $net
-    for {set stage 1} {$stage <= $stages} {incr stage} {
-        set buffer [odb::dbInst_create $block $trunk_master clktrunk_${group}_$stage]
-        set fraction [expr {double($stage) / $stages}]
-        set x [expr {round($mux_x + ($target_x - $mux_x) * $fraction)}]
-        set y [expr {round($mux_y + ($target_y - $mux_y) * $fraction)}]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $previous
-        if {$stage == $stages} {
-            [$buffer findITerm Y] connect $tap
-        } else {
-            set previous [odb::dbNet_create $block clktrunk_net_${group}_$stage]
-            $previous setSigType CLOCK
-            [$buffer findITerm Y] connect $previous
-        }
+    set previous [repeater clktrunk_${group}_1 $net $mux_x $mux_y]
+    for {set stage 2} {$stage <= $stages + 1} {incr stage} {
+        set fraction [expr {double($stage - 1) / $stages}]
+        set x [expr {$mux_x + ($target_x - $mux_x) * $fraction}]
+        set y [expr {$mux_y + ($target_y - $mux_y) * $fraction}]
+        set previous [repeater clktrunk_${group}_$stage $previous $x $y]
     }
-    puts [format "group %-6s %4d sinks, trunk of %d buffers over %.0f um" $group [llength $sinks] $stages \
-        [expr {double($distance) / $dbu}]]
+    foreach iterm $north_sinks {
+        $iterm disconnect
+        $iterm connect $previous
+    }
+    $previous rename shift_group_clk_$group
+    puts [format "group %-6s %4d sinks in the north strip, trunk of %d buffers over %.0f um" $group \
+        [llength $north_sinks] [expr {$stages + 1}] [expr {double($distance) / $dbu}]]
 }
 
 # ===========================================================================
 # Clock trees
 # ===========================================================================
 
-# The tree builder balances each group's flops against its partitions'
-# insertion delay from their timing views. Without level balancing a
-# group's flops spread over 110 ps (run T6). Trees carry no non-default rule,
-# because repair_timing after the tree can stop with ODB-0445 on them.
+# The tree builder builds the north strip's trees only. Level balancing
+# keeps a group's flops within about 60 ps, against 110 ps without it
+# (run T6). Trees carry no non-default rule, because repair_timing after
+# the tree can stop with ODB-0445 on them.
 detailed_placement -max_displacement {400 200}
 clock_tree_synthesis \
     -clk_nets  [lmap group [dict keys $roots] {string cat shift_group_clk_ $group}] \
@@ -393,9 +359,8 @@ clock_tree_synthesis \
     -balance_levels \
     -apply_ndr none
 
-# The tree builder places some buffers over the partitions, where the
-# sinks of the north and south strips average out, so the tree is legalized
-# before it is measured.
+# The tree builder places some buffers over the partitions, so the tree is
+# legalized before it is measured.
 detailed_placement -max_displacement {400 200}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -410,108 +375,14 @@ write_db $stage_dir/4_2_tree.odb
 # Group balance
 # ===========================================================================
 
-# Every sink of a group must fall within 40 ps of one common insertion
-# delay, so that the groups shift 1.6 ns apart. A chain of delay buffers
-# goes ahead of the input pin of whichever part is early: a group's mux
-# output against the other groups, and within a group the register tree
-# against the partitions. The fabric tree follows group 0, whose edges it
-# shares in shift mode.
-set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
-set delay_count 0
-
-proc delay_pin {iterm count} {
-    global delay_master delay_count
-    set block [ord::get_db_block]
-    set net [$iterm getNet]
-    $iterm disconnect
-    # The chain stands at the pin, which for a partition is on its north
-    # edge, far from the instance's origin.
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-        lassign [[$iterm getInst] getLocation] x y
-    }
-    for {set index 0} {$index < $count} {incr index} {
-        set buffer [odb::dbInst_create $block $delay_master clkdelay_$delay_count]
-        set next [odb::dbNet_create $block clkdelay_net_$delay_count]
-        $next setSigType CLOCK
-        incr delay_count
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $next
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set net $next
-    }
-    $iterm connect $net
-}
-
-proc mean {values} {
-    set sum 0.0
-    foreach value $values {
-        set sum [expr {$sum + $value}]
-    }
-    return [expr {$sum / [llength $values]}]
-}
-
-# The register tree of a group starts at the one buffer of the root net
-# that does not lead to a partition.
-proc register_tree_input {group} {
-    set block [ord::get_db_block]
-    set net [$block findNet shift_group_clk_$group]
-    set inputs [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {
-        expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
-    foreach iterm $inputs {
-        set reach [sink_partitions [[$iterm getInst] findITerm Y] 64]
-        if {$reach == 0} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
-proc sink_partitions {output depth} {
-    set net [$output getNet]
-    if {$net eq "NULL" || $depth == 0} {
-        return 0
-    }
-    set count 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set master [[$iterm getInst] getMaster]
-        if {[$master getName] eq $::env(PARTITION)} {
-            incr count
-        } elseif {[string match BUF* [$master getName]]} {
-            incr count [sink_partitions [[$iterm getInst] findITerm Y] [expr {$depth - 1}]]
-        }
-    }
-    return $count
-}
-
-proc group_means {stats} {
-    set means {}
-    dict for {key values} $stats {
-        dict set means $key [mean $values]
-    }
-    return $means
-}
-
-proc delay_group {group count} {
-    global roots block delay_master delay_count
-    set mux [dict get $roots $group]
-    set net [[$mux findITerm Y] getNet]
-    [$mux findITerm Y] disconnect
-    set stub [odb::dbNet_create $block clkdelay_net_$delay_count]
-    $stub setSigType CLOCK
-    [$mux findITerm Y] connect $stub
-    set buffer [odb::dbInst_create $block $delay_master clkdelay_$delay_count]
-    incr delay_count
-    [$buffer findITerm A] connect $stub
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation {*}[$mux getLocation]
-    $buffer setPlacementStatus PLACED
-    if {$count > 1} {
-        delay_pin [$buffer findITerm A] [expr {$count - 1}]
-    }
-}
+# Every set of sinks is matched to the partitions' flops, whose arrival
+# is the arm's at the pin plus the partition's own insertion delay. A
+# chain of delay buffers goes in after the set's first buffer, so every
+# mux keeps its load. Should any set be later than the partitions, every
+# partition arm gets the same delay first.
+set ::delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
+set ::delay_prefix clkdelay_
+set step_ps [expr {double($::env(CTS_DELAY_STEP_PS))}]
 
 proc measure {title} {
     global report
@@ -522,61 +393,61 @@ proc measure {title} {
     return $stats
 }
 
-set step_ps [expr {double($::env(CTS_DELAY_STEP_PS))}]
-
-# Within a group, the register tree or the partitions wait for the other.
-set means [group_means $stats]
-foreach group {0 1 2 3} {
-    set offset [expr {[dict get $means "$group partition"] - [dict get $means "$group top"]}]
-    set count [expr {round(abs($offset) / $step_ps)}]
-    if {$count == 0} continue
-    if {$offset > 0} {
-        set iterm [register_tree_input $group]
-        if {$iterm eq ""} {
-            error "group $group has no register tree apart from its partitions"
-        }
-        puts [format "group %s: register tree %.1f ps early, %d delay buffers" $group $offset $count]
-        delay_pin $iterm $count
-    } else {
-        foreach inst [$block getInsts] {
-            if {[[$inst getMaster] getName] ne $::env(PARTITION)} continue
-            if {[sink_group [$inst findITerm clk]] ne $group} continue
-            puts [format "group %s: %s %.1f ps early, %d delay buffers" $group [$inst getName] [expr {-$offset}] $count]
-            delay_pin [$inst findITerm clk] $count
-        }
+# The partitions wait for the latest set of any group, each group's to
+# the same arrival.
+set means [set_means $stats]
+set target [tcl::mathfunc::max {*}[dict values $means]]
+dict for {key value} $means {
+    lassign $key group kind
+    set count [expr {int(ceil(($target - $value) / $step_ps - 0.25))}]
+    if {$kind eq "partition" && $count > 0} {
+        puts [format "partitions of group %s: %.1f ps early, %d delay buffers" $group [expr {$target - $value}] $count]
+        pad $group partition $count
     }
 }
-set stats [measure "Clock arrival from the core clock root with each group balanced (ps, SS)"]
+set stats [measure "Clock arrival from the core clock root with the partitions padded (ps, SS)"]
 
-# Across groups, every group waits for the latest. The first round takes
-# whole steps down, so that the second only adds.
+# Every other set then joins the partitions' mean, in two rounds.
 foreach round {1 2} {
-    set means [group_means $stats]
-    set group_mean {}
-    foreach group {0 1 2 3 fabric} {
-        set values {}
-        foreach kind {top partition} {
-            if {[dict exists $means "$group $kind"]} {
-                lappend values [dict get $means "$group $kind"]
-            }
+    set means [set_means $stats]
+    set partition_means {}
+    dict for {key value} $means {
+        if {[lindex $key 1] eq "partition"} {
+            lappend partition_means $value
         }
-        dict set group_mean $group [mean $values]
     }
-    set target [tcl::mathfunc::max {*}[dict values $group_mean]]
+    set target [mean $partition_means]
     set changed 0
-    foreach group {0 1 2 3 fabric} {
-        set lag [expr {$target - [dict get $group_mean $group]}]
-        set count [expr {$round == 1 ? int(floor($lag / $step_ps)) : int(round($lag / $step_ps))}]
+    dict for {key value} $means {
+        lassign $key group kind
+        set count [expr {int(round(($target - $value) / $step_ps))}]
         if {$count <= 0} continue
-        puts [format "group %s: %.1f ps early, %d delay buffers after the mux" $group $lag $count]
-        delay_group $group $count
+        puts [format "group %s %s sinks: %.1f ps early, %d delay buffers" $group $kind [expr {$target - $value}] $count]
+        pad $group $kind $count
         incr changed
     }
     if {$changed == 0} break
-    set stats [measure "Clock arrival from the core clock root after group round $round (ps, SS)"]
+    set stats [measure "Clock arrival from the core clock root after balance round $round (ps, SS)"]
 }
 puts $report "Delay buffers: $delay_count"
 close $report
+
+# The tree is finished. Nothing after this point may size, clone or
+# buffer it: in run T8 timing repair hung the retiming flop of scan_en on
+# a clone of a trunk buffer, 155 ps ahead of its group.
+set held 0
+foreach inst [$block getInsts] {
+    if {[regexp {^(core_clk_root|clktree_|clktrunk_|clkpart_|clksouth_|clkdelay_|clkbuf_|clkload)} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                [$iterm getNet] setDoNotTouch 1
+            }
+        }
+        incr held
+    }
+}
+puts "Clock buffers held: $held"
 
 # ===========================================================================
 # Repair after the tree

@@ -4,10 +4,11 @@
 
 set stage_dir  $::env(STAGE_DIR)
 set report_dir $::env(REPORT_DIR)
-set input_db   $stage_dir/4_cts.odb
+set input_db   $stage_dir/4_3_groups.odb
 set ::clock_tree_built 1
 source flow/common/corners.tcl
 source flow/common/slack.tcl
+source flow/calpe_adm/grt_rc.tcl
 
 # ===========================================================================
 # Global route
@@ -39,9 +40,23 @@ close $summary
 # analysis, the nets that test_mode and the dividers drive carry no
 # transition, so the muxes at the leaves kept slews of up to 4.5 ns, and a
 # final buffer before the east spine 448 ps (run T7).
+# Extraction read slews up to 40% over this stage's estimate on the long
+# strip nets into the partitions (run T8), so repair keeps a margin.
+# The port buffers are free for this pass, since repair stops with
+# RSZ-3006 where a load is dont_touch. The clock tree stays held.
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
-repair_design
+set port_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch] && [string match *_buffer* [$inst getName]]} {
+        lappend port_buffers $inst
+        $inst setDoNotTouch 0
+    }
+}
+repair_design -slew_margin 30 -cap_margin 10
+foreach inst $port_buffers {
+    $inst setDoNotTouch 1
+}
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
@@ -77,4 +92,15 @@ check_antennas -report_file $report_dir/5_1_antenna.txt
 
 estimate_parasitics -global_routing
 stage_reports 5_1_grt
+
+# Shift-group balance as routed
+source flow/calpe_adm/clock_groups.tcl
+set insertion [view_insertion [lindex $::env(MACRO_LIBS) 0]]
+set roots [group_roots]
+set ::south_edge [south_edge]
+lassign [group_latency "Clock arrival from the core clock root on the final global routes (ps, SS)"] stats text
+set report [open $report_dir/5_1_grt_groups.txt w]
+puts $report $text
+close $report
+
 write_db $stage_dir/5_1_grt_func.odb

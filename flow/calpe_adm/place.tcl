@@ -12,61 +12,26 @@ source flow/common/timing.tcl
 # Repair and legalisation
 # ===========================================================================
 
+# Tie cells
+# Synthesis leaves one tie cell of each kind for the whole top, and in run
+# T8 a single TIEHI held the set pins of every release synchronizer, from
+# the middle to both ends of the south strip (1.44 ns of slew). Each load
+# gets a tie cell of its own beside it.
+foreach tie [list $::env(TIE_HI) $::env(TIE_LO)] {
+    lassign $tie cell port
+    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout -separation 1 $library/$cell/$port
+}
+
 estimate_parasitics -placement
 repair_design
 
 # The retimed scan enable is constant under the functional case, so the
 # pass above left its 1,575 loads on one unbuffered net. Left to repair,
 # they hung on a chain of 40 buffers (1.9 ns in shift mode), so the net
-# gets a tree of buffers, each over a run of neighbouring loads along the
-# strip. A second repair pass with test mode on then mends its slews.
-proc fanout_tree {net fanout leaf_master upper_master} {
-    set block [ord::get_db_block]
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lassign [$iterm getAvgXY] found x y
-            if {!$found} {
-                lassign [[$iterm getInst] getLocation] x y
-            }
-            lappend loads [list $x $y $iterm]
-        }
-    }
-    set master [[ord::get_db] findMaster $leaf_master]
-    set level 0
-    while {[llength $loads] > $fanout} {
-        set loads [lsort -integer -index 0 $loads]
-        set count [expr {int(ceil([llength $loads] / double($fanout)))}]
-        set size  [expr {int(ceil([llength $loads] / double($count)))}]
-        set next {}
-        for {set first 0} {$first < [llength $loads]} {incr first $size} {
-            set chunk [lrange $loads $first [expr {$first + $size - 1}]]
-            set name [format "%s_tree_%d_%d" [$net getName] $level [llength $next]]
-            set buffer [odb::dbInst_create $block $master $name]
-            set output [odb::dbNet_create $block ${name}_net]
-            set sum_x 0
-            set sum_y 0
-            foreach load $chunk {
-                lassign $load x y iterm
-                incr sum_x $x
-                incr sum_y $y
-                $iterm disconnect
-                $iterm connect $output
-            }
-            set x [expr {$sum_x / [llength $chunk]}]
-            set y [expr {$sum_y / [llength $chunk]}]
-            [$buffer findITerm Y] connect $output
-            [$buffer findITerm A] connect $net
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            lappend next [list $x $y [$buffer findITerm A]]
-        }
-        puts "[$net getName]: level $level, [llength $next] buffers"
-        set loads $next
-        set master [[ord::get_db] findMaster $upper_master]
-        incr level
-    }
-}
+# gets a buffer tree. A second repair pass with test mode on then mends
+# its slews.
+source flow/common/fanout_tree.tcl
 fanout_tree [[ord::get_db_block] findNet scan_en_core] 16 BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 
 unset_case_analysis [get_ports test_mode]

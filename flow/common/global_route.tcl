@@ -32,12 +32,6 @@ close $summary
 # Incremental global routing stopped inside setup repair with GRT-0228
 # (an edge usage of 65535), so the repaired placement is routed afresh.
 repair_timing -setup -setup_margin 5 -repair_tns 100
-
-# Extraction can read hold below this stage's estimate, so a level may
-# repair here with a margin of its own (GRT_HOLD_MARGIN).
-if {[info exists ::env(GRT_HOLD_MARGIN)] && $::env(GRT_HOLD_MARGIN) ne ""} {
-    set ::env(HOLD_MARGIN) $::env(GRT_HOLD_MARGIN)
-}
 repair_hold
 detailed_placement
 global_route \

@@ -1,0 +1,267 @@
+# ---------------------------------------------------------------------------
+# route_eco.tcl  Hold and setup ECO with incremental routing
+# ---------------------------------------------------------------------------
+
+set stage_dir  $::env(STAGE_DIR)
+set report_dir $::env(REPORT_DIR)
+set input_db   $stage_dir/5_3_eco.odb
+set ::clock_tree_built 1
+source flow/common/corners.tcl
+source flow/common/slack.tcl
+
+proc slack_summary {name} {
+    set text [corner_slack extracted]
+    set summary [open $::env(REPORT_DIR)/$name.txt w]
+    puts $summary $text
+    close $summary
+    puts $text
+}
+
+proc wire_shape {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return ""
+    }
+    set data {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+        lappend data [$wire getOpcode $index] [$wire getData $index]
+    }
+    return $data
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+proc routable {net} {
+    expr {[$net getSigType] in {SIGNAL CLOCK} && [$net getITermCount] + [$net getBTermCount] > 1}
+}
+
+# ===========================================================================
+# Extracted timing before
+# ===========================================================================
+
+# The parasitics are those extracted in the threshold-voltage ECO, whose
+# swaps leave every wire as routed. Extraction in this session must wait
+# until the database is written, because it rewrites every wire as an RC
+# tree and drops the router's patches. In run T8 that left the router
+# about 250,000 violations in its first pass, and the whole die to route.
+foreach corner {slow fast} {
+    read_spef -corner $corner $stage_dir/5_3_eco_before.spef
+}
+slack_summary 5_4_route_eco_before
+
+# ===========================================================================
+# Routed state
+# ===========================================================================
+
+set block [ord::get_db_block]
+set cells {}
+foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set routed {}
+foreach net [$block getNets] {
+    if {[routable $net]} {
+        dict set routed [$net getName] [list [net_pins $net] [wire_shape $net]]
+    }
+}
+
+# ===========================================================================
+# Repair
+# ===========================================================================
+
+global_route -start_incremental
+
+# Hold buffers stay as they are during setup repair, since the bounded
+# crossings run through the shift session's hold chains, which this
+# session cannot time. Setup repair only sizes cells, because a buffer
+# move stopped with RSZ-0074 on a hold buffer's net (run T8), whose guides
+# on the routed database no longer reach every pin.
+set held {}
+foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_buffer_removal -skip_gate_cloning
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
+
+set ::env(HOLD_MARGIN) $::env(ECO_HOLD_MARGIN)
+repair_hold
+
+# ===========================================================================
+# Placement of new and resized cells
+# ===========================================================================
+
+# Every cell that kept its master is locked, so the legaliser moves only
+# new and resized cells and every other wire stays valid.
+set locked {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name]} {
+        incr added
+    } elseif {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+        incr resized
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set removed [expr {[dict size $cells] + $added - [llength [$block getInsts]]}]
+puts "ECO cells: $added added, $resized resized, $removed removed"
+detailed_placement -max_displacement {400 200}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ===========================================================================
+# Wires of changed nets
+# ===========================================================================
+
+# A net is routed again when it is new, its pins changed, or one of its
+# cells moved or changed master. Only these nets lose their wires, so the
+# router works on them alone. A net that lost its wire in the edits is
+# counted too.
+set changed {}
+set lost 0
+foreach net [$block getNets] {
+    if {![routable $net]} continue
+    set name [$net getName]
+    set reroute [expr {![dict exists $routed $name]}]
+    if {!$reroute} {
+        set pins [lindex [dict get $routed $name] 0]
+        set reroute [expr {$pins ne [net_pins $net]}]
+        if {!$reroute && [$net getWire] eq "NULL"} {
+            set reroute 1
+            incr lost
+        }
+    }
+    if {!$reroute} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lassign [dict get $cells [$inst getName]] master location orient
+            if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]
+                || $orient ne [$inst getOrient]} {
+                set reroute 1
+                break
+            }
+        }
+    }
+    if {$reroute} {
+        lappend changed $net
+    }
+}
+foreach net $changed {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "ECO nets: [llength $changed] to route again, $lost of them lost their wire in the edits"
+
+# ===========================================================================
+# Incremental routing
+# ===========================================================================
+
+global_route -end_incremental
+
+# DRT-1231 (a pin without access point) can stop the router on a net that
+# was not touched. That net's wire is destroyed as well and the route is
+# run again, once. The error names the pin only in the log.
+proc route {log} {
+    tee -file $log [list detailed_route -output_drc $::env(REPORT_DIR)/5_4_route_eco_drc.rpt -verbose 1]
+}
+
+set route_log $report_dir/5_4_route_eco_route.log
+if {[catch {route $route_log} message]} {
+    if {$message ne "DRT-1231"} {
+        error $message
+    }
+    set blocked {}
+    set log [open $route_log]
+    foreach line [split [read $log] \n] {
+        if {![string match *DRT-1231* $line]} continue
+        foreach word [regexp -all -inline {[^\s,;:()'"]+} $line] {
+            set net [$block findNet $word]
+            set iterm [$block findITerm $word]
+            if {$net eq "NULL" && $iterm ne "NULL"} {
+                set net [$iterm getNet]
+            }
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                lappend blocked [$net getName]
+            }
+        }
+    }
+    close $log
+    if {$blocked eq {}} {
+        error "DRT-1231 names no routed net in $route_log"
+    }
+    puts "ECO: DRT-1231 on [join $blocked], routed again"
+    route $route_log.retry
+}
+
+# ===========================================================================
+# Routing census
+# ===========================================================================
+
+set rerouted 0
+set unrouted {}
+foreach net [$block getNets] {
+    if {![routable $net]} continue
+    set name [$net getName]
+    if {[$net getWire] eq "NULL"} {
+        lappend unrouted $name
+    } elseif {![dict exists $routed $name] || [lindex [dict get $routed $name] 1] ne [wire_shape $net]} {
+        incr rerouted
+    }
+}
+set violations 0
+set drc [open $report_dir/5_4_route_eco_drc.rpt]
+while {[gets $drc line] >= 0} {
+    if {[string match "*violation type:*" $line]} {
+        incr violations
+    }
+}
+close $drc
+set census [open $report_dir/5_4_route_eco_census.txt w]
+puts $census [format "%-28s%8d" "cells added" $added]
+puts $census [format "%-28s%8d" "cells resized" $resized]
+puts $census [format "%-28s%8d" "nets destroyed" [llength $changed]]
+puts $census [format "%-28s%8d" "nets with new wires" $rerouted]
+puts $census [format "%-28s%8d" "nets without wires" [llength $unrouted]]
+puts $census [format "%-28s%8d" "router violations" $violations]
+close $census
+
+# The database is written ahead of extraction, which drops the router's
+# patches. A failed route is kept under another name for inspection.
+if {$unrouted ne {} || $violations > 0} {
+    write_db $stage_dir/5_4_route_eco_failed.odb
+    error "ECO route left [llength $unrouted] nets without wires and $violations violations"
+}
+write_db $stage_dir/5_4_route_eco.odb
+
+# ===========================================================================
+# Extracted timing after
+# ===========================================================================
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $stage_dir/5_4_route_eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $stage_dir/5_4_route_eco.spef
+}
+slack_summary 5_4_route_eco_after
