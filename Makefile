@@ -292,9 +292,11 @@ $(STAGE_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.sha
 # incrementally on the swapped database
 ECO_HOLD_MARGIN  ?= 5
 export ECO_HOLD_MARGIN
+ECO_CLOCK_TCL    ?=
+export ECO_CLOCK_TCL
 INPUTS_route_eco := $(STAGE_DIR)/5_3_eco.odb $(STAGE_DIR)/5_3_eco_before.spef flow/common/route_eco.tcl \
-                    $(BACKEND_INPUTS)
-VARS_route_eco   := ECO_SETUP_MARGIN ECO_HOLD_MARGIN SIGNAL_LAYERS
+                    $(ECO_CLOCK_TCL) $(BACKEND_INPUTS)
+VARS_route_eco   := ECO_HOLD_MARGIN SIGNAL_LAYERS
 $(STAMP_DIR)/route_eco.sha: | $(STAGE_DIR)/5_3_eco.odb
 
 $(STAGE_DIR)/5_4_route_eco.odb: $(STAMP_DIR)/route_eco.sha

@@ -82,6 +82,13 @@ ROUTE_CORES         := 12
 GRT_HOLD_MARGIN     := 25
 export GRT_HOLD_MARGIN
 
+# Hold margin of the routed ECO. With 5 ps, run T9 still read -1.8 ps at FF
+# on the release inputs once the ECO's wires were extracted.
+ECO_HOLD_MARGIN     := 10
+
+# The routed ECO pads the shift groups' clocks on extraction first.
+ECO_CLOCK_TCL       := flow/calpe_adm/eco_groups.tcl
+
 # The routed top gets threshold-voltage swaps for setup, by its own script.
 ECO_TCL             := flow/calpe_adm/eco.tcl
 

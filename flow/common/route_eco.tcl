@@ -80,6 +80,11 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
+# A level may adjust its clock tree on the extracted parasitics first
+if {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
+    source $::env(ECO_CLOCK_TCL)
+}
+
 # Hold buffers stay as they are during setup repair, since the bounded
 # crossings run through the shift session's hold chains, which this
 # session cannot time. Setup repair only sizes cells, because a buffer
@@ -92,13 +97,60 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_buffer_removal -skip_gate_cloning
+# Setup repair runs only on a real miss and with no margin. Pin swaps for
+# a margin on run Q14, whose setup was met, rerouted 18 nets and left
+# -5.5 ps once extracted.
+if {[sta::worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin 0 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+}
 foreach inst $held {
     $inst setDoNotTouch 0
 }
 
 set ::env(HOLD_MARGIN) $::env(ECO_HOLD_MARGIN)
 repair_hold
+
+# Repair leaves an input whose only driver is its port buffer (RSZ-0064 on
+# pool_free[12] of run Q14). Each endpoint still inside the margin gets
+# buffers of its own ahead of the pin, about 20 ps each at SS. They stand
+# at the net's driver, so that they drive the net's wire: placed at the
+# pin, two of them took the slow slew of that wire and cost 86 ps of setup
+# (run Q14).
+set pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set padded 0
+foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) -group_path_count 200 \
+                  -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set slack [get_property $path slack]
+    set owner [get_cells -quiet -of_objects $pin]
+    if {[llength $owner] == 0} continue
+    set inst [sta::sta_to_db_inst $owner]
+    set iterm [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            lassign [$other getAvgXY] found x y
+        }
+    }
+    $iterm disconnect
+    set count [expr {max(1, int(ceil(($::env(ECO_HOLD_MARGIN) - $slack) / 20.0)))}]
+    for {set index 0} {$index < $count} {incr index} {
+        set name hold_pad_[incr padded]
+        set buffer [odb::dbInst_create $block $pad_master $name]
+        set next [odb::dbNet_create $block ${name}_net]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $next
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net $next
+    }
+    $iterm connect $net
+    puts [format "hold pad: %s at %.1f ps, %d buffers" [get_full_name $pin] $slack $count]
+}
+if {$padded > 0} {
+    global_connect
+}
 
 # ===========================================================================
 # Placement of new and resized cells
