@@ -295,15 +295,17 @@ of the group edges at the registers, which run T8 does not yet meet
 ------------------
 
 The block is supplied only through its M9 pins. VDD and VSS alternate in
-vertical M9 straps of 1.6 um at a pitch of 4 um (8 um between straps of one
-net) over the full height of the die, 105 for VDD and 106 for VSS. M8 carries
-the same mesh horizontally, M7 straps of 0.544 um at a 5.4 um pitch join
-the partitions' M6 pins, and the partitions' own grids run on M1, M2, M5 and
-M6.
+vertical M9 straps of 2.0 um at a pitch of 3 um (6 um between straps of one
+net) over the full height of the die. M8 carries the same mesh
+horizontally. Pairs of M7 straps of 0.544 um, one of each net, stand every
+2.748 um, 1/36 of the partition pitch, so that one pair straddles the
+middle of every partition, and join the partitions' M6 pins through arrays
+of 28 cuts. The partitions' own grids run on M1, M2, M5 and M6.
 
 Each rail's bumps lie on a 50 um grid, and the VSS grid is offset from the
 VDD grid by 25 um in x and y. The pad is taken as 16 um square until the
-package drawing gives it, so each pad covers two M9 straps of its own net.
+package drawing gives it, so each pad covers two or three M9 straps of its
+own net.
 The bump centres are listed below.
 
 ====== ====== ====================================== =================

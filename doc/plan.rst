@@ -619,10 +619,7 @@ power-up.
 --------------
 
 The project's own scripts cover the checks below, and ``make signoff``
-runs each of them with its planted fault after both levels are built. The
-scan shift simulation has passed on the routed partition and on the
-stitched top before routing. Flat timing, the shift-group offsets and the
-routed floorplan checks read the routed top, which does not exist yet.
+runs each of them with its planted fault after both levels are built.
 
 =============================== ===============================================
 Check                           What it shows

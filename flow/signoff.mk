@@ -25,12 +25,18 @@ signoff-build:
 # ===========================================================================
 
 # Every step runs, whatever an earlier one gave, and the summary lists
-# each with its result. The target fails when any step failed.
+# each with its result. The target fails when any step failed. The shift
+# variants judge power and static drop at the shift workload; the full
+# runs already time both modes.
 signoff-checks:
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_SUMMARY)
 	$(STEP) signoff-adm_quad signoff run signoff/adm_quad.toml -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_DIR)/adm_quad
+	$(STEP) signoff-adm_quad-shift signoff run signoff/adm_quad.toml -D variant=shift --only power,ir \
+	    -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_DIR)/adm_quad-shift
 	$(STEP) signoff-calpe_adm signoff run signoff/calpe_adm.toml -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_DIR)/calpe_adm
+	$(STEP) signoff-calpe_adm-shift signoff run signoff/calpe_adm.toml -D variant=shift --only power,ir \
+	    -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_DIR)/calpe_adm-shift
 	$(STEP) bump-sources cmp build/calpe_adm/bumps/power_sources.toml signoff/calpe_adm.sources.toml
 	$(STEP) flat-timing $(MAKE) -j4 DESIGN=calpe_adm FLAT_THREADS=1 flat-timing
 	$(STEP) shift-groups $(MAKE) DESIGN=calpe_adm shift-groups

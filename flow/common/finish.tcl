@@ -17,7 +17,21 @@ source flow/common/slack.tcl
 # implant, and decap cells added after routing can break spacing to the
 # wires over them.
 filler_placement $::env(FILL_CELLS)
+
+# global_connect leaves dont_touch cells alone, and the held clock tree of
+# the top had lost its supply pins that way (910 pins in run T10), so the
+# hold is lifted around it.
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend held $inst
+    }
+}
 global_connect
+foreach inst $held {
+    $inst setDoNotTouch 1
+}
 check_placement -verbose
 
 # ===========================================================================
