@@ -149,6 +149,28 @@ partitions fill most of the core.
      - 54.5
      - Core sized for the routed partition and a threshold-voltage ECO;
        sign-off passes every check, see the record of run Q12
+   * - Q13
+     - 6e00388
+     - GDS, timing
+     - +1.3
+     - 0
+     - -6.0
+     - 30,167
+     - 53.8
+     - Scan enable as a buffer tree, M4 covers over the macro bars, shift
+       power variant; one input missed hold by 7.6 ps in sign-off, and the
+       covers' inset made M4.AUX.3 steps, see the record of runs Q13 and
+       Q14
+   * - Q14
+     - 0586cf9
+     - GDS, sign-off
+     - -6.6
+     - -7
+     - +6.0
+     - 30,170
+     - 53.8
+     - Full-length covers and the routed ECO; sign-off passes every check
+       but setup on pool_free[12] (-7.8 ps)
    * - T1
      - 309ef4e
      - placement
