@@ -249,3 +249,25 @@ partitions fill most of the core.
      - n/a
      - Shift-mode hold session and slews repaired with the test ports free;
        crossing paths lengthened by the shift hold buffers
+   * - T9
+     - work tree
+     - GDS, own checks
+     - -1.4
+     - -1
+     - +10.0
+     - 12,126
+     - n/a
+     - Q12 views; alike clock branches, groups padded on global routes and
+       on extraction, one-corner shift hold, routed ECO; offsets within
+       100 ps at both corners, see the record of runs T9 and T10
+   * - T10
+     - 0586cf9
+     - GDS, sign-off
+     - +0.5
+     - 0
+     - +10.2
+     - 11,905
+     - n/a
+     - Q14 views and the new grid; sign-off passes slack and ir, flat
+       timing passes; drc (M4.S.2 at the partitions' covers), two slew
+       items and one shift-group pair at SS open

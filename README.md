@@ -11,55 +11,56 @@ the descriptor path, charge and pool logic, AHB slave and test clocking,
 and eight hardened partitions `adm_quad` each serve four ports with eight
 SRAM macros.
 
-![Routed top level: eight partitions under the north strip, M2 to M6](doc/images/calpe_adm_routed.png)
+![Routed top level of run T10: eight partitions under the north strip, M2 to M6](doc/images/calpe_adm_routed.png)
 
-The picture is the routed top level of run T8, drawn by
+The picture is the routed top level of run T10, drawn by
 `scripts/render_gds.py` from `build/calpe_adm/6_final.gds` with M2 to M6
 and their vias shown. The east-west buses of the top run in the north
 strip, above the partitions' own routing.
 
 ## Status
 
-The design is **not signed off**. The partition `adm_quad` is routed,
-streamed to GDS and signed off at its own level: its full `signoff` run in
-`func` and `shift` modes gives **SIGNOFF PASS** (27 checks, run Q12). The
-top level is placed, scan-stitched, clock-tree synthesized, detail-routed
-with no router violations, given a threshold-voltage ECO and streamed to
-GDS (run T8). Its full `signoff` run gives **SIGNOFF OPEN**: 21 checks
-pass, and the eight that do not (equiv, rtl, ir, drc, slack, clocks,
-electrical and constrained) stand in `signoff/pending` and in the table
-below. The largest misses are the static IR drop of the top grid, a layout
-rule broken inside the partitions, the bounded crossings from the AHB
-slave, and the shift-group window.
+The design is **not signed off**. The partition `adm_quad` (run Q14) passes
+every check of its own `signoff` run but one: setup misses by 7.8 ps on the
+input `pool_free[12]`, whose hold pad now drives a long wire to a distant
+flop. That check is its one open item, listed in `signoff/pending`.
+The top level (run T10) is built from synthesis to GDS with the partition's
+views of run Q14. Its full `signoff` run passes setup and hold in both
+modes at every corner, static IR drop, LVS, equivalence and the rest. It
+leaves open the slews of eight pins and of one clock leaf, a spacing rule
+at the west ends of the partitions' M4 covers, which the next partition run
+must fix, and the partition's own verdict (levels). Flat timing
+across the hierarchy passes in every mode and corner, and the shift-group
+offsets pass at FF and at SS but for one pair (15.7 ps over, from the lone
+`scan_en` retiming flop).
 
 The table gives each target of the specification against the measured
 result. Figures come from the runs named in each row, listed with their
-commits in `runs/runs.rst`, and from the testbench at the same commit
-(run Q12 at commit cf62371, run T8 at commit 91d3a5b).
+commits in `runs/runs.rst`, and from the testbench at the same commit (runs
+Q14 and T10 at commit 0586cf9).
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Throughput | 1000 descriptors per 1000 cycles | 1000 | bench `test=workload` | met |
 | Decision latency | 12 cycles | 8 | bench `test=workload` | met |
-| Setup and hold, `func` and `shift`, routed partition, all corners | no negative slack | setup +1.5 ps (func, SS), hold +7.0 ps (FF) | sign-off of run Q12 | met |
-| Partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks | sign-off of run Q12 | met |
-| Partition utilization | 54% | 50.8% placed, 54.5% routed | run Q12 | met |
-| Static IR drop, partition share | 0.6% | passes sign-off's bar | sign-off of run Q12 | met |
-| Setup, top, clock domains | no negative slack | core_clk +5.4 ps (SS), fabric_clk +658 ps | sign-off of run T8 | met |
-| Setup, top, bounded crossings | no negative slack | -83.6 ps on 9 endpoints (AHB slave to configuration engine) | sign-off of run T8 | open |
-| Hold, top | no negative slack | func -5.9 ps (SS, 1 endpoint), -23.8 ps (FF, 37); shift -3.3 ps (FF, 3) | sign-off of run T8 | open |
-| Top routing and GDS | no router violations | 0 violations, 365 mm global route, no overflow | run T8 | met |
-| Top layout rules | no violations | 1,977 markers of rule M4.W.3 in the 255 windows checked, all inside the partitions beside their macro columns; 188,090 markers of 19 rules that stock blocks also break are not judged | sign-off of run T8 | open |
-| Top sign-off, every check | SIGNOFF PASS | SIGNOFF OPEN, 21 checks pass, 8 open | sign-off of run T8, figures in `runs/signoff.csv` | open |
-| Shift-group shares | 30% of scan flops | 25.0%, 24.8%, 25.7%, 24.5% | `shift_groups.py` on run T8 (extracted) | met |
-| Shift-group window and offsets | every sink within 40 ps of one insertion delay; consecutive groups 1.6 ns apart within 100 ps | sinks from -155.4 to +155.4 ps (SS); offsets 1,214 to 2,000 ps | `shift_groups.py` on run T8 (extracted) | open |
-| Flat timing across the hierarchy | no negative slack | func setup -83.6 ps, hold -5.9 ps (SS) and -28.2 ps (FF); shift setup -586.2 ps (retimed `scan_en` through each partition's enable chain), shift hold -3.3 ps (FF) | `flat_timing.py` on run T8 (extracted) | open |
-| Static IR drop, top share | 1.8% | 3.27% VDD, 3.73% VSS (func); 0.59% (shift) | sign-off of run T8 | open |
-| Power, functional peak | reported | 560.9 mW, of it 553.2 mW for the partitions at the 69.15 mW of their own run | sign-off of run T8 | reported |
-| Power, shift | reported | 89.8 mW, of it 88.0 mW for the partitions at an estimated 11.0 mW each | sign-off of run T8, variant shift | estimate |
-| SLVT share | 28% of cells | 10.8% partition, 3.7% top | runs Q12, T8 | met at both levels |
-| Channels between partitions | 12 um | 10.368 um | `check_routed.py` on run T8 | met |
-| Outline | 6:1 | 842.8 x 140.4 um (6.00:1) with the 24 um strip | run T8 | met |
+| Setup and hold, `func` and `shift`, routed partition, all corners | no negative slack | setup -7.8 ps on 1 endpoint (`pool_free[12]`, SS), every other endpoint met; hold met | sign-off of run Q14 | open |
+| Partition sign-off, every check | SIGNOFF PASS | 27 checks pass, slack open (the run ended SIGNOFF FAIL, its pending row being written after it) | sign-off of run Q14, figures in `runs/signoff.csv` | open |
+| Partition utilization | 54% | 53.8% routed | `check_routed.py` on run Q14 | met |
+| Static IR drop, partition share | 0.6% | 0.46% VDD, 0.41% VSS (func); 0.058% VDD, 0.052% VSS (shift, 9.0 mW) | sign-off of run Q14, func and shift | met |
+| Partition layout rules | no violations | no marker in the default draw and in the two draws (seeds 1 and 2) that had found the covers' steps over the macro columns in run Q13 | sign-off of run Q14 | met |
+| Setup and hold, top, `func` and `shift`, all corners | no negative slack | every item of sign-off's slack check passes | sign-off of run T10 | met |
+| Flat timing across the hierarchy | no negative slack | func setup +0.5 ps, hold +35.4 ps (SS) and +3.9 ps (FF); shift setup +412.5 ps, hold +35.4 ps (SS) and +6.5 ps (FF) | `flat_timing.py` on run T10 (extracted) | met |
+| Shift-group shares | 30% of scan flops | 25.0%, 24.8%, 25.7%, 24.5% | `shift_groups.py` on run T10 | met |
+| Shift-group offsets at the flops | 1.6 ns within 100 ps, every consecutive pair, SS and FF | FF 1,542.7 to 1,653.8 ps; SS 1,511.2 to 1,715.7 ps (3 to 0 over by 15.7 ps) | `shift_groups.py` on run T10 (extracted) | open |
+| Static IR drop, top share | 1.8% | 1.45% VDD, 1.60% VSS (func); 0.19% VDD, 0.38% VSS (shift) | sign-off of run T10 | met |
+| Top layout rules | no violations | 182 markers of rule M4.S.2 at the west ends of the partitions' M4 covers over the macro supply bars, in the 255 windows checked; M4.W.3 is gone | sign-off of run T10 | open |
+| Top electrical and clock slews | Liberty's and the SDC's limits; clock pins 60 ps at TT | 8 pins over 320 ps (worst 382 ps); clock slew 173 ps on 10 pins of one leaf | sign-off of run T10 | open |
+| Top sign-off, every check | SIGNOFF PASS | SIGNOFF FAIL as run (its pending rows were written after it): 25 checks pass, drc, clocks, electrical and levels open | sign-off of run T10, figures in `runs/signoff.csv` | open |
+| Top routing and GDS | no router violations | 0 violations after the routed ECO, 360 mm global route, no overflow | run T10 | met |
+| Power, functional peak | reported | 560.9 mW, of it 553.4 mW for the partitions at the 69.18 mW of their own run | sign-off of run T10 | reported |
+| Power, shift | reported | 73.7 mW, of it 72.0 mW for the partitions | sign-off of run T10, variant shift, partitions at the 9.0 mW of their own shift run (Q13) | reported |
+| SLVT share | 28% of cells | 10.2% partition, 3.2% top, 9.9% whole design | `slvt_share.py` on runs Q14 and T10 | met |
+| Outline | 6:1, at most 10,030 um2 (partition) and 118,400 um2 (top) | 88.56 x 113.13 um (10,019 um2); 842.8 x 140.4 um (118,329 um2), 6.00:1 | runs Q14, T10 | met |
 | Instances | 26,600 per partition, 8,300 top (corrected plan) | 26,749 and 8,409 placed | runs Q12, T4 | met |
 
 ## What is closed and what is open
@@ -72,50 +73,36 @@ Closed:
   3ee3599 with the outline derived from the measured area
   (`runs/rtl-freeze.rst`).
 - Self-checking testbench (`tb/`) with eleven runs, among them a shift-mode
-  run that gives the activity of the shift power variant; sign-off's
-  design, bench, coverage and mutation checks pass at both levels, and
-  gate-level simulation passes on the routed top.
-- Constraints for `func` and `shift` at both levels (`constraints/`).
-- The partition from synthesis to GDS with scan segments, clock tree,
-  routing, a threshold-voltage ECO stage and scan definitions, and its full
-  `signoff` run with SIGNOFF PASS (runs Q10 to Q12, figures in
-  `runs/signoff.csv`).
-- Top scan insertion: the `scan_en` retiming flop and its buffer tree,
-  sixteen balanced chains with lockup latches and the top's scan
-  definitions. The project's scan shift simulation with the four phased
-  clocks passes all sixteen chains of the routed top netlist (run T8) and
-  fails with one lockup latch removed.
-- The top from synthesis to GDS (run T8): a symmetric core clock tree to
-  the group muxes, level-balanced group trees, global routing with no
-  overflow, detailed routing with no violations, a threshold-voltage ECO,
-  fill and GDS. The routed-floorplan check passes.
-- Clock-domain crossings of the top, which sign-off's crossing check
-  passes.
+  run that gives the activity of the shift power variant and checks each
+  group's shift edge at the release ports. Sign-off's design, bench,
+  coverage and mutation checks pass at both levels (29 of 30 mutants and 17
+  of 20 in control logic caught at the top). The runs take about 13 s in
+  all.
+- Constraints for `func` and `shift` at both levels (`constraints/`), with
+  the scan ports constrained in functional mode. Sign-off's equivalence and
+  RTL checks pass at the top with the partitions' rewired scan inputs held
+  low.
+- The partition from synthesis to GDS with its scan enable built as a tree,
+  M4 covers over the macros' supply bars and a routed ECO stage, and its
+  shift power variant (9.0 mW, run Q13).
+- Top scan insertion, sixteen balanced chains with lockup latches and the
+  top's scan definitions.
+- The top from synthesis to GDS (run T10): alike clock branches to the
+  partitions, every shift group padded on placement, global-route and
+  extracted parasitics, one-corner shift hold sessions, a routed ECO stage
+  and a power grid sized from the drop analysis.
+- Hand-off views under `make handoff` and the integration notes
+  (`doc/integration.rst`), built and checked on runs Q12 and T8.
 
 Open:
-- The top's sign-off misses listed in `signoff/pending` and the table above:
-  layout rules, static IR drop, the bounded crossings' setup, the
-  remaining hold endpoints, slews on the reset nets into the south strip,
-  one port register's skew and one clock pin's slew, and the scan ports'
-  functional-mode budgets.
-- `rtl` and `equiv` stay open on a limit of the sign-off command
-  (`[[inserted]]` takes top-level ports only), so the partitions' scan
-  inputs, which the chains rewire, show as differences. The top's scan
-  definitions writer and the scan shift simulation stand in.
-- The shift-group window and offsets. The partitions' own trees spread
-  their flops over about 110 ps, and the retiming flop of `scan_en` is a
-  lone group 3 sink at the middle.
-- Shift-mode setup of the retimed `scan_en` across the hierarchy (-586 ps):
-  each partition distributes its enable through a chain of about 40
-  buffers, which needs a tree and a new partition run.
-- The partitions' shift-mode power (11.0 mW each) is an estimate from their
-  functional run, since the partition has no shift power run of its own.
-- The false paths to scan inputs in functional mode rest on the case
-  analysis of `test_mode`, and on the scan simulation's check that the
-  partitions' `scan_en` stays low in functional mode. They have no formal
-  proof.
-- A complete `make signoff` run, recorded in `runs/`. Its steps have so far
-  been run one by one.
+- The partition's setup on `pool_free[12]` (section 5 of
+  `runs/q13-q14-partition-closure.rst`).
+- The top's slews on eight data pins and one clock leaf, rule M4.S.2 at
+  the west ends of the partitions' M4 covers (182 markers), and the
+  partition's verdict (`signoff/pending`).
+- One shift-group pair at SS, from the lone `scan_en` retiming flop.
+- Release 1.0 waits for sign-off at both levels. The integration notes
+  still give the figures of runs Q12 and T8.
 
 ## Building and testing
 
@@ -131,10 +118,12 @@ machine (15 cores), with the top's sign-off run beside it.
 |---|---|
 | `make check` | Landing checks |
 | `make DESIGN=adm_quad summary` | Partition synthesis to placement, `build/adm_quad/` |
-| `make DESIGN=adm_quad backend` | Partition scan stitching, clock tree, routing, GDS and scan definitions |
+| `make DESIGN=adm_quad backend` | Partition scan stitching, clock tree, routing, routed ECO, GDS and scan definitions |
+| `signoff run signoff/adm_quad.toml -D variant=shift --only power,ir` | Shift-mode power and static drop of the routed partition |
 | `make DESIGN=calpe_adm quad-views` | Partition abstract and timing views |
 | `make DESIGN=calpe_adm top-place` | Top synthesis to placement, `build/calpe_adm/` |
-| `make DESIGN=calpe_adm backend` | Top scan chains, clock trees, routing, GDS and scan definitions |
+| `make DESIGN=calpe_adm backend` | Top scan chains, clock trees, routing, routed ECO, GDS and scan definitions |
+| `make handoff` | Hand-off views of both levels in `build/handoff/`: merged GDS, netlists with scan definitions, abstracts, Liberty and SPEF at three corners, SDC by mode |
 | `make signoff` | Both levels from a clean checkout to GDS, then `signoff` on each level, the project's own checks and their planted faults, with a summary in `build/signoff/summary.txt` |
 | `make scan-sim-quad`, `make scan-sim-top` | Scan shift simulation of the routed netlists |
 | `make DESIGN=calpe_adm flat-timing shift-groups check-routed` | Flat timing, shift-group offsets and routed floorplan checks |
