@@ -64,11 +64,14 @@ set_input_delay  {*}$outside -min 0          [get_ports rst]
 set_input_delay  {*}$outside -max $lane_side [get_ports {cfg_valid cfg_op* cfg_port* cfg_queue* cfg_wdata*}]
 set_input_delay  {*}$outside -min 0          [get_ports {cfg_valid cfg_op* cfg_port* cfg_queue* cfg_wdata*}]
 
-# Pool (north edge)
+# The pool_free registers stand beside the pool arithmetic, whose path
+# from them takes the whole period, 67 to 106 um south of their pins (run
+# Q14). Placed at the pins they cost that path 48 ps. The free pool
+# therefore also leaves half the period to the partition.
 set north_inputs  [get_ports {pool_free*}]
 set north_outputs [get_ports {pool_delta* pool_underflow cfg_done cfg_rdata* srv_*}]
-set_input_delay  {*}$outside -max $top_side $north_inputs
-set_input_delay  {*}$outside -min 0         $north_inputs
+set_input_delay  {*}$outside -max $lane_side $north_inputs
+set_input_delay  {*}$outside -min 0          $north_inputs
 set_output_delay {*}$outside -max $top_side $north_outputs
 set_output_delay {*}$outside -min 0         $north_outputs
 

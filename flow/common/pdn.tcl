@@ -74,42 +74,59 @@ pdngen
 # Macro supply bars
 # ===========================================================================
 
-# The memories have no layout, so each strap via leaves an M4 patch of the
-# bar's 96 nm height in the GDS, an even multiple of the M4 width that rule
-# M4.W.3 forbids (1,977 markers at the top in run T8). A 120 nm M4 cover,
-# a width of the layer's width table, runs along the whole of each bar and
-# swallows the patches. Sign-off draws the black boxes' LEF pins in when it
-# checks the partition alone, and a cover that started 0.384 um in from the
-# bar's west end made a step with the drawn bar there (rule M4.AUX.3, run
-# Q13).
-set block  [ord::get_db_block]
-set m4     [[[ord::get_db] getTech] findLayer M4]
-set cover  [expr {round(0.120 * $dbu)}]
-set covers 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set outline [$inst getBBox]
-    set orient  [$inst getOrient]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || ![$net isSpecial]} continue
-        set swire [lindex [$net getSWires] 0]
-        foreach mpin [[$iterm getMTerm] getMPins] {
-            foreach box [$mpin getGeometry] {
-                if {[$box getTechLayer] ne $m4} continue
-                set x0 [expr {[$outline xMin] + [$box xMin]}]
-                set x1 [expr {[$outline xMin] + [$box xMax]}]
-                switch $orient {
-                    R0      { set middle [expr {[$outline yMin] + ([$box yMin] + [$box yMax]) / 2}] }
-                    MX      { set middle [expr {[$outline yMax] - ([$box yMin] + [$box yMax]) / 2}] }
-                    default { error "macro [$inst getName] stands in $orient" }
+# The memories have no layout, so each strap via leaves in the GDS only its
+# own M4 patch, the bar's 96 nm height, an even multiple of the M4 width
+# that rule M4.W.3 forbids (1,977 markers at the top in run T8). Each such
+# via gets a patch one half width shorter at each side (72 nm), which stays
+# inside the bar. Two earlier forms are not kept: an M4 cover of 120 nm
+# that started 0.384 um in made a step with the bar that sign-off draws in
+# at the partition (rule M4.AUX.3, run Q13), and one over the bar's whole
+# length stood 36 nm from the router's wires into the macros' west-edge
+# pins at the top, which reads the partition without the bars (rule
+# M4.S.2, run T10).
+set block   [ord::get_db_block]
+set m4      [[[ord::get_db] getTech] findLayer M4]
+set m4_step [$m4 getWidth]
+set trimmed [dict create]
+set patches 0
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} continue
+            set via [$box getBlockVia]
+            if {$via eq "NULL" || [$via getBottomLayer] ne $m4} continue
+            set name [$via getName]
+            if {![dict exists $trimmed $name]} {
+                set height 0
+                foreach shape [$via getBoxes] {
+                    if {[$shape getTechLayer] eq $m4} {
+                        set height [expr {[$shape yMax] - [$shape yMin]}]
+                    }
                 }
-                odb::dbSBox_create $swire $m4 $x0 [expr {$middle - $cover / 2}] $x1 [expr {$middle + $cover / 2}] STRIPE
-                incr covers
+                if {$height % (2 * $m4_step) != 0 || ![$via hasParams]} {
+                    dict set trimmed $name NULL
+                    continue
+                }
+                set params [$via getViaParams]
+                $params setYBottomEnclosure [expr {[$params getYBottomEnclosure] - $m4_step / 2}]
+                set odd [odb::dbVia_create $block ${name}_m4_odd]
+                $odd setViaParams $params
+                dict set trimmed $name $odd
+                puts "Via $name: M4 patch $height to [expr {$height - $m4_step}] dbu high"
             }
+            set odd [dict get $trimmed $name]
+            if {$odd eq "NULL"} continue
+            lassign [$box getViaXY] x y
+            odb::dbSBox_create $swire $odd $x $y [$box getWireShapeType]
+            odb::dbSBox_destroy $box
+            incr patches
         }
     }
 }
-puts "Macro supply bars covered: $covers"
+if {$patches == 0} {
+    error "no macro strap via with an even M4 patch found"
+}
+puts "Macro strap vias with odd M4 patches: $patches"
 
 write_db $stage_dir/2_4_pdn.odb

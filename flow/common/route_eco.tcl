@@ -107,6 +107,103 @@ foreach inst $held {
     $inst setDoNotTouch 0
 }
 
+# Pins over the slew limit on the extracted parasitics get their net's
+# driver sized up, a drive strength at a time. Placement repair leaves
+# such nets with a margin on its own estimates, and in run T10 two BUFx2
+# on long nets reached 382 ps at SS against 320 once extracted. The query
+# runs with a limit 10% under the library's, since sign-off extracts again
+# after the router. Clock nets and held cells are left alone. Hold is
+# repaired afterwards, since a stronger driver shortens the paths behind it.
+proc stronger_master {master} {
+    if {![regexp {^(.+)x(\d+)(f?)(_ASAP7_75t_[A-Z]+)$} [$master getName] -> base drive fast tail]} {
+        return NULL
+    }
+    set best NULL
+    set best_drive 0
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            set name [$candidate getName]
+            if {[string first $base $name] != 0
+                || ![regexp {^x(\d+)f?(_ASAP7_75t_[A-Z]+)$} [string range $name [string length $base] end] -> size vt]
+                || $vt ne $tail || $size <= $drive || ($best ne "NULL" && $size >= $best_drive)} {
+                continue
+            }
+            set barred 0
+            foreach pattern $::env(DONT_USE) {
+                if {[string match $pattern $name]} {
+                    set barred 1
+                }
+            }
+            if {!$barred} {
+                set best $candidate
+                set best_drive $size
+            }
+        }
+    }
+    return $best
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+set library [open [lindex $::env(CELL_LIBS) 0]]
+if {![regexp {default_max_transition\s*:\s*([0-9.]+)} [read $library] -> library_limit]} {
+    error "no default_max_transition in [lindex $::env(CELL_LIBS) 0]"
+}
+close $library
+set slew_limit [expr {0.9 * $library_limit}]
+set_max_transition $slew_limit [current_design]
+set upsized 0
+for {set round 1} {$round <= 3} {incr round} {
+    set drivers {}
+    foreach name [slew_violators] {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 0} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] == 0} continue
+        set db_net [sta::sta_to_db_net $net]
+        if {[$db_net getSigType] eq "CLOCK"} continue
+        set driver [net_driver $db_net]
+        if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch]} continue
+        dict set drivers [[$driver getInst] getName] [$driver getInst]
+    }
+    set changed_round 0
+    dict for {name inst} $drivers {
+        set master [stronger_master [$inst getMaster]]
+        if {$master eq "NULL"} {
+            puts "slew: no stronger cell for $name ([[$inst getMaster] getName])"
+            continue
+        }
+        puts "slew: $name [[$inst getMaster] getName] to [$master getName]"
+        if {![$inst swapMaster $master]} {
+            error "slew: $name could not take [$master getName]"
+        }
+        incr changed_round
+    }
+    incr upsized $changed_round
+    if {$changed_round == 0} break
+}
+puts "slew: $upsized drivers sized up, [llength [slew_violators]] pins still over [format %.0f $slew_limit] ps"
+
 set ::env(HOLD_MARGIN) $::env(ECO_HOLD_MARGIN)
 repair_hold
 
