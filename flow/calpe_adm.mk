@@ -163,3 +163,6 @@ TOP_CELL_MW         := 5.3
 CTS_TRUNK_STEP      := 80
 CTS_DELAY_BUFFER    := BUFx4_ASAP7_75t_L
 CTS_DELAY_STEP_PS   := 25
+# A sink farther than this from its leaf buffer (um, Manhattan) moves to
+# the nearest leaf of its tree (cts.tcl).
+LEAF_REACH          := 40

@@ -15,7 +15,7 @@ QUAD_GDS        := build/adm_quad/6_final.gds
 FAST_MACRO_LIBS := $(QUAD_VIEW_DIR)/adm_quad_fast.lib
 GDS_FILES       += $(QUAD_GDS)
 
-export LOCKUP_CELL QUAD_SCANDEF FAST_MACRO_LIBS CTS_DELAY_BUFFER CTS_DELAY_STEP_PS CTS_TRUNK_STEP
+export LOCKUP_CELL QUAD_SCANDEF FAST_MACRO_LIBS CTS_DELAY_BUFFER CTS_DELAY_STEP_PS CTS_TRUNK_STEP LEAF_REACH
 
 # ===========================================================================
 # Scan chains
@@ -33,7 +33,7 @@ $(STAGE_DIR)/4_1_scan.odb: $(STAMP_DIR)/top_stitch.sha
 # ===========================================================================
 
 INPUTS_top_cts := $(STAGE_DIR)/4_1_scan.odb flow/calpe_adm/cts.tcl flow/calpe_adm/clock_groups.tcl $(BACKEND_INPUTS) $(FAST_MACRO_LIBS)
-VARS_top_cts   := CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER CTS_DELAY_STEP_PS CTS_TRUNK_STEP HOLD_MARGIN CLOCK_LAYERS SIGNAL_LAYERS SDC_FILE DONT_USE
+VARS_top_cts   := CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER CTS_DELAY_STEP_PS CTS_TRUNK_STEP LEAF_REACH HOLD_MARGIN CLOCK_LAYERS SIGNAL_LAYERS SDC_FILE DONT_USE
 $(STAMP_DIR)/top_cts.sha: | $(STAGE_DIR)/4_1_scan.odb $(FAST_CELL_LIBS)
 
 $(STAGE_DIR)/4_cts.odb: $(STAMP_DIR)/top_cts.sha

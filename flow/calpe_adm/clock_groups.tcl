@@ -100,7 +100,7 @@ proc group_latency {title} {
             set kind top
         }
         dict lappend stats "$group $kind" $arrival
-        dict lappend named "$group $kind" [list $arrival [$inst getName]]
+        dict lappend named "$group $kind" [list $arrival [$inst getName] $pin]
     }
     set lines [list $title [format "%-12s %-10s %6s %9s %9s %9s  %s" Group Sinks Count Least Mean Greatest \
         "Earliest and latest sink"]]
@@ -118,6 +118,7 @@ proc group_latency {title} {
     }
     set text [join $lines "\n"]
     puts $text
+    set ::group_sinks $named
     return [list $stats $text]
 }
 
@@ -255,6 +256,32 @@ proc balance_once {stats step_ps} {
         puts [format "group %s %s sinks: %.1f ps early, %d delay buffers" $group $kind [expr {$target - $value}] $count]
         pad $group $kind $count
         incr added $count
+    }
+    return $added
+}
+
+# Single sinks more than a step ahead of their set's mean get delay
+# buffers of their own at the clock pin. The top's lone retiming flop of
+# scan_en sat 46 ps ahead of group 3's flops (run T10), and the pair of
+# groups 3 and 0 missed its window by 15.7 ps at SS through it. Partition
+# pins are left to their arms. Uses the sinks of the last group_latency.
+proc trim_sinks {step_ps} {
+    set block [ord::get_db_block]
+    set added 0
+    dict for {key sinks} $::group_sinks {
+        lassign $key group kind
+        if {$kind eq "partition"} continue
+        set set_mean [mean [lmap sink $sinks {lindex $sink 0}]]
+        foreach sink $sinks {
+            lassign $sink arrival name pin
+            set early [expr {$set_mean - $arrival}]
+            if {$early <= $step_ps} continue
+            set count [expr {int(round($early / $step_ps))}]
+            puts [format "group %s %s sink %s: %.1f ps early, %d delay buffers at %s" \
+                $group $kind $name $early $count $pin]
+            delay_pin [[$block findInst $name] findITerm $pin] $count
+            incr added $count
+        }
     }
     return $added
 }

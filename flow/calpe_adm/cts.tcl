@@ -299,10 +299,23 @@ dict for {group mux} $roots {
             [expr {$middle / double($dbu)}] [llength $partition_pins] $branch_stages]
     }
 
-    # South strip
+    # South strip: a buffer beside the mux, one at the north strip's foot,
+    # and one beside the sinks, so the long wire across the partitions'
+    # row ends at a buffer input. With the second buffer driving the
+    # synchronizers over that wire (103 to 123 um), their clock pins saw
+    # 76 to 122 ps of slew at TT against 60 (run T10).
     if {[llength $south_sinks] > 0} {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $south_sinks {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
         set south [repeater clksouth_${group}_1 $net $mux_x $mux_y]
         set south [repeater clksouth_${group}_2 $south $mux_x [expr {$strip_low + $row_height}]]
+        set south [repeater clksouth_${group}_3 $south [expr {$sum_x / [llength $south_sinks]}] \
+            [expr {$sum_y / [llength $south_sinks]}]]
         foreach iterm $south_sinks {
             $iterm disconnect
             $iterm connect $south
@@ -359,9 +372,60 @@ clock_tree_synthesis \
     -balance_levels \
     -apply_ndr none
 
+# The tree builder's clusters can take in a lone flop far from the rest:
+# in run T10 three leaves of group 2 reached flops 67 to 154 um from their
+# buffer, and the farthest clock pin saw 173 ps of slew at TT against 60.
+# Each sink farther than LEAF_REACH from its leaf buffer moves to the
+# nearest leaf buffer of the same tree, which stands at the same level.
+proc leaf_reach {reach} {
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> tree]} {
+            dict lappend leaves $tree $inst
+        }
+    }
+    set moved 0
+    dict for {tree buffers} $leaves {
+        foreach buffer $buffers {
+            lassign [$buffer getLocation] buffer_x buffer_y
+            set far {}
+            foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+                if {![$iterm isInputSignal]} continue
+                lassign [[$iterm getInst] getLocation] x y
+                set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+                if {$distance > $reach} {
+                    lappend far [list $iterm $x $y $distance]
+                }
+            }
+            foreach sink $far {
+                lassign $sink iterm x y distance
+                set nearest NULL
+                set nearest_distance $distance
+                foreach other $buffers {
+                    lassign [$other getLocation] other_x other_y
+                    set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+                    if {$other_distance < $nearest_distance} {
+                        set nearest $other
+                        set nearest_distance $other_distance
+                    }
+                }
+                if {$nearest eq "NULL"} continue
+                $iterm disconnect
+                $iterm connect [[$nearest findITerm Y] getNet]
+                incr moved
+                puts [format "leaf reach: %s/%s from %s (%.1f um) to %s (%.1f um)" \
+                    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$buffer getName] \
+                    [expr {double($distance) / [[ord::get_db_block] getDbUnitsPerMicron]}] [$nearest getName] [expr {double($nearest_distance) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+            }
+        }
+    }
+    return $moved
+}
+
 # The tree builder places some buffers over the partitions, so the tree is
 # legalized before it is measured.
 detailed_placement -max_displacement {400 200}
+puts "Sinks moved to a nearer leaf: [leaf_reach [expr {round($::env(LEAF_REACH) * $dbu)}]]"
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -16,4 +16,5 @@ lassign [group_latency "Clock arrival from the core clock root, extracted (ps, S
 set groups_report [open $report_dir/5_4_route_eco_groups.txt w]
 puts $groups_report $text
 puts $groups_report "Delay buffers added: [balance_once $stats $::env(CTS_DELAY_STEP_PS)]"
+puts $groups_report "Delay buffers added at single sinks: [trim_sinks $::env(CTS_DELAY_STEP_PS)]"
 close $groups_report
