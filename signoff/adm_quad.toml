@@ -55,6 +55,14 @@ input_pct  = [0, 50]
 driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 5
 
+# The free pool's registers stand beside the pool arithmetic, up to
+# 106 um from the pins, so half the period is the partition's.
+[[timing.port]]
+name       = "pool_free*"
+input_pct  = [0, 50]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 5
+
 # The top only passes the release link between the die edge and the
 # partition, so half the period is the partition's.
 [[timing.port]]
