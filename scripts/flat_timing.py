@@ -8,7 +8,7 @@ import os
 import re
 import sys
 
-COUNTS = ("unlinked", "unannotated", "partially_unannotated", "unclocked_register_pins")
+COUNTS = ("unlinked", "unannotated", "partially_unannotated", "unclocked_register_pins", "slew_violations")
 SLACKS = ("setup_wns", "setup_tns", "hold_wns", "hold_tns")
 
 # Warnings while reading parasitics or constraints mean that part of an
@@ -96,6 +96,10 @@ def judge(directory, session, partitions):
                       f"annotated drivers, e.g. {example}")
     if figures["unclocked_register_pins"]:
         faults.append(f"{figures['unclocked_register_pins']} register clock pins without a clock")
+    if figures["slew_violations"]:
+        worst = values.get("slew_worst_pin", ["?"])[0]
+        faults.append(f"{figures['slew_violations']} pins over their slew limit, worst {worst} at "
+                      f"{values.get('slew_worst_ps', ['?'])[0]} ps")
     for side in ("setup", "hold"):
         worst = figures[f"{side}_wns"]
         if worst is None:

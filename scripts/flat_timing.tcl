@@ -159,6 +159,30 @@ record hold_failing_endpoints  [sta::endpoint_violation_count min]
 step slack
 
 # ===========================================================================
+# Slew limits
+# ===========================================================================
+
+# The partitions' timing views carry no limit on their pins, so only the
+# flat netlist shows the slew that a top wire leaves at a partition's
+# first cells. Slews are recorded in ps.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set slew_pins {}
+foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin slew]} {
+        lappend slew_pins [list $pin $slew]
+    }
+}
+record slew_violations [llength $slew_pins]
+if {[llength $slew_pins] > 0} {
+    lassign [lindex [lsort -real -decreasing -index 1 $slew_pins] 0] pin slew
+    record slew_worst_pin $pin
+    record slew_worst_ps $slew
+}
+step slew
+
+# ===========================================================================
 # Parasitic annotation and unclocked registers
 # ===========================================================================
 

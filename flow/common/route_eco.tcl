@@ -114,6 +114,9 @@ foreach inst $held {
 # runs with a limit 10% under the library's, since sign-off extracts again
 # after the router. Clock nets and held cells are left alone. Hold is
 # repaired afterwards, since a stronger driver shortens the paths behind it.
+# The partitions' pins carry no limit in their timing view and are left
+# out: at 90% they made up most of 274 drivers sized up on run T11, whose
+# 521 rerouted nets left the router 151 violations in the north strip.
 proc stronger_master {master} {
     if {![regexp {^(.+)x(\d+)(f?)(_ASAP7_75t_[A-Z]+)$} [$master getName] -> base drive fast tail]} {
         return NULL
@@ -182,6 +185,8 @@ for {set round 1} {$round <= 3} {incr round} {
         if {[llength $net] == 0} continue
         set db_net [sta::sta_to_db_net $net]
         if {[$db_net getSigType] eq "CLOCK"} continue
+        set owner [get_cells -quiet -of_objects $pin]
+        if {[llength $owner] > 0 && [[[sta::sta_to_db_inst $owner] getMaster] isBlock]} continue
         set driver [net_driver $db_net]
         if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch]} continue
         dict set drivers [[$driver getInst] getName] [$driver getInst]
@@ -202,7 +207,14 @@ for {set round 1} {$round <= 3} {incr round} {
     incr upsized $changed_round
     if {$changed_round == 0} break
 }
-puts "slew: $upsized drivers sized up, [llength [slew_violators]] pins still over [format %.0f $slew_limit] ps"
+set left 0
+foreach name [slew_violators] {
+    set owner [get_cells -quiet -of_objects [get_pins -quiet $name]]
+    if {[llength $owner] == 0 || ![[[sta::sta_to_db_inst $owner] getMaster] isBlock]} {
+        incr left
+    }
+}
+puts "slew: $upsized drivers sized up, $left cell pins still over [format %.0f $slew_limit] ps"
 
 set ::env(HOLD_MARGIN) $::env(ECO_HOLD_MARGIN)
 repair_hold
