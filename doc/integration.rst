@@ -18,23 +18,23 @@ clocking in a strip along the north edge. Eight copies of the hardened
 partition ``adm_quad`` (``u_quad0`` to ``u_quad7``) stand in one row below
 it, each serving four ports with eight SRAM macros.
 
-The views described here come from run T8 of the top and run Q12 of the
-partition. The partition passes sign-off at its own level. The top does not:
-its sign-off run gives SIGNOFF OPEN, and section 9 lists what is open. The
-main figures are given below.
+The views described here come from run T11 of the top and run Q15 of the
+partition. The partition is signed off at its own level, and every check of
+the top's sign-off passes. Flat timing across both levels does not yet
+pass, and section 9 lists what is open. The main figures are given below.
 
 ============================= ================================================== ========
 Item                          Value                                              Run
 ============================= ================================================== ========
-Die                           842.832 x 140.4 um (6:1)                           T8
-Partition outline             88.56 x 113.13 um                                  Q12
-Channels between partitions   10.368 um                                          T8
-Standard cells, routed        30,247 per partition, 13,585 in the top            Q12, T8
-Macros                        32 ``fakeregfile_32x46`` and 32 ``fakeram_32x46``  Q12
+Die                           842.832 x 140.4 um (6:1)                           T11
+Partition outline             88.56 x 113.13 um                                  Q15
+Channels between partitions   10.368 um                                          T11
+Standard cells, routed        30,172 per partition, 11,831 in the top            Q15, T11
+Macros                        32 ``fakeregfile_32x46`` and 32 ``fakeram_32x46``  Q15
 Routing layers                M1 to M6 in a partition, M1 to M7 at the top,
                               M8 and M9 for power
-Power, functional peak        560.9 mW (TT, workload run)                        T8
-Power, shift                  89.8 mW, an estimate (section 6.3)                 T8
+Power, functional peak        560.9 mW (TT, workload run)                        T11
+Power, shift                  73.7 mW (TT, shift run)                            T10
 ============================= ================================================== ========
 
 2. Ports
@@ -144,20 +144,20 @@ and 10% on the memories, which have a typical view only.
 3.2 Insertion delay
 -------------------
 
-The mean arrival of each clock at the top's own registers, from its edge at
-the source, is given below for run T8, timed with the partitions as their
-models (section 8.3). The port budgets of section 2.1 count from these
-arrivals.
+The mean arrival of each clock at the top's port registers, from its edge
+at the source, is given below for run T11 as sign-off's port-skew check
+reports it, with the partitions as their models (section 8.3). The port
+budgets of section 2.1 count from these arrivals.
 
 =================== ============ ============
 Clock               SS           FF
 =================== ============ ============
-``core_clk``        780.7 ps     470.6 ps
-``fabric_clk``      547.4 ps     293.1 ps
-``shift_clk0``      886.7 ps     509.3 ps
-``shift_clk1``      836.2 ps     502.1 ps
-``shift_clk2``      890.0 ps     531.5 ps
-``shift_clk3``      818.2 ps     474.4 ps
+``core_clk``        733.2 ps     455.3 ps
+``fabric_clk``      525.3 ps     301.5 ps
+``shift_clk0``      822.0 ps     486.4 ps
+``shift_clk1``      810.7 ps     489.7 ps
+``shift_clk2``      822.8 ps     506.7 ps
+``shift_clk3``      811.1 ps     486.5 ps
 =================== ============ ============
 
 4. Resets
@@ -211,14 +211,14 @@ crossing when ``core_rst_n`` falls is performed after the sweep.
 divided by 8 (156.25 MHz), whose rising edges lag group 0 by g x 1.6 ns to
 spread the shift current. Each group holds two partitions and the top flops
 above them. The fabric flops shift with group 0 through their own clock
-mux. The groups of run T8 are given below.
+mux. The groups of run T11 are given below.
 
 ====== ======================== ============= ============ ============
 Group  Partitions               Rising edge   Scan flops   Share
 ====== ======================== ============= ============ ============
 0      ``u_quad0``, ``u_quad1`` 0             10,992       25.0%
-1      ``u_quad2``, ``u_quad3`` 1.6 ns        10,902       24.8%
-2      ``u_quad4``, ``u_quad5`` 3.2 ns        11,325       25.7%
+1      ``u_quad2``, ``u_quad3`` 1.6 ns        10,903       24.8%
+2      ``u_quad4``, ``u_quad5`` 3.2 ns        11,324       25.7%
 3      ``u_quad6``, ``u_quad7`` 4.8 ns        10,775       24.5%
 ====== ======================== ============= ============ ============
 
@@ -234,7 +234,8 @@ c = 4g + j starts with top flops of group g, passes segment j of one
 partition of group g and segment j of one partition of the paired group,
 and ends with top flops of the paired group. A chain that moves to the next
 later group passes a negative-level lockup latch (``DLLx1_ASAP7_75t_R``).
-The chains of run T8 are listed below. The order of every chain is in the
+The chains of run T8 are listed below, and run T11 has the same longest
+chain of 2,763 bits. The order of every chain is in the
 scan definitions file of each level (section 8).
 
 ========= ================= ================= ============ ================
@@ -285,8 +286,9 @@ Ports               Clock     Window from a ``shift_clk_out`` rising edge
 
 An input must be stable outside its window, and an output is valid for the
 1.6 ns before the edge of its group. The windows hold to within the spread
-of the group edges at the registers, which run T8 does not yet meet
-(section 9).
+of the group edges at the registers, which run T11 keeps between 1,549.6
+and 1,651.3 ps apart at SS and between 1,556.1 and 1,641.9 ps at FF for
+every pair of consecutive groups.
 
 6. Power grid
 =============

@@ -171,6 +171,16 @@ partitions fill most of the core.
      - 53.8
      - Full-length covers and the routed ECO; sign-off passes every check
        but setup on pool_free[12] (-7.8 ps)
+   * - Q15
+     - a8a3066
+     - GDS, sign-off
+     - +2.3
+     - 0
+     - +5.6
+     - 30,172
+     - 53.8
+     - Odd-height M4 patches on the macro strap vias, pool_free at half the
+       period; SIGNOFF PASS
    * - T1
      - 309ef4e
      - placement
@@ -271,3 +281,15 @@ partitions fill most of the core.
      - Q14 views and the new grid; sign-off passes slack and ir, flat
        timing passes; drc (M4.S.2 at the partitions' covers), two slew
        items and one shift-group pair at SS open
+   * - T11
+     - 2e80ead
+     - GDS, sign-off
+     - +1.6
+     - 0
+     - +10.4
+     - 11,831
+     - n/a
+     - Q15 views; far leaf sinks moved, south branches ended at their sinks,
+       lone early sinks trimmed, slew step in the routed ECO; every sign-off
+       check passes but record (one recorded figure moved); flat timing finds 135 pins over the slew limit at the
+       partitions' pins and -1.4 ps of hold at FF

@@ -11,56 +11,59 @@ the descriptor path, charge and pool logic, AHB slave and test clocking,
 and eight hardened partitions `adm_quad` each serve four ports with eight
 SRAM macros.
 
-![Routed top level of run T10: eight partitions under the north strip, M2 to M6](doc/images/calpe_adm_routed.png)
+![Routed top level of run T11: eight partitions under the north strip, M2 to M6](doc/images/calpe_adm_routed.png)
 
-The picture is the routed top level of run T10, drawn by
+The picture is the routed top level of run T11, drawn by
 `scripts/render_gds.py` from `build/calpe_adm/6_final.gds` with M2 to M6
 and their vias shown. The east-west buses of the top run in the north
 strip, above the partitions' own routing.
 
 ## Status
 
-The design is **not signed off**. The partition `adm_quad` (run Q14) passes
-every check of its own `signoff` run but one: setup misses by 7.8 ps on the
-input `pool_free[12]`, whose hold pad now drives a long wire to a distant
-flop. That check is its one open item, listed in `signoff/pending`.
-The top level (run T10) is built from synthesis to GDS with the partition's
-views of run Q14. Its full `signoff` run passes setup and hold in both
-modes at every corner, static IR drop, LVS, equivalence and the rest. It
-leaves open the slews of eight pins and of one clock leaf, a spacing rule
-at the west ends of the partitions' M4 covers, which the next partition run
-must fix, and the partition's own verdict (levels). Flat timing
-across the hierarchy passes in every mode and corner, and the shift-group
-offsets pass at FF and at SS but for one pair (15.7 ps over, from the lone
-`scan_en` retiming flop).
+The partition `adm_quad` (run Q15) is signed off: its `signoff` run gives
+SIGNOFF PASS, and its shift variant passes power and static drop. The top
+level (run T11, built with the partition's views of run Q15) passes every
+check of its `signoff` run. That run ended SIGNOFF FAIL on the record
+check alone, because one recorded figure (the excepted endpoints, 1,696
+against 1,699 of run T10) had moved. The run with `--record` that renews
+the recorded figures was stopped with the machine before it ended, so the
+top's verdict stays open (`signoff/pending`). The shift-group
+offsets, the SLVT share, the utilization and channels, and the four-state
+check pass.
+
+Flat timing across the hierarchy, which now also checks slew limits, does
+not pass. Top wires leave 135 pins on the partitions' first cells over the
+320 ps limit at SS (worst 485.5 ps), which neither level's sign-off sees
+because the partition's timing view gives its pins no limit, and one
+release-link input misses hold by 1.4 ps at FF. Both are listed in
+`signoff/pending` and wait for a top run. Release 1.0 waits for them.
 
 The table gives each target of the specification against the measured
 result. Figures come from the runs named in each row, listed with their
-commits in `runs/runs.rst`, and from the testbench at the same commit (runs
-Q14 and T10 at commit 0586cf9).
+commits in `runs/runs.rst`, and from the testbench at the same commit (run
+Q15 at commit a8a3066, run T11 at commit 2e80ead).
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Throughput | 1000 descriptors per 1000 cycles | 1000 | bench `test=workload` | met |
 | Decision latency | 12 cycles | 8 | bench `test=workload` | met |
-| Setup and hold, `func` and `shift`, routed partition, all corners | no negative slack | setup -7.8 ps on 1 endpoint (`pool_free[12]`, SS), every other endpoint met; hold met | sign-off of run Q14 | open |
-| Partition sign-off, every check | SIGNOFF PASS | 27 checks pass, slack open (the run ended SIGNOFF FAIL, its pending row being written after it) | sign-off of run Q14, figures in `runs/signoff.csv` | open |
-| Partition utilization | 54% | 53.8% routed | `check_routed.py` on run Q14 | met |
-| Static IR drop, partition share | 0.6% | 0.46% VDD, 0.41% VSS (func); 0.058% VDD, 0.052% VSS (shift, 9.0 mW) | sign-off of run Q14, func and shift | met |
-| Partition layout rules | no violations | no marker in the default draw and in the two draws (seeds 1 and 2) that had found the covers' steps over the macro columns in run Q13 | sign-off of run Q14 | met |
-| Setup and hold, top, `func` and `shift`, all corners | no negative slack | every item of sign-off's slack check passes | sign-off of run T10 | met |
-| Flat timing across the hierarchy | no negative slack | func setup +0.5 ps, hold +35.4 ps (SS) and +3.9 ps (FF); shift setup +412.5 ps, hold +35.4 ps (SS) and +6.5 ps (FF) | `flat_timing.py` on run T10 (extracted) | met |
-| Shift-group shares | 30% of scan flops | 25.0%, 24.8%, 25.7%, 24.5% | `shift_groups.py` on run T10 | met |
-| Shift-group offsets at the flops | 1.6 ns within 100 ps, every consecutive pair, SS and FF | FF 1,542.7 to 1,653.8 ps; SS 1,511.2 to 1,715.7 ps (3 to 0 over by 15.7 ps) | `shift_groups.py` on run T10 (extracted) | open |
-| Static IR drop, top share | 1.8% | 1.45% VDD, 1.60% VSS (func); 0.19% VDD, 0.38% VSS (shift) | sign-off of run T10 | met |
-| Top layout rules | no violations | 182 markers of rule M4.S.2 at the west ends of the partitions' M4 covers over the macro supply bars, in the 255 windows checked; M4.W.3 is gone | sign-off of run T10 | open |
-| Top electrical and clock slews | Liberty's and the SDC's limits; clock pins 60 ps at TT | 8 pins over 320 ps (worst 382 ps); clock slew 173 ps on 10 pins of one leaf | sign-off of run T10 | open |
-| Top sign-off, every check | SIGNOFF PASS | SIGNOFF FAIL as run (its pending rows were written after it): 25 checks pass, drc, clocks, electrical and levels open | sign-off of run T10, figures in `runs/signoff.csv` | open |
-| Top routing and GDS | no router violations | 0 violations after the routed ECO, 360 mm global route, no overflow | run T10 | met |
-| Power, functional peak | reported | 560.9 mW, of it 553.4 mW for the partitions at the 69.18 mW of their own run | sign-off of run T10 | reported |
-| Power, shift | reported | 73.7 mW, of it 72.0 mW for the partitions | sign-off of run T10, variant shift, partitions at the 9.0 mW of their own shift run (Q13) | reported |
-| SLVT share | 28% of cells | 10.2% partition, 3.2% top, 9.9% whole design | `slvt_share.py` on runs Q14 and T10 | met |
-| Outline | 6:1, at most 10,030 um2 (partition) and 118,400 um2 (top) | 88.56 x 113.13 um (10,019 um2); 842.8 x 140.4 um (118,329 um2), 6.00:1 | runs Q14, T10 | met |
+| Setup and hold, `func` and `shift`, routed partition, all corners | no negative slack | setup +2.3 ps (SS), hold +5.8 ps (FF, `pool_free[12]`) | sign-off of run Q15 | met |
+| Partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass | sign-off of run Q15, figures in `runs/signoff.csv` | met |
+| Partition utilization | 54% | 53.8% routed | `check_routed.py` on run Q15 | met |
+| Static IR drop, partition share | 0.6% | 0.51% VDD, 0.45% VSS (func); 0.065% VDD, 0.057% VSS (shift, 9.0 mW) | sign-off of run Q15, func and shift | met |
+| Partition layout rules | no violations | no marker in the default draw and in the draws of seeds 1 and 2 | sign-off of run Q15 | met |
+| Setup and hold, top, `func` and `shift`, all corners | no negative slack | setup +1.6 ps (SS), hold +10.4 ps (FF) in func; every item passes | sign-off of run T11 | met |
+| Flat timing across the hierarchy | no negative slack, no pin over its slew limit | func setup +1.6 ps, hold +31.7 ps (SS) and -1.4 ps (FF, one endpoint); shift setup +401.1 ps, hold +35.2 ps (SS) and +12.3 ps (FF); 135 pins over the slew limit at SS, 25 at FF | `flat_timing.py` on runs Q15 and T11 (extracted) | open |
+| Shift-group shares | 30% of scan flops | 25.0%, 24.8%, 25.7%, 24.5% | `shift_groups.py` on run T11 | met |
+| Shift-group offsets at the flops | 1.6 ns within 100 ps, every consecutive pair, SS and FF | SS 1,549.6 to 1,651.3 ps; FF 1,556.1 to 1,641.9 ps | `shift_groups.py` on run T11 (extracted) | met |
+| Static IR drop, top share | 1.8% | 1.45% VDD, 1.60% VSS (func) | sign-off of run T11 | met |
+| Top layout rules | no violations | no marker in the 255 windows checked | sign-off of run T11 | met |
+| Top electrical and clock slews | Liberty's and the SDC's limits; clock pins 60 ps at TT | worst data slew 287 ps at SS; worst clock pin 37.0 ps at TT | sign-off of run T11 | met at the top's cells; see flat timing for the partitions' pins |
+| Top sign-off, every check | SIGNOFF PASS | every check passes; SIGNOFF FAIL as run on the record check (one figure moved); the run with `--record` was stopped before it ended | sign-off of run T11 | open |
+| Top routing and GDS | no router violations | 0 violations after the routed ECO, 363 mm global route, no overflow | run T11 | met |
+| Power, functional peak | reported | 560.9 mW, the partitions at the 69.18 mW of their own run | sign-off of run T11 | reported |
+| SLVT share | 28% of cells | 10.2% partition, 3.6% top, 9.9% whole design | `slvt_share.py` on runs Q15 and T11 | met |
+| Outline | 6:1, at most 10,030 um2 (partition) and 118,400 um2 (top) | 88.56 x 113.13 um (10,019 um2); 842.8 x 140.4 um (118,329 um2), 6.00:1 | runs Q15, T11 | met |
 | Instances | 26,600 per partition, 8,300 top (corrected plan) | 26,749 and 8,409 placed | runs Q12, T4 | met |
 
 ## What is closed and what is open
@@ -82,27 +85,29 @@ Closed:
   the scan ports constrained in functional mode. Sign-off's equivalence and
   RTL checks pass at the top with the partitions' rewired scan inputs held
   low.
-- The partition from synthesis to GDS with its scan enable built as a tree,
-  M4 covers over the macros' supply bars and a routed ECO stage, and its
-  shift power variant (9.0 mW, run Q13).
+- The partition from synthesis to GDS (run Q15), signed off with SIGNOFF
+  PASS: its scan enable built as a tree, macro strap vias with odd-height M4
+  patches, a routed ECO stage, and its shift power variant (9.0 mW).
 - Top scan insertion, sixteen balanced chains with lockup latches and the
   top's scan definitions.
-- The top from synthesis to GDS (run T10): alike clock branches to the
+- The top from synthesis to GDS (run T11): alike clock branches to the
   partitions, every shift group padded on placement, global-route and
-  extracted parasitics, one-corner shift hold sessions, a routed ECO stage
-  and a power grid sized from the drop analysis.
+  extracted parasitics and its single early sinks trimmed, far leaf sinks
+  moved to nearer leaves, one-corner shift hold sessions, a routed ECO
+  stage with a slew step, and a power grid sized from the drop analysis.
+  Every check of its sign-off run passes.
 - Hand-off views under `make handoff` and the integration notes
-  (`doc/integration.rst`), built and checked on runs Q12 and T8.
+  (`doc/integration.rst`), built from runs Q15 and T11.
 
 Open:
-- The partition's setup on `pool_free[12]` (section 5 of
-  `runs/q13-q14-partition-closure.rst`).
-- The top's slews on eight data pins and one clock leaf, rule M4.S.2 at
-  the west ends of the partitions' M4 covers (182 markers), and the
-  partition's verdict (`signoff/pending`).
-- One shift-group pair at SS, from the lone `scan_en` retiming flop.
-- Release 1.0 waits for sign-off at both levels. The integration notes
-  still give the figures of runs Q12 and T8.
+- Flat timing: 135 pins on the partitions' first cells over the slew
+  limit at SS (worst 485.5 ps on `u_quad0/hold9528/A`), which the
+  partition's timing view does not limit, and hold -1.4 ps at FF on
+  `rel7_data[5]` into `u_quad7` (`signoff/pending`, section 8 of
+  `runs/q15-t11-closure.rst`). The partition's view must carry the limit
+  of the cells behind its pins, so that the top's repair buffers those
+  nets. It needs a top run.
+- A complete `make signoff` from a clean checkout, and release 1.0.
 
 ## Building and testing
 
