@@ -192,7 +192,7 @@ SIGNOFF_JOBS ?= 12
 
 .PHONY: check
 check:
-	$(PYTHON) -m pytest -q model
+	$(PYTHON) -m pytest -q model scripts/test_view_margins.py
 	$(PYTHON) scripts/four_state_check.py
 	$(PYTHON) scripts/four_state_check.py --plant
 	signoff run signoff/calpe_adm.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/calpe_adm

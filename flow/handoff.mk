@@ -77,7 +77,7 @@ QUAD_MEMORY_LIBS := $(foreach memory,$(QUAD_MEMORIES),$(PLATFORM_COPY)/lib/$(mem
 # One session a corner, from the routed database and its SPEF. Both levels
 # leave the clock ports undriven here (see quad_views.tcl, top_views.tcl).
 # The abstract is written by the slow session.
-$(QUAD_OUT)/adm_quad_%.lib: $(HANDOFF_QUAD)/6_final.odb $(HANDOFF_QUAD)/6_final.spef flow/calpe_adm/quad_views.tcl \
+$(QUAD_OUT)/adm_quad_%.lib: $(HANDOFF_QUAD)/6_final.odb $(HANDOFF_QUAD)/6_final.spef flow/calpe_adm/quad_views.tcl flow/common/view_margins.tcl scripts/view_margins.py \
                             constraints/adm_quad_func.sdc constraints/adm_quad_ports.sdc \
                             | $$(call corner_libs,$$(corner_tag_$$*)) $(QUAD_MEMORY_LIBS)
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
@@ -90,7 +90,7 @@ $(QUAD_OUT)/adm_quad.lef: $(QUAD_OUT)/adm_quad_slow.lib
 
 # The top's model reads the partition's model of the same corner.
 $(TOP_OUT)/calpe_adm_%.lib: $(HANDOFF_TOP)/6_final.odb $(HANDOFF_TOP)/6_final.spef $(QUAD_OUT)/adm_quad_%.lib \
-                            flow/handoff/top_views.tcl $(HANDOFF_SDC)/calpe_adm_func.sdc $(HANDOFF_SDC)/calpe_adm_common.sdc \
+                            flow/handoff/top_views.tcl flow/common/view_margins.tcl scripts/view_margins.py $(HANDOFF_SDC)/calpe_adm_func.sdc $(HANDOFF_SDC)/calpe_adm_common.sdc \
                             | $$(call corner_libs,$$(corner_tag_$$*))
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	HANDOFF_CORNER=$* HANDOFF_VIEW_DIR=$(@D) HANDOFF_WORK_DIR=$(HANDOFF_DIR)/work \

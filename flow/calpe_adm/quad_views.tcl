@@ -18,7 +18,12 @@ if {$::env(QUAD_SPEF) ne ""} {
     estimate_parasitics -placement
 }
 
-write_timing_model -library_name adm_quad_$corner -cell_name adm_quad $folder/adm_quad_$corner.lib
+set raw_lib $folder/adm_quad_${corner}_raw.lib
+write_timing_model -library_name adm_quad_$corner -cell_name adm_quad $raw_lib
+
+# Derates and slew limits of the input pins (view_margins.tcl).
+source flow/common/view_margins.tcl
+view_margins $raw_lib $folder/adm_quad_${corner}_margins.tsv $folder/adm_quad_$corner.lib {VDD VSS}
 
 # The abstract blocks every layer that the partition uses over its whole
 # area, so the top routes over it on M7 only.

@@ -37,7 +37,7 @@ quad-views: $(QUAD_VIEW_DIR)/adm_quad.lef $(foreach corner,$(QUAD_CORNERS),$(QUA
 
 $(QUAD_VIEW_DIR)/adm_quad.lef: $(QUAD_VIEW_DIR)/adm_quad_slow.lib
 
-$(QUAD_VIEW_DIR)/adm_quad_%.lib: $(QUAD_SOURCE) flow/calpe_adm/quad_views.tcl constraints/adm_quad_func.sdc \
+$(QUAD_VIEW_DIR)/adm_quad_%.lib: $(QUAD_SOURCE) flow/calpe_adm/quad_views.tcl flow/common/view_margins.tcl scripts/view_margins.py constraints/adm_quad_func.sdc \
                                  constraints/adm_quad_ports.sdc | $$(call corner_libs,$$(corner_tag_$$*)) \
                                  $(foreach memory,$(QUAD_MEMORIES),$(PLATFORM_COPY)/lib/$(memory).lib)
 	@mkdir -p $(@D) build/adm_quad/logs

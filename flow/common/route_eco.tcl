@@ -114,9 +114,12 @@ foreach inst $held {
 # runs with a limit 10% under the library's, since sign-off extracts again
 # after the router. Clock nets and held cells are left alone. Hold is
 # repaired afterwards, since a stronger driver shortens the paths behind it.
-# The partitions' pins carry no limit in their timing view and are left
-# out: at 90% they made up most of 274 drivers sized up on run T11, whose
-# 521 rerouted nets left the router 151 violations in the north strip.
+# A partition's input pins carry the limit of their first cells less the
+# partition's own wire in its timing view, and are judged at that limit
+# itself: at 90% of the library's limit, and before the views had limits
+# that placement repair could meet, they made up most of 274 drivers sized
+# up on run T11, whose 521 rerouted nets left the router 151 violations in
+# the north strip.
 proc stronger_master {master} {
     if {![regexp {^(.+)x(\d+)(f?)(_ASAP7_75t_[A-Z]+)$} [$master getName] -> base drive fast tail]} {
         return NULL
@@ -174,19 +177,41 @@ if {![regexp {default_max_transition\s*:\s*([0-9.]+)} [read $library] -> library
 }
 close $library
 set slew_limit [expr {0.9 * $library_limit}]
-set_max_transition $slew_limit [current_design]
+
+proc on_block {name} {
+    set owner [get_cells -quiet -of_objects [get_pins -quiet $name]]
+    return [expr {[llength $owner] > 0 && [[[sta::sta_to_db_inst $owner] getMaster] isBlock]}]
+}
+
+# Block pins over their own limit, then cell pins over 90% of theirs. The
+# design's limit is set far above every pin's own for the first query.
+proc eco_slew_violators {} {
+    set names {}
+    set_max_transition [expr {100 * $::library_limit}] [current_design]
+    foreach name [slew_violators] {
+        if {[on_block $name]} {
+            lappend names $name
+        }
+    }
+    set_max_transition $::slew_limit [current_design]
+    foreach name [slew_violators] {
+        if {![on_block $name]} {
+            lappend names $name
+        }
+    }
+    return $names
+}
+
 set upsized 0
 for {set round 1} {$round <= 3} {incr round} {
     set drivers {}
-    foreach name [slew_violators] {
+    foreach name [eco_slew_violators] {
         set pin [get_pins -quiet $name]
         if {[llength $pin] == 0} continue
         set net [get_nets -quiet -of_objects $pin]
         if {[llength $net] == 0} continue
         set db_net [sta::sta_to_db_net $net]
         if {[$db_net getSigType] eq "CLOCK"} continue
-        set owner [get_cells -quiet -of_objects $pin]
-        if {[llength $owner] > 0 && [[[sta::sta_to_db_inst $owner] getMaster] isBlock]} continue
         set driver [net_driver $db_net]
         if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch]} continue
         dict set drivers [[$driver getInst] getName] [$driver getInst]
@@ -207,14 +232,8 @@ for {set round 1} {$round <= 3} {incr round} {
     incr upsized $changed_round
     if {$changed_round == 0} break
 }
-set left 0
-foreach name [slew_violators] {
-    set owner [get_cells -quiet -of_objects [get_pins -quiet $name]]
-    if {[llength $owner] == 0 || ![[[sta::sta_to_db_inst $owner] getMaster] isBlock]} {
-        incr left
-    }
-}
-puts "slew: $upsized drivers sized up, $left cell pins still over [format %.0f $slew_limit] ps"
+set left [llength [eco_slew_violators]]
+puts "slew: $upsized drivers sized up, $left pins still over their limit (cells at [format %.0f $slew_limit] ps)"
 
 set ::env(HOLD_MARGIN) $::env(ECO_HOLD_MARGIN)
 repair_hold

@@ -45,7 +45,12 @@ set_propagated_clock [all_clocks]
 # Views
 # ===========================================================================
 
-write_timing_model -library_name calpe_adm_$corner -cell_name calpe_adm $folder/calpe_adm_$corner.lib
+set raw_lib $folder/calpe_adm_${corner}_raw.lib
+write_timing_model -library_name calpe_adm_$corner -cell_name calpe_adm $raw_lib
+
+# Derates and slew limits of the input pins (view_margins.tcl).
+source flow/common/view_margins.tcl
+view_margins $raw_lib $folder/calpe_adm_${corner}_margins.tsv $folder/calpe_adm_$corner.lib {VDD VSS}
 
 # The abstract blocks every layer over the whole die, so the chip routes
 # nothing across the block.
