@@ -89,8 +89,10 @@ ECO_HOLD_MARGIN     := 10
 # The routed ECO pads the shift groups' clocks on extraction first.
 ECO_CLOCK_TCL       := flow/calpe_adm/eco_groups.tcl
 
-# The routed top gets threshold-voltage swaps for setup, by its own script.
+# The routed top gets threshold-voltage swaps for setup, by its own script,
+# before the routed ECO and once more after it (flow/calpe_adm/backend.mk).
 ECO_TCL             := flow/calpe_adm/eco.tcl
+FINISH_DB           := 5_5_vt_eco.odb
 
 # ===========================================================================
 # Pins

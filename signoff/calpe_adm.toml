@@ -117,6 +117,17 @@ lib  = { slow = "build/adm_quad/views/adm_quad_slow.lib", typical = "build/adm_q
 # Clock domain crossings
 # ===========================================================================
 
+# In shift mode the fabric flops shift on group 0's edges, and the chains
+# cross from fabric flops into u_quad0's scan inputs. Entries
+# take crossings in order, so this one stands first: in run T12 the chain's
+# last fabric flop was the payload flop u_ahb.req_addr[2], which the
+# payload's entry below would otherwise take.
+[[crossing]]
+scheme = "other"
+from   = ["u_ahb.*"]
+to     = ["u_quad0.scan_in"]
+reason = "scan path: the partition reads scan_in only with scan_en high, when both ends shift on group 0's edges"
+
 # The configuration handshake between fabric_clk and core_clk. Each flag
 # passes a two-flop synchronizer of its own.
 [[crossing]]
@@ -143,19 +154,12 @@ from   = ["core_rst_n", "fabric_rst_n"]
 modes  = ["func"]
 reason = "asynchronous assertion, synchronized release"
 
-# In shift mode the fabric flops shift on group 0's edges, and the chains
-# cross from fabric flops into the partitions' scan inputs.
+# In shift mode the resets are held inactive.
 [[crossing]]
 scheme = "other"
 from   = ["core_rst_n", "fabric_rst_n"]
 modes  = ["shift"]
 reason = "resets are held inactive while shifting"
-
-[[crossing]]
-scheme = "other"
-from   = ["u_ahb.*"]
-to     = ["u_quad0.scan_in"]
-reason = "scan path: the partition reads scan_in only with scan_en high, when both ends shift on group 0's edges"
 
 # ===========================================================================
 # Scan

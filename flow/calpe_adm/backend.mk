@@ -64,6 +64,27 @@ $(STAGE_DIR)/5_1_grt.odb: $(STAMP_DIR)/grt.sha
 	    SHIFT_OUTPUT=$@ $(BACKEND) flow/calpe_adm/shift_hold.tcl 2>&1 | tee $(LOG_DIR)/5_1_grt_shift_slow.log
 
 # ===========================================================================
+# Threshold-voltage ECO after the routed ECO
+# ===========================================================================
+
+# The routed ECO's hold pads and slew steps cost setup once extracted: run
+# T12 read -1.6 ps at SS after it. The top's threshold-voltage ECO runs
+# once more on that database, with its own extraction; its swaps keep every
+# footprint and wire, and the final stage starts from its database
+# (FINISH_DB in flow/calpe_adm.mk).
+INPUTS_vt_eco := $(STAGE_DIR)/5_4_route_eco.odb $(ECO_TCL) scripts/apply_swaps.py $(BACKEND_INPUTS)
+VARS_vt_eco   := ECO_SETUP_MARGIN
+$(STAMP_DIR)/vt_eco.sha: | $(STAGE_DIR)/5_4_route_eco.odb
+
+$(STAGE_DIR)/5_5_vt_eco.odb: $(STAMP_DIR)/vt_eco.sha
+	ECO_INPUT=5_4_route_eco.odb ECO_NAME=5_5_vt_eco $(BACKEND) $(ECO_TCL) 2>&1 | tee $(LOG_DIR)/5_5_vt_eco.log
+	$(ODB_PYTHON) scripts/apply_swaps.py $(STAGE_DIR)/5_4_route_eco.odb $(STAGE_DIR)/5_5_vt_eco_swaps.txt $@ \
+	    2>&1 | tee -a $(LOG_DIR)/5_5_vt_eco.log
+
+.PHONY: vt-eco
+vt-eco: $(STAGE_DIR)/5_5_vt_eco.odb
+
+# ===========================================================================
 # GDS and scan definitions
 # ===========================================================================
 

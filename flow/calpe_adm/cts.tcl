@@ -106,11 +106,23 @@ proc move_inst {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
+# A mux moves with its select inverters, the tie cells on its inputs and
+# the divider chain behind it. A tie cell left behind drove the shift clock
+# output mux's A1 over 280 um in the first try of run T12 (344 ps of slew
+# at global route).
 proc mux_cluster {mux} {
     set cluster [list $mux]
     foreach pin {A2 B2} {
         set driver [driver_of [[$mux findITerm $pin] getNet]]
         if {$driver ne "NULL" && [string match INV* [[[$driver getInst] getMaster] getName]]} {
+            lappend cluster [$driver getInst]
+        }
+    }
+    foreach iterm [$mux getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set driver [driver_of [$iterm getNet]]
+        if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]
+            && [llength [[$iterm getNet] getITerms]] == 2} {
             lappend cluster [$driver getInst]
         }
     }
@@ -372,6 +384,38 @@ clock_tree_synthesis \
     -balance_levels \
     -apply_ndr none
 
+# The tree builder clones the driver of a root net for each cluster of
+# sinks that lies a long wire away from the rest, places the clone among
+# them and leaves its input on the driver's own net, unbuffered. In run
+# T12 the retiming flop of scan_en, about 225 um west of the other sinks
+# of group 3, got a clone of the trunk's last buffer beside it, 257 um
+# from the buffer ahead, and the clone's input read 385 ps of slew at
+# global route. Each clone's input wire gets repeaters every
+# CTS_TRUNK_STEP, as the trunks have. (With the trunk's end held fixed,
+# which the tree builder never clones, the flop joined the tree of group 3
+# 80 ps after the tree's mean instead, in a try of run T12.)
+set clones 0
+foreach inst [$block getInsts] {
+    if {![regexp {^clone_\d+_(clktrunk_\S+)$} [$inst getName] -> original]} continue
+    set input [$inst findITerm A]
+    set feed [$input getNet]
+    lassign [[[$feed getFirstOutput] getInst] getLocation] from_x from_y
+    lassign [$inst getLocation] to_x to_y
+    set distance [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set stages [expr {max(1, int(ceil(double($distance) / $trunk_step)))}]
+    $input disconnect
+    for {set stage 1} {$stage < $stages} {incr stage} {
+        set fraction [expr {double($stage) / $stages}]
+        set feed [repeater clktrunk_feed_[$inst getName]_$stage $feed \
+            [expr {$from_x + ($to_x - $from_x) * $fraction}] [expr {$from_y + ($to_y - $from_y) * $fraction}]]
+    }
+    $input connect $feed
+    incr clones
+    puts [format "tree builder clone %s of %s: %.1f um from its feed, %d repeaters" [$inst getName] $original \
+        [expr {double($distance) / $dbu}] [expr {$stages - 1}]]
+}
+puts "Clones of trunk buffers: $clones"
+
 # The tree builder's clusters can take in a lone flop far from the rest:
 # in run T10 three leaves of group 2 reached flops 67 to 154 um from their
 # buffer, and the farthest clock pin saw 173 ps of slew at TT against 60.
@@ -501,7 +545,7 @@ close $report
 # a clone of a trunk buffer, 155 ps ahead of its group.
 set held 0
 foreach inst [$block getInsts] {
-    if {[regexp {^(core_clk_root|clktree_|clktrunk_|clkpart_|clksouth_|clkdelay_|clkbuf_|clkload)} [$inst getName]]} {
+    if {[regexp {^(core_clk_root|clktree_|clktrunk_|clkpart_|clksouth_|clkdelay_|clkbuf_|clkload|clone_\d+_clktrunk_)} [$inst getName]]} {
         $inst setDoNotTouch 1
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {

@@ -2,9 +2,13 @@
 # eco.tcl  Top timing ECO on the routed database
 # ---------------------------------------------------------------------------
 
+# The stage runs twice: on the routed database (5_3_eco) and once more on
+# the routed ECO's database (5_5_vt_eco), whose hold pads and slew steps
+# cost setup once extracted. ECO_INPUT and ECO_NAME name them.
 set stage_dir  $::env(STAGE_DIR)
 set report_dir $::env(REPORT_DIR)
-set input_db   $stage_dir/5_route.odb
+set eco_name   [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "5_3_eco"}]
+set input_db   $stage_dir/[expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route.odb"}]
 set ::clock_tree_built 1
 source flow/common/corners.tcl
 source flow/common/slack.tcl
@@ -16,11 +20,11 @@ source flow/common/slack.tcl
 # The last misses are judged on extracted parasitics, as sign-off sees them.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $stage_dir/5_3_eco_before.spef
+write_spef $stage_dir/${eco_name}_before.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $stage_dir/5_3_eco_before.spef
+    read_spef -corner $corner $stage_dir/${eco_name}_before.spef
 }
-set summary [open $report_dir/5_3_eco_before.txt w]
+set summary [open $report_dir/${eco_name}_before.txt w]
 puts $summary [corner_slack extracted]
 close $summary
 
@@ -57,7 +61,7 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -match_cell_footprin
 # alone, because any swap in this session, with the global router set up
 # or not, took the wires off the swapped cells' nets (20 nets) or stopped
 # in the router's net callback (signal 11 in addDirtyNet).
-set swaps [open $stage_dir/5_3_eco_swaps.txt w]
+set swaps [open $stage_dir/${eco_name}_swaps.txt w]
 set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -62,10 +62,12 @@ slack_summary 5_4_route_eco_before
 # Routed state
 # ===========================================================================
 
+# The SDC is read again below, and it sets variables of its own at the
+# global level (cells, clock, port), so this session's own names differ.
 set block [ord::get_db_block]
-set cells {}
+set routed_cells {}
 foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 set routed {}
 foreach net [$block getNets] {
@@ -80,9 +82,22 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# A level may adjust its clock tree on the extracted parasitics first
+# A level may adjust its clock tree on the extracted parasitics first.
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks when it is read, so the SDC is read again on the
+# adjusted tree. In run T12 the budgets kept the reference of the unpadded
+# tree, and this session read hold on desc_data[46] at +9 ps where
+# sign-off, whose reference u_pool.delta_q[4] the padding had made the
+# register nearest the mean, read -13.7 ps (FF). OpenSTA cannot replace or
+# unset a port delay with a reference pin, so the delays of both readings
+# stand, and repair meets the worse of the two.
 if {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
     source $::env(ECO_CLOCK_TCL)
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    foreach name [lsort [array names ::clock_arrival::chosen]] {
+        puts "port budget reference after the clock adjustment: $name"
+    }
 }
 
 # Hold buffers stay as they are during setup repair, since the bounded
@@ -291,16 +306,16 @@ set added 0
 set resized 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $cells $name]} {
+    if {![dict exists $routed_cells $name]} {
         incr added
-    } elseif {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+    } elseif {[lindex [dict get $routed_cells $name] 0] ne [[$inst getMaster] getName]} {
         incr resized
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
 }
-set removed [expr {[dict size $cells] + $added - [llength [$block getInsts]]}]
+set removed [expr {[dict size $routed_cells] + $added - [llength [$block getInsts]]}]
 puts "ECO cells: $added added, $resized resized, $removed removed"
 detailed_placement -max_displacement {400 200}
 foreach inst $locked {
@@ -333,7 +348,7 @@ foreach net [$block getNets] {
     if {!$reroute} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lassign [dict get $cells [$inst getName]] master location orient
+            lassign [dict get $routed_cells [$inst getName]] master location orient
             if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]
                 || $orient ne [$inst getOrient]} {
                 set reroute 1
