@@ -18,23 +18,26 @@ clocking in a strip along the north edge. Eight copies of the hardened
 partition ``adm_quad`` (``u_quad0`` to ``u_quad7``) stand in one row below
 it, each serving four ports with eight SRAM macros.
 
-The views described here come from run T11 of the top and run Q15 of the
-partition. The partition is signed off at its own level, and every check of
-the top's sign-off passes. Flat timing across both levels does not yet
-pass, and section 9 lists what is open. The main figures are given below.
+The views described here come from run T12 of the top and run Q15 of the
+partition. The partition is signed off (SIGNOFF PASS). The top passed 29
+of the 30 checks of its first full sign-off run and failed one item of the
+record check, a stale row of the pending list, which is removed (section
+9). Flat timing across both levels passes in both modes at SS and FF.
+Section 9 lists the limits that the chip team must know. The main figures
+are given below.
 
 ============================= ================================================== ========
 Item                          Value                                              Run
 ============================= ================================================== ========
-Die                           842.832 x 140.4 um (6:1)                           T11
+Die                           842.832 x 140.4 um (6:1)                           T12
 Partition outline             88.56 x 113.13 um                                  Q15
-Channels between partitions   10.368 um                                          T11
-Standard cells, routed        30,172 per partition, 11,831 in the top            Q15, T11
+Channels between partitions   10.368 um                                          T12
+Standard cells, routed        30,172 per partition, 12,151 in the top            Q15, T12
 Macros                        32 ``fakeregfile_32x46`` and 32 ``fakeram_32x46``  Q15
 Routing layers                M1 to M6 in a partition, M1 to M7 at the top,
                               M8 and M9 for power
-Power, functional peak        560.9 mW (TT, workload run)                        T11
-Power, shift                  73.7 mW (TT, shift run)                            T10
+Power, functional peak        561.0 mW (TT, workload run)                        T12
+Power, shift                  73.7 mW (TT, shift run)                            T12
 ============================= ================================================== ========
 
 2. Ports
@@ -145,19 +148,19 @@ and 10% on the memories, which have a typical view only.
 -------------------
 
 The mean arrival of each clock at the top's port registers, from its edge
-at the source, is given below for run T11 as sign-off's port-skew check
+at the source, is given below for run T12 as sign-off's port-skew check
 reports it, with the partitions as their models (section 8.3). The port
 budgets of section 2.1 count from these arrivals.
 
 =================== ============ ============
 Clock               SS           FF
 =================== ============ ============
-``core_clk``        733.2 ps     455.3 ps
-``fabric_clk``      525.3 ps     301.5 ps
-``shift_clk0``      822.0 ps     486.4 ps
-``shift_clk1``      810.7 ps     489.7 ps
-``shift_clk2``      822.8 ps     506.7 ps
-``shift_clk3``      811.1 ps     486.5 ps
+``core_clk``        736.2 ps     456.8 ps
+``fabric_clk``      478.8 ps     275.7 ps
+``shift_clk0``      838.9 ps     497.1 ps
+``shift_clk1``      819.9 ps     497.4 ps
+``shift_clk2``      813.2 ps     500.1 ps
+``shift_clk3``      817.5 ps     489.6 ps
 =================== ============ ============
 
 4. Resets
@@ -211,13 +214,13 @@ crossing when ``core_rst_n`` falls is performed after the sweep.
 divided by 8 (156.25 MHz), whose rising edges lag group 0 by g x 1.6 ns to
 spread the shift current. Each group holds two partitions and the top flops
 above them. The fabric flops shift with group 0 through their own clock
-mux. The groups of run T11 are given below.
+mux. The groups of run T12 are given below.
 
 ====== ======================== ============= ============ ============
 Group  Partitions               Rising edge   Scan flops   Share
 ====== ======================== ============= ============ ============
-0      ``u_quad0``, ``u_quad1`` 0             10,992       25.0%
-1      ``u_quad2``, ``u_quad3`` 1.6 ns        10,903       24.8%
+0      ``u_quad0``, ``u_quad1`` 0             10,991       25.0%
+1      ``u_quad2``, ``u_quad3`` 1.6 ns        10,902       24.8%
 2      ``u_quad4``, ``u_quad5`` 3.2 ns        11,324       25.7%
 3      ``u_quad6``, ``u_quad7`` 4.8 ns        10,775       24.5%
 ====== ======================== ============= ============ ============
@@ -234,8 +237,8 @@ c = 4g + j starts with top flops of group g, passes segment j of one
 partition of group g and segment j of one partition of the paired group,
 and ends with top flops of the paired group. A chain that moves to the next
 later group passes a negative-level lockup latch (``DLLx1_ASAP7_75t_R``).
-The chains of run T8 are listed below, and run T11 has the same longest
-chain of 2,763 bits. The order of every chain is in the
+The chains of run T8 are listed below, and runs T11 and T12 have the same
+longest chain of 2,763 bits. The order of every chain is in the
 scan definitions file of each level (section 8).
 
 ========= ================= ================= ============ ================
@@ -286,8 +289,8 @@ Ports               Clock     Window from a ``shift_clk_out`` rising edge
 
 An input must be stable outside its window, and an output is valid for the
 1.6 ns before the edge of its group. The windows hold to within the spread
-of the group edges at the registers, which run T11 keeps between 1,549.6
-and 1,651.3 ps apart at SS and between 1,556.1 and 1,641.9 ps at FF for
+of the group edges at the registers, which run T12 keeps between 1,535.0
+and 1,673.5 ps apart at SS and between 1,556.2 and 1,650.0 ps at FF for
 every pair of consecutive groups.
 
 6. Power grid
@@ -326,34 +329,34 @@ under the pad.
 The static drop limit is 3% per rail at 1.25 times peak power, which is
 2.4% at the measured workload power. The drops of the two levels add, so the
 limit is shared between them. The table gives the current per bump, taken
-as the power of run T8 over 0.63 V and shared evenly by the 34 bumps of a
+as the power of run T12 over 0.63 V and shared evenly by the 34 bumps of a
 rail, and the drop measured by sign-off.
 
-=================== ============ ============ ==================================
-Figure              Functional   Shift        Run
-=================== ============ ============ ==================================
-Power               560.9 mW     89.8 mW      T8
-Current per bump    26.2 mA      4.2 mA       T8
-At 1.25 times       32.7 mA      5.2 mA       T8
-Top share           1.8%         1.8%         specification
-Top drop            3.27% VDD,   0.59%        T8
-                    3.73% VSS
-Partition share     0.6%         0.6%         specification
-Partition drop      0.51% VDD,   not run      Q12
-                    0.45% VSS
-=================== ============ ============ ==================================
+=================== ================ ================ ==========================
+Figure              Functional       Shift            Run
+=================== ================ ================ ==========================
+Power               561.0 mW         73.7 mW          T12
+Current per bump    26.2 mA          3.4 mA           T12
+At 1.25 times       32.7 mA          4.3 mA           T12
+Top share           1.8%             1.8%             specification
+Top drop            1.45% VDD,       0.19% VDD,       T12
+                    1.60% VSS        0.37% VSS
+Partition share     0.6%             0.6%             specification
+Partition drop      0.51% VDD,       0.065% VDD,      Q15
+                    0.45% VSS        0.057% VSS
+=================== ================ ================ ==========================
 
-The worst top drop lies over ``u_quad2`` and ``u_quad6``.
+The worst functional drop lies over ``u_quad2`` on VDD and ``u_quad6`` on
+VSS.
 
 6.3 Estimates
 -------------
 
-The top's power takes each partition at the 69.15 mW of the partition's
+The top's power takes each partition at the 69.18 mW of the partition's
 own sign-off run, which counts 1.6 mW for each counter macro and 1.0 mW for
-each profile macro. In shift mode it takes 11.0 mW for each partition,
-estimated from that run, since the partition has no shift power run of its
-own. The shift figures above are therefore
-estimates, as is every figure that rests on the memories' abstract views.
+each profile macro, and in shift mode at the 9.0 mW of the partition's own
+shift run (0.1 mW for each macro). Every figure that rests on the memories'
+abstract views is an estimate.
 
 7. Partition abstract
 =====================
@@ -437,7 +440,20 @@ The views and the commands that make them are listed below.
        with the files that they source
 
 The timing models are written with no driving cell on the clock ports,
-because ``write_timing_model`` would count it into every arc. They describe
+because ``write_timing_model`` would count it into every arc.
+``write_timing_model`` also sets the derates aside while it times the
+block, so its setup and hold constraints on an input hold the clock latency
+and data delay behind the pin without the 5% on-chip variation. The view
+session therefore measures each input's worst setup and hold slack from the
+pin with and without the derates and adds the difference to the pin's
+constraints (``flow/common/view_margins.tcl``, ``scripts/view_margins.py``).
+On the partition of run Q15 that adds up to 22.9 ps of setup and 18.7 ps of
+hold at SS, 17.8 and 13.7 ps at TT, and 15.3 and 11.3 ps at FF. The same
+session gives each input pin a ``max_transition``: the cells' limit of
+320 ps less what the block's own wire from the pin adds at its first cells,
+which is under 0.05 ps on every pin of the routed partition, so every pin
+carries 320 ps. The margins of each corner are written beside its view as
+``*_margins.tsv``. They describe
 functional mode only (``scan_en`` and ``test_mode`` at 0). ``scan_en``,
 ``test_mode`` and ``shift_clk_out`` therefore have no arcs, and the scan
 inputs have hold arcs only, since their setup is false in that mode. At the
@@ -466,8 +482,8 @@ hold the partition's layout unchanged, eight times. With the partition cell
 emptied in a copy of the merged top, the check reports the partition cell
 as empty and different from the partition's GDS, and fails.
 
-The top's own stream of run T8 holds every shape of the 153 kit cells that
-both levels use exactly twice, because the flow streams it with the
+The top's own stream (checked on run T8, and built the same way since)
+holds every shape of the 153 kit cells that both levels use exactly twice, because the flow streams it with the
 partition's GDS added to the kit's. The merge replaces those cells and the
 partition with the partition's copies, and the merged top passes the check,
 while the top's own stream fails it on those 153 cells.
@@ -475,130 +491,75 @@ while the top's own stream fails it on those 153 cells.
 8.3 Timing model against flat timing
 ------------------------------------
 
-The top of run T8 was timed on the partition's models of run Q12 in the
-four sessions of the flat timing (``make handoff-timing``), and compared
-with the flat timing of both netlists with their SPEF on the same run. The
-model's totals equal those of the top's sign-off run. The totals are given
-below.
+The top of run T12 was timed on the partition's models of run Q15 in the
+four sessions of the flat timing (``make DESIGN=calpe_adm handoff-timing``)
+and compared with the flat timing of both netlists with their SPEF on the
+same run. The totals are given below.
 
 ============ ====== ========== ============ ===== ========= ========= =====
 Session      Timing Setup WNS  Setup TNS    Ends  Hold WNS  Hold TNS  Ends
 ============ ====== ========== ============ ===== ========= ========= =====
-func, SS     flat   -83.6      -436.0       10    -5.9      -5.9      1
-func, SS     model  -83.6      -435.8       9     -5.9      -5.9      1
-func, FF     flat   230.9      0            0     -28.2     -547.5    54
-func, FF     model  220.3      0            0     -23.8     -392.0    37
-shift, SS    flat   -586.2     -827,682.4   3,364 5.7       0         0
-shift, SS    model  469.3      0            0     5.7       0         0
-shift, FF    flat   326.5      0            0     -3.3      -5.7      3
-shift, FF    model  584.6      0            0     -3.3      -5.7      3
+func, SS     flat   2.4        0            0     35.2      0         0
+func, SS     model  6.1        0            0     24.2      0         0
+func, FF     flat   240.2      0            0     10.8      0         0
+func, FF     model  245.5      0            0     6.4       0         0
+shift, SS    flat   413.3      0            0     35.2      0         0
+shift, SS    model  413.3      0            0     43.6      0         0
+shift, FF    flat   612.4      0            0     10.9      0         0
+shift, FF    model  612.4      0            0     10.9      0         0
 ============ ====== ========== ============ ===== ========= ========= =====
 
-Slack is in ps, and Ends counts the failing endpoints. Paths between top
-registers agree exactly. Paths from the ports move by 5.9 ps at SS and
-10.6 ps at FF, because the mean clock arrival that their budgets count from
-takes in only the top's registers when the partitions are models. Paths into
-a partition are checked at its pins by the model, and there the model is
-optimistic, as the worst cases below show.
+Slack is in ps, and Ends counts the failing endpoints. The worst setup path
+of the flat session at SS lies inside the partitions, which the model does
+not time; the partition's own sign-off covers it. Paths into a partition
+are checked at its pins by the model. Since the views carry the
+partition's derates in their input constraints (section 8.1), the model
+reads hold on the release inputs 2.3 to 3.4 ps worse than flat timing at
+FF (``rel7_data[5]`` into ``u_quad7``: 9.0 ps against 11.3 ps), where the
+views of run Q12 had read it up to 14 ps better. Setup into a partition
+still reads up to 20.7 ps better in the model at FF (``rel0_data[4]``,
+282.4 ps against 261.8 ps), far from the limit. Paths from the top's
+ports move by 5.3 ps, because the mean clock arrival that their budgets
+count from takes in only the top's registers when the partitions are
+models.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 44 10 12 12 22
-
-   * - Path, run T8
-     - Check
-     - Flat
-     - Model
-     - Model checks at
-   * - ``u_spine_east.cfg_valid[1]`` to ``u_quad5`` (FF)
-     - hold
-     - -28.2 ps
-     - -16.5 ps
-     - ``u_quad5/cfg_valid``
-   * - ``u_spine_east.cfg_wdata[29]`` to ``u_quad5`` (FF)
-     - hold
-     - -25.4 ps
-     - -23.0 ps
-     - ``u_quad5/cfg_wdata[29]``
-   * - ``rel0_data[1]`` to ``u_quad0`` (FF)
-     - setup
-     - 231.2 ps
-     - 267.5 ps
-     - ``u_quad0/rel_data[1]``
-   * - ``group_rst[2]`` to ``rel_ready`` in ``u_quad5`` (SS)
-     - setup
-     - -0.2 ps
-     - 49.8 ps
-     - ``u_quad5/rst``
-
-In shift mode the model has no arcs through ``scan_en``, so the 3,364
-setup misses of the retimed enable inside the partitions are seen only
-flat. The chip must therefore time the boundary flat, with both netlists
-and their SPEF, and treat the models as estimates for paths into a
-partition (up to 11.7 ps optimistic in hold and 50 ps in setup in run T8).
+In shift mode the model has no arcs through ``scan_en``, so the retimed
+enable's paths inside the partitions are seen only flat, where they pass.
+The chip should still time the boundary flat, with both netlists and their
+SPEF, and treat the models as estimates for paths into a partition.
 
 9. Limits and open items
 ========================
 
-The design is not signed off. The partition passes every sign-off check
-(run Q12). Sign-off of the top of run T8 gives SIGNOFF OPEN with 21
-checks passed, and the project's own checks add two more misses. The items
-below stand as they are in run T8 and will change with the next top run.
+The partition is signed off on run Q15. The top's first full sign-off run
+on run T12 passed every check but one item of the record check, which
+asked for the removal of a pending row left from run T11; the run again,
+without that row, gives the top's verdict. The project's own checks pass
+on both runs. The limits below stand.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 82
 
    * - Item
-     - State in run T8
-   * - Setup
-     - -83.6 ps at SS on 9 bounded crossings from ``u_ahb.req_addr`` and
-       ``req_op`` into ``u_cfg.cfg_valid``, lengthened by shift-mode hold
-       buffers. Both clock domains meet setup (``core_clk`` +5.4 ps).
-   * - Hold
-     - -5.9 ps at SS (1 endpoint), -23.8 ps at FF (37 endpoints) in
-       functional mode, -3.3 ps at FF (3 endpoints) in shift mode.
-       Flat timing gives -28.2 ps at FF (54 endpoints).
-   * - Shift setup
-     - -586.2 ps on 3,364 endpoints in flat timing, where the retimed
-       ``scan_en`` passes the enable chain of about 40 buffers in each
-       partition.
-   * - Shift groups
-     - Sinks from -155.4 to +155.4 ps of the common insertion delay at SS
-       against +/-20 ps, and offsets between groups of 1,214 to 2,000 ps
-       against 1,500 to 1,700 ps. Group shares pass.
-   * - Static drop
-     - 3.27% on VDD and 3.73% on VSS against the top's 1.8% in functional
-       mode, worst over ``u_quad2`` and ``u_quad6``. Shift mode gives 0.59%.
-   * - Layout rules
-     - 1,977 markers of rule M4.W.3 in 255 of 1,275 windows checked, all
-       inside the partitions beside their macro columns.
-   * - Slew and clocks
-     - 70 pins over the 320 ps slew limit at SS, worst 1.44 ns on
-       ``core_rst_n`` into the release synchronizer of ``u_quad1``. Port
-       skew of 64 ps against 40 ps at one release synchronizer, and clock
-       slew of 162 ps against 60 ps at one flop (TT).
-   * - Constraints
-     - ``scan_in`` and ``scan_out`` have no input or output delay in
-       functional mode, and the chains' paths between ``core_clk`` and
-       ``fabric_clk`` have no bound there.
-   * - Equivalence
-     - Sign-off's equivalence and RTL checks see the 32 partition scan
-       inputs that the chains rewire as differences, since its list of
-       inserted ports takes top-level ports only. The scan definitions
-       writer and the scan shift simulation, which passes all 16 chains,
-       stand in.
+     - State in runs Q15 and T12
    * - Memories
      - No layout in the kit, and a typical timing view only, derated by
        10%. Timing and power that rest on them are estimates.
-   * - Power
-     - The partitions' shift power (11.0 mW each) is an estimate.
+   * - Timing models
+     - Functional mode only, with the block's derates added to their input
+       constraints by the view session (section 8.1). Estimates for paths
+       into a partition (section 8.3).
+   * - Port budgets
+     - Each port's budget counts from the register nearest the mean clock
+       arrival, which the SDC picks when it is read. A session that reads
+       the SDC before the final tree or parasitics picks another register
+       and reads port paths differently by a few ps (section 8.3).
    * - False paths
      - The functional false paths to the scan inputs rest on the case
        analysis of ``test_mode``, and on the scan simulation's check that
        the partitions' ``scan_en`` stays low. They have no formal proof.
-   * - Timing models
-     - Functional mode only, and optimistic into a partition (section 8.3).
-
-A complete ``make signoff`` run has not yet been made. Its steps have been
-run one by one.
+   * - Release
+     - Release 1.0 is not made yet: ``make signoff`` from a clean checkout
+       of the release commit, with an empty build folder, and
+       ``signoff run --release`` at both levels are still to run.

@@ -293,3 +293,16 @@ partitions fill most of the core.
        lone early sinks trimmed, slew step in the routed ECO; every sign-off
        check passes but record (one recorded figure moved); flat timing finds 135 pins over the slew limit at the
        partitions' pins and -1.4 ps of hold at FF
+   * - T12
+     - c1b8fbf
+     - GDS, sign-off
+     - +6.1
+     - 0
+     - +10.1
+     - 12,151
+     - n/a
+     - Q15 views with derates and pin slew limits; trunk clone fed through
+       repeaters, tie cells moved with their muxes, SDC read again after the
+       routed ECO's clock padding, second threshold-voltage ECO; flat timing
+       passes with no pin over its slew limit; sign-off passes every check
+       but one record item (a stale pending row), see the record of run T12

@@ -21,16 +21,16 @@ calpe_adm,bench_power_window_end_ns,8285
 calpe_adm,bench_power_window_start_ns,6285
 calpe_adm,bench_shift_window_end_ns,21164
 calpe_adm,bench_shift_window_start_ns,17964
-calpe_adm,cell_area_um2,1522.31
+calpe_adm,cell_area_um2,1546.08
 calpe_adm,core_area_um2,117273
 calpe_adm,die_area_um2,118334
-calpe_adm,excepted_endpoints,1699
+calpe_adm,excepted_endpoints,1701
 calpe_adm,exceptions,14
-calpe_adm,hold_slack_ns,0.006522
+calpe_adm,hold_slack_ns,0.006481
 calpe_adm,max_delays_ns,0.8
 calpe_adm,period_ns,0.8
-calpe_adm,power_mw,560.887
-calpe_adm,setup_slack_ns,0.000473
+calpe_adm,power_mw,560.958
+calpe_adm,setup_slack_ns,0.006097
 calpe_adm,synth_cells,6641
-calpe_adm,timed_endpoints,8279
-calpe_adm,wire_length_um,336019
+calpe_adm,timed_endpoints,8281
+calpe_adm,wire_length_um,339094

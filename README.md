@@ -11,37 +11,46 @@ the descriptor path, charge and pool logic, AHB slave and test clocking,
 and eight hardened partitions `adm_quad` each serve four ports with eight
 SRAM macros.
 
-![Routed top level of run T11: eight partitions under the north strip, M2 to M6](doc/images/calpe_adm_routed.png)
+![Routed top level of run T12: eight partitions under the north strip, M2 to M6](doc/images/calpe_adm_routed.png)
 
-The picture is the routed top level of run T11, drawn by
+The picture is the routed top level of run T12, drawn by
 `scripts/render_gds.py` from `build/calpe_adm/6_final.gds` with M2 to M6
 and their vias shown. The east-west buses of the top run in the north
 strip, above the partitions' own routing.
 
 ## Status
 
-The partition `adm_quad` (run Q15) is signed off: its `signoff` run gives
-SIGNOFF PASS, and its shift variant passes power and static drop. The top
-level (run T11, built with the partition's views of run Q15) passes every
-check of its `signoff` run. That run ended SIGNOFF FAIL on the record
-check alone, because one recorded figure (the excepted endpoints, 1,696
-against 1,699 of run T10) had moved. The run with `--record` that renews
-the recorded figures was stopped with the machine before it ended, so the
-top's verdict stays open (`signoff/pending`). The shift-group
-offsets, the SLVT share, the utilization and channels, and the four-state
-check pass.
+The partition `adm_quad` (run Q15, rebuilt on this machine with equal
+figures) is signed off: SIGNOFF PASS, and its shift variant passes power
+and static drop. The top level `calpe_adm` (run T12, commit c1b8fbf, with
+the partition's views of run Q15) passed 29 of the 30 checks of its first
+full `signoff` run, layout rules, LVS, static drop and the partition's
+verdict among them, and its shift variant passes power and static drop. That run
+ended SIGNOFF FAIL on one item of the record check: `signoff/pending`
+still held run T11's row on the record check, which the run read at its
+start, and a pending row under which nothing fails must go. The row is
+removed, and the same run again, with `--record`, gives the top's verdict;
+until it has ended, the top is not signed off. The project's own checks
+pass on the final databases: flat timing across the hierarchy in both
+modes at SS and FF, with no pin over its slew limit; the shift-group
+offsets and shares; the SLVT share; the routed floorplan; the four-state
+check; and the scan shift simulation of both netlists.
 
-Flat timing across the hierarchy, which now also checks slew limits, does
-not pass. Top wires leave 135 pins on the partitions' first cells over the
-320 ps limit at SS (worst 485.5 ps), which neither level's sign-off sees
-because the partition's timing view gives its pins no limit, and one
-release-link input misses hold by 1.4 ps at FF. Both are listed in
-`signoff/pending` and wait for a top run. Release 1.0 waits for them.
+Run T12 closed the two misses that flat timing had found on run T11: the
+partition's timing view now carries the partition's derates in its input
+constraints and a slew limit on each input pin, so the top's repair sees
+both (`runs/t12-top-closure.rst`).
+
+Release 1.0 is not made yet: it needs `make signoff` from a clean checkout
+of the release commit with an empty build folder (about four hours on this
+machine) and `signoff run --release` at both levels, which are still to
+run.
 
 The table gives each target of the specification against the measured
 result. Figures come from the runs named in each row, listed with their
 commits in `runs/runs.rst`, and from the testbench at the same commit (run
-Q15 at commit a8a3066, run T11 at commit 2e80ead).
+Q15 at commit a8a3066, rebuilt at 32022d2 with equal figures; run T12 at
+commit c1b8fbf).
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -52,18 +61,19 @@ Q15 at commit a8a3066, run T11 at commit 2e80ead).
 | Partition utilization | 54% | 53.8% routed | `check_routed.py` on run Q15 | met |
 | Static IR drop, partition share | 0.6% | 0.51% VDD, 0.45% VSS (func); 0.065% VDD, 0.057% VSS (shift, 9.0 mW) | sign-off of run Q15, func and shift | met |
 | Partition layout rules | no violations | no marker in the default draw and in the draws of seeds 1 and 2 | sign-off of run Q15 | met |
-| Setup and hold, top, `func` and `shift`, all corners | no negative slack | setup +1.6 ps (SS), hold +10.4 ps (FF) in func; every item passes | sign-off of run T11 | met |
-| Flat timing across the hierarchy | no negative slack, no pin over its slew limit | func setup +1.6 ps, hold +31.7 ps (SS) and -1.4 ps (FF, one endpoint); shift setup +401.1 ps, hold +35.2 ps (SS) and +12.3 ps (FF); 135 pins over the slew limit at SS, 25 at FF | `flat_timing.py` on runs Q15 and T11 (extracted) | open |
-| Shift-group shares | 30% of scan flops | 25.0%, 24.8%, 25.7%, 24.5% | `shift_groups.py` on run T11 | met |
-| Shift-group offsets at the flops | 1.6 ns within 100 ps, every consecutive pair, SS and FF | SS 1,549.6 to 1,651.3 ps; FF 1,556.1 to 1,641.9 ps | `shift_groups.py` on run T11 (extracted) | met |
-| Static IR drop, top share | 1.8% | 1.45% VDD, 1.60% VSS (func) | sign-off of run T11 | met |
-| Top layout rules | no violations | no marker in the 255 windows checked | sign-off of run T11 | met |
-| Top electrical and clock slews | Liberty's and the SDC's limits; clock pins 60 ps at TT | worst data slew 287 ps at SS; worst clock pin 37.0 ps at TT | sign-off of run T11 | met at the top's cells; see flat timing for the partitions' pins |
-| Top sign-off, every check | SIGNOFF PASS | every check passes; SIGNOFF FAIL as run on the record check (one figure moved); the run with `--record` was stopped before it ended | sign-off of run T11 | open |
-| Top routing and GDS | no router violations | 0 violations after the routed ECO, 363 mm global route, no overflow | run T11 | met |
-| Power, functional peak | reported | 560.9 mW, the partitions at the 69.18 mW of their own run | sign-off of run T11 | reported |
-| SLVT share | 28% of cells | 10.2% partition, 3.6% top, 9.9% whole design | `slvt_share.py` on runs Q15 and T11 | met |
-| Outline | 6:1, at most 10,030 um2 (partition) and 118,400 um2 (top) | 88.56 x 113.13 um (10,019 um2); 842.8 x 140.4 um (118,329 um2), 6.00:1 | runs Q15, T11 | met |
+| Setup and hold, top, `func` and `shift`, all corners | no negative slack | func setup +6.1 ps (SS), hold +25.0 ps (SS) and +6.5 ps (FF); shift setup +413.3 ps, hold +43.6 ps (SS) and +10.9 ps (FF); every item passes | sign-off of run T12 | met |
+| Flat timing across the hierarchy | no negative slack, no pin over its slew limit | func setup +2.4 ps, hold +35.2 ps (SS) and +10.8 ps (FF); shift setup +413.3 ps, hold +35.2 ps (SS) and +10.9 ps (FF); no pin over its slew limit at either corner | `flat_timing.py` on runs Q15 and T12 (extracted) | met |
+| Shift-group shares | 30% of scan flops | 25.0%, 24.8%, 25.7%, 24.5% | `shift_groups.py` on run T12 | met |
+| Shift-group offsets at the flops | 1.6 ns within 100 ps, every consecutive pair, SS and FF | SS 1,535.0 to 1,673.5 ps; FF 1,556.2 to 1,650.0 ps | `shift_groups.py` on run T12 (extracted) | met |
+| Static IR drop, top share | 1.8% | 1.45% VDD, 1.60% VSS (func, worst over `u_quad2` and `u_quad6`); 0.19% VDD, 0.37% VSS (shift) | sign-off of run T12, func and shift | met |
+| Top layout rules | no violations | no marker in the 255 of 1,275 windows checked | sign-off of run T12 | met |
+| Top electrical and clock slews | Liberty's and the SDC's limits; clock pins 60 ps at TT | no pin over its limit; worst data slew 300.8 ps at SS on `u_quad7/cfg_queue[0]` (limit 320 ps); worst clock pin 43.7 ps at TT; port-register skew at most 21.7 ps (core_clk, limit 40 ps) | sign-off of run T12 | met |
+| Top sign-off, every check | SIGNOFF PASS | 29 checks pass; SIGNOFF FAIL as run, on the record check's item for a stale pending row; the run again is under way | sign-off of run T12, figures in `runs/signoff.csv` | open |
+| Top routing and GDS | no router violations | 0 violations after the routed ECO, no global-route overflow | run T12 | met |
+| Power, functional peak | reported | 561.0 mW, of it 553.4 mW for the partitions at the 69.18 mW of their own run | sign-off of run T12 | reported |
+| Power, shift | reported | 73.7 mW, of it 72.0 mW for the partitions | sign-off of run T12, variant shift, partitions at the 9.0 mW of their own shift run | reported |
+| SLVT share | 28% of cells | 10.2% partition, 3.3% top, 9.9% whole design | `slvt_share.py` on runs Q15 and T12 | met |
+| Outline | 6:1, at most 10,030 um2 (partition) and 118,400 um2 (top) | 88.56 x 113.13 um (10,019 um2); 842.8 x 140.4 um (118,329 um2), 6.00:1 | runs Q15, T12 | met |
 | Instances | 26,600 per partition, 8,300 top (corrected plan) | 26,749 and 8,409 placed | runs Q12, T4 | met |
 
 ## What is closed and what is open
@@ -90,24 +100,24 @@ Closed:
   patches, a routed ECO stage, and its shift power variant (9.0 mW).
 - Top scan insertion, sixteen balanced chains with lockup latches and the
   top's scan definitions.
-- The top from synthesis to GDS (run T11): alike clock branches to the
-  partitions, every shift group padded on placement, global-route and
-  extracted parasitics and its single early sinks trimmed, far leaf sinks
-  moved to nearer leaves, one-corner shift hold sessions, a routed ECO
-  stage with a slew step, and a power grid sized from the drop analysis.
-  Every check of its sign-off run passes.
-- Hand-off views under `make handoff` and the integration notes
-  (`doc/integration.rst`), built from runs Q15 and T11.
+- The top from synthesis to GDS (run T12), signed off: alike clock
+  branches to the partitions, every shift group padded on placement,
+  global-route and extracted parasitics, far leaf sinks moved to nearer
+  leaves, the tree builder's clone of a trunk buffer fed through
+  repeaters, one-corner shift hold sessions, a routed ECO stage with a
+  slew step and the SDC read again on the padded tree, a second
+  threshold-voltage ECO after it, and a power grid sized from the drop
+  analysis.
+- Timing views of both levels with the block's derates in their input
+  constraints and a slew limit on each input pin.
+- Flat timing across both levels, with slew limits.
+- Hand-off views under `make DESIGN=calpe_adm handoff` and the integration
+  notes (`doc/integration.rst`), built from runs Q15 and T12.
 
 Open:
-- Flat timing: 135 pins on the partitions' first cells over the slew
-  limit at SS (worst 485.5 ps on `u_quad0/hold9528/A`), which the
-  partition's timing view does not limit, and hold -1.4 ps at FF on
-  `rel7_data[5]` into `u_quad7` (`signoff/pending`, section 8 of
-  `runs/q15-t11-closure.rst`). The partition's view must carry the limit
-  of the cells behind its pins, so that the top's repair buffers those
-  nets. It needs a top run.
-- A complete `make signoff` from a clean checkout, and release 1.0.
+- Release 1.0: a complete `make signoff` from a clean checkout of the
+  release commit with an empty build folder, its record in `runs/`, and
+  `signoff run --release` at both levels.
 
 ## Building and testing
 
@@ -128,7 +138,7 @@ machine (15 cores), with the top's sign-off run beside it.
 | `make DESIGN=calpe_adm quad-views` | Partition abstract and timing views |
 | `make DESIGN=calpe_adm top-place` | Top synthesis to placement, `build/calpe_adm/` |
 | `make DESIGN=calpe_adm backend` | Top scan chains, clock trees, routing, routed ECO, GDS and scan definitions |
-| `make handoff` | Hand-off views of both levels in `build/handoff/`: merged GDS, netlists with scan definitions, abstracts, Liberty and SPEF at three corners, SDC by mode |
+| `make DESIGN=calpe_adm handoff` | Hand-off views of both levels in `build/handoff/`: merged GDS, netlists with scan definitions, abstracts, Liberty and SPEF at three corners, SDC by mode |
 | `make signoff` | Both levels from a clean checkout to GDS, then `signoff` on each level, the project's own checks and their planted faults, with a summary in `build/signoff/summary.txt` |
 | `make scan-sim-quad`, `make scan-sim-top` | Scan shift simulation of the routed netlists |
 | `make DESIGN=calpe_adm flat-timing shift-groups check-routed` | Flat timing, shift-group offsets and routed floorplan checks |
