@@ -19,12 +19,9 @@ partition ``adm_quad`` (``u_quad0`` to ``u_quad7``) stand in one row below
 it, each serving four ports with eight SRAM macros.
 
 The views described here come from run T12 of the top and run Q15 of the
-partition. The partition is signed off (SIGNOFF PASS). The top passed 29
-of the 30 checks of its first full sign-off run and failed one item of the
-record check, a stale row of the pending list, which is removed (section
-9). Flat timing across both levels passes in both modes at SS and FF.
-Section 9 lists the limits that the chip team must know. The main figures
-are given below.
+partition. Both levels are signed off (SIGNOFF PASS), and flat timing
+across both levels passes in both modes at SS and FF. Section 9 lists the
+limits that the chip team must know. The main figures are given below.
 
 ============================= ================================================== ========
 Item                          Value                                              Run
@@ -531,11 +528,9 @@ SPEF, and treat the models as estimates for paths into a partition.
 9. Limits and open items
 ========================
 
-The partition is signed off on run Q15. The top's first full sign-off run
-on run T12 passed every check but one item of the record check, which
-asked for the removal of a pending row left from run T11; the run again,
-without that row, gives the top's verdict. The project's own checks pass
-on both runs. The limits below stand.
+Both levels are signed off, the partition on run Q15 and the top on run
+T12, and the project's own checks pass on both runs. The limits below
+stand.
 
 .. list-table::
    :header-rows: 1

@@ -304,5 +304,5 @@ partitions fill most of the core.
      - Q15 views with derates and pin slew limits; trunk clone fed through
        repeaters, tie cells moved with their muxes, SDC read again after the
        routed ECO's clock padding, second threshold-voltage ECO; flat timing
-       passes with no pin over its slew limit; sign-off passes every check
-       but one record item (a stale pending row), see the record of run T12
+       passes with no pin over its slew limit; SIGNOFF PASS, see the record
+       of run T12

@@ -186,8 +186,15 @@ the routed database gave SIGNOFF FAIL with 29 checks passed. Its one
 failing item was in the record check: ``signoff/pending`` still held run
 T11's row ``calpe_adm:record``, which the run read at its start, and
 "nothing fails under the pending row calpe_adm:record: remove the row".
-The row is removed, and the run is made again on the same database. The
-figures it recorded are in ``runs/signoff.csv``. The run before it, on the
+The row is removed, and the same run again on the same database, with
+``--record``, gives SIGNOFF PASS with 29 checks passed (frozen, antenna,
+rebuilt and faults do not apply, and record does not judge a run that
+records); it wrote the same figures to ``runs/signoff.csv``::
+
+    PASS  drc          3 of 3 items passed, 3628 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS calpe_adm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record The run before it, on the
 database of the first routed ECO, had failed slack (section 7) and
 crossings: the chain's hop from ``u_ahb.req_addr[2]`` into
 ``u_quad0.scan_in[1]`` fell to the payload's entry, which stood before the
@@ -195,7 +202,7 @@ scan path's entry in ``signoff/calpe_adm.toml``; the scan path's entry now
 stands first.
 
 =============================== ==============================================
-Check                           T12, first full run
+Check                           T12, full runs
 =============================== ==============================================
 slack                           pass; func setup +6.1 ps (SS), hold +25.0 ps
                                 (SS), +17.1 ps (TT), +6.5 ps (FF); shift
@@ -210,7 +217,8 @@ ir, functional                  1.45% VDD, 1.60% VSS (limit 1.8%)
 ir, shift variant               0.19% VDD, 0.37% VSS, 73.7 mW
 power                           561.0 mW (TT, workload)
 levels                          pass (partition SIGNOFF PASS)
-record                          fail on the stale pending row alone
+record                          first run: fail on the stale pending row
+                                alone; second run: SIGNOFF PASS
 =============================== ==============================================
 
 The project's own checks on runs Q15 and T12:
