@@ -2099,6 +2099,28 @@ module calpe_tb;
     core_cycles(600);
     final_checks({14, 15}, 1);
     if (shared_base != 0) fail($sformatf("model SHARED_USED %0d after drain", shared_base));
+
+    // Minima of a few hundred cells
+    // Copies of 40 cells or more fill each queue past its minimum, so the
+    // shared usage of every queue starts from a copy that crosses it.
+    for (int p = 0; p < 16; p++) profile_write(p, 13, make_profile(random_range(256, 511), 900, 9, 0));
+    traffic_classes  = {13};
+    traffic_size_min = 40;
+    traffic_size_max = 127;
+    release_enable   = 0;
+    traffic_mode     = TRAFFIC_RANDOM;
+    core_cycles(150);
+    pause_traffic();
+    while (!model_quiet()) @(negedge core_clk);
+    core_cycles(FOLD_LAG + 4);
+    reg_check(A_SHARED);
+    for (int i = 0; i < 4; i++) begin
+      profile_write(random_range(0, 15), 13, make_profile(random_range(256, 511), 900, 9, 0));
+      core_cycles(FOLD_LAG + 4);
+      reg_check(A_SHARED);
+    end
+    final_checks({13}, 4);
+    if (shared_base != 0) fail($sformatf("model SHARED_USED %0d after drain", shared_base));
   endtask
 
   // Core reset in mid-traffic
