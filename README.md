@@ -11,12 +11,14 @@ the descriptor path, charge and pool logic, AHB slave and test clocking,
 and eight hardened partitions `adm_quad` each serve four ports with eight
 SRAM macros.
 
-![Routed top level of run T12: eight partitions under the north strip, M2 to M6](doc/images/calpe_adm_routed.png)
+![Routed top level of run T12: eight partitions with their macro columns, the north strip and the channels](doc/images/calpe_adm_layout.png)
 
-The picture is the routed top level of run T12, drawn by
-`scripts/render_gds.py` from `build/calpe_adm/6_final.gds` with M2 to M6
-and their vias shown. The east-west buses of the top run in the north
-strip, above the partitions' own routing.
+The picture is the floorplan of the routed top level of run T12, drawn
+from the routed databases of both levels by `scripts/floorplan_shapes.py`
+and `scripts/render_floorplan.py`. It shows the eight partitions with
+their counter and profile macros, the density of the top's own cells,
+most of them in the north strip, and the 10.368 um channels. Wires are
+not drawn.
 
 ## Status
 
@@ -68,6 +70,7 @@ commit c1b8fbf).
 | Power, functional peak | reported | 561.0 mW, of it 553.4 mW for the partitions at the 69.18 mW of their own run | sign-off of run T12 | reported |
 | Power, shift | reported | 73.7 mW, of it 72.0 mW for the partitions | sign-off of run T12, variant shift, partitions at the 9.0 mW of their own shift run | reported |
 | SLVT share | 28% of cells | 10.2% partition, 3.3% top, 9.9% whole design | `slvt_share.py` on runs Q15 and T12 | met |
+| Channels between partitions | 12 um | 10.368 um, every one of the seven | `check_routed.py` on run T12 | met |
 | Outline | 6:1, at most 10,030 um2 (partition) and 118,400 um2 (top) | 88.56 x 113.13 um (10,019 um2); 842.8 x 140.4 um (118,329 um2), 6.00:1 | runs Q15, T12 | met |
 | Instances | 26,600 per partition, 8,300 top (corrected plan) | 26,749 and 8,409 placed | runs Q12, T4 | met |
 
@@ -144,7 +147,8 @@ machine (15 cores), with the top's sign-off run beside it.
 | `python3 scripts/four_state_check.py` | Four-state check of control outputs after reset (Icarus) |
 | `make slvt-share` | SLVT share of both levels and the whole design |
 | `signoff run signoff/calpe_adm.toml -D variant=shift --only power,ir` | Shift-mode power and static drop of the routed top |
-| `$PYTHON_EXE scripts/render_gds.py build/calpe_adm/6_final.gds doc/images/calpe_adm_routed.png 1800 330` | Layout picture of the routed top |
+| `openroad -no_splash -exit -python scripts/floorplan_shapes.py --partition build/adm_quad/6_final.odb --top build/calpe_adm/6_final.odb --out build/calpe_adm/floorplan.json`, then `$PYTHON_EXE scripts/render_floorplan.py build/calpe_adm/floorplan.json doc/images/calpe_adm_layout.png` | Floorplan picture of the routed top |
+| `$PYTHON_EXE scripts/render_gds.py build/calpe_adm/6_final.gds doc/images/calpe_adm_routed.png 1800 330` | Picture of the routed top's wires, M2 to M6 |
 
 The project needs these tools on the machine: the `signoff` command (the
 project's sign-off), OpenROAD, Yosys with `read_slang`, Verilator, Icarus
