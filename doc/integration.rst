@@ -19,7 +19,8 @@ partition ``adm_quad`` (``u_quad0`` to ``u_quad7``) stand in one row below
 it, each serving four ports with eight SRAM macros.
 
 The views described here come from run T12 of the top and run Q15 of the
-partition. Both levels are signed off (SIGNOFF PASS), and flat timing
+partition, which the release run of release 1.0 rebuilt file for file.
+Both levels are signed off (SIGNOFF PASS), and flat timing
 across both levels passes in both modes at SS and FF. Section 9 lists the
 limits that the chip team must know. The main figures are given below.
 
@@ -256,10 +257,11 @@ A full load therefore takes 2,763 shift cycles, or 17.7 us.
 
 ``shift_clk_out`` carries the group 0 shift clock to the tester while
 ``test_mode`` is 1, from at most two shift periods after ``test_mode``
-rises. It is held low while ``test_mode`` is 0. In run T8 its rising edge
-leaves the pin 811.6 to 922.8 ps (SS) and 524.7 to 595.0 ps (FF) after the
-``core_clk`` edge at the pin, within OCV. The group 0 registers see the same
-edge at 886.7 ps (SS) and 509.3 ps (FF) on average (section 3.2).
+rises. It is held low while ``test_mode`` is 0. In the release run its
+rising edge leaves the pin 804.0 to 909.7 ps (SS) and 512.0 to 578.0 ps
+(FF) after the ``core_clk`` edge at the pin, early and late with OCV. The
+group 0 port registers see the same edge at 838.9 ps (SS) and 497.1 ps
+(FF) on average (section 3.2).
 
 5.4 Tester timing
 -----------------
@@ -555,6 +557,8 @@ stand.
        analysis of ``test_mode``, and on the scan simulation's check that
        the partitions' ``scan_en`` stays low. They have no formal proof.
    * - Release
-     - Release 1.0 is not made yet: ``make signoff`` from a clean checkout
-       of the release commit, with an empty build folder, and
-       ``signoff run --release`` at both levels are still to run.
+     - Release 1.0 is commit e7d7141. Its release run rebuilt both levels
+       equal to runs Q15 and T12 from a clean clone, and
+       ``signoff run --release`` gives SIGNOFF PASS at both levels. The
+       hand-off views were built from the databases of runs Q15 and T12,
+       not by the release run.

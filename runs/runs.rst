@@ -306,3 +306,25 @@ partitions fill most of the core.
        routed ECO's clock padding, second threshold-voltage ECO; flat timing
        passes with no pin over its slew limit; SIGNOFF PASS, see the record
        of run T12
+   * - Q15, 1.0
+     - d3de1fc
+     - GDS, sign-off
+     - +2.3
+     - 0
+     - +5.6
+     - 30,172
+     - 53.8
+     - Release run from a clean clone with an empty build folder; equal to
+       run Q15 file for file; SIGNOFF PASS, and with ``--release`` at commit
+       e7d7141, see the record of release 1.0
+   * - T12, 1.0
+     - d3de1fc
+     - GDS, sign-off
+     - +6.1
+     - 0
+     - +10.1
+     - 12,151
+     - n/a
+     - Release run, after Q15, 1.0; equal to run T12 file for file; SIGNOFF
+       PASS, and with ``--release`` at commit e7d7141, see the record of
+       release 1.0
