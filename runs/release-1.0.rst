@@ -13,7 +13,7 @@ Release 1.0 is commit e7d7141. It equals commit d3de1fc, on which run T12
 was signed off, in every file that the flow reads, and adds a bench
 check for a surviving mutant (section 4). The release run rebuilt both
 levels from a clean clone of commit d3de1fc with an empty build folder, ran
-`make signoff`, and gave the databases of runs Q15 and T12 again, file for
+``make signoff``, and gave the databases of runs Q15 and T12 again, file for
 file. Every step of its summary passes (the shift variants, which run
 power and static drop alone, with both checks passing), and
 ``signoff run --release`` gives SIGNOFF PASS at both levels on its
@@ -115,14 +115,15 @@ Mutant           Change                                                Result
 ================ ===================================================== ==================================
 Top 19           ``config_rdata`` of a lane answers a profile write    Survives. Changes ``ahb_hrdata``
                  with the old profile in place of zero                 only in cycles after a write, which
-                                                                       the specification leaves undefined
-                                                                       (section 8, as AHB-Lite)
+                                                                       the interface specification leaves
+                                                                       undefined (section 8.1, as AHB-Lite)
 Top 91           ``desc_ready_q`` loads ``~admit_hold`` during reset   Survives. No top port changes in any
                  in place of 0                                         run: ``admit_hold`` is 1 in reset,
                                                                        and ``desc_ready`` is gated while
                                                                        the reset is held
-Top 94,          A release FIFO entry loads whenever the write         Survives. No top or partition pin
-partition 92     pointer stands on it, with or without a push          changes: ``rel_ready`` caps a FIFO
+Top 94,          A release FIFO entry loads whenever the write         Survives. No top port (94) and no
+partition 92     pointer stands on it, with or without a push          partition pin (92) changes:
+                                                                       ``rel_ready`` caps a FIFO
                                                                        at three of its four entries, so the
                                                                        entry under the write pointer is free
 Top 107          A lane takes configuration slots during the sweep     Survives. No top port changes: the
