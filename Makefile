@@ -184,19 +184,23 @@ slvt-share:
 # ===========================================================================
 
 # The model's tests, the four-state reset check and its planted fault,
-# sign-off's function checks with coverage and mutants at both levels, the
-# partition's flow to placement with its checks, and sign-off's early checks
-# on the placed partition and the synthesized top.
+# sign-off's function checks with coverage and mutants at both levels on the
+# patched sources of release 1.1, the partition's flow to placement with its
+# checks, and sign-off's early checks on the placed partition and the
+# synthesized top.
 CHECK_DIR    := build/check
 SIGNOFF_JOBS ?= 12
 
 .PHONY: check
 check:
 	$(PYTHON) -m pytest -q model scripts/test_view_margins.py
-	$(PYTHON) scripts/four_state_check.py
-	$(PYTHON) scripts/four_state_check.py --plant
-	signoff run signoff/calpe_adm.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/calpe_adm
-	signoff run signoff/adm_quad.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/adm_quad
+	$(MAKE) eco-sources
+	$(PYTHON) scripts/four_state_check.py --source $(ECO_SOURCE_DIR) --work build/four_state_eco
+	$(PYTHON) scripts/four_state_check.py --source $(ECO_SOURCE_DIR) --work build/four_state_eco --plant
+	signoff run signoff/calpe_adm_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	    --out $(CHECK_DIR)/calpe_adm_eco
+	signoff run signoff/adm_quad_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	    --out $(CHECK_DIR)/adm_quad_eco
 	$(MAKE) DESIGN=adm_quad ci
 	signoff run signoff/adm_quad.toml --early build/adm_quad/3_place.odb -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/adm_quad_early
 	$(MAKE) DESIGN=calpe_adm QUAD_STAGE=place quad-views synth
@@ -352,6 +356,7 @@ include flow/own_checks.mk
 include flow/scan_sim.mk
 include flow/signoff.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 # A Tcl script of one's own in the flow's environment, for inspection
 .PHONY: run-tcl

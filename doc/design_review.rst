@@ -10,8 +10,10 @@ Calpe-ADM Design Review
 ===========
 
 The table gives each finding of the Calpe-ADM design review of the
-architecture plan (rows A1 to A12, in its order) and of the second review of
-the later changes (rows B1 to B5), with its fix and the run that covers it.
+architecture plan (rows A1 to A12, in its order), of the second review of
+the later changes (rows B1 to B5), and of the release-ready change of
+release 1.1 and its review (rows C1 to C9), with its fix and the run that
+covers it.
 
 .. list-table::
    :header-rows: 1
@@ -33,9 +35,12 @@ the later changes (rows B1 to B5), with its fix and the run that covers it.
      - A registered ``relQ_ready`` accepts releases into a full FIFO, and the
        lost charge stays in the depth
      - Serious
-     - Ready only while every FIFO of the quad has three free entries, and the
-       blocking of the quad is stated (Interface 5.2)
-     - ``test=release``, model ``test_release_ready_and_fifo_bound``
+     - Ready only while every FIFO of the quad has two free entries, counting
+       the release being written, and the blocking of the quad is stated
+       (Interface 5.2). Release 1.0 kept three, which counted one release
+       too many in flight (row C1)
+     - ``test=release``, model ``test_random_releases_never_overflow`` and
+       ``test_release_bound_one_entry_short_overflows``
    * - A3
      - A release after a core reset alone wraps the swept depth and empties the
        free pool
@@ -156,6 +161,87 @@ the later changes (rows B1 to B5), with its fix and the run that covers it.
        unreset and held stable (Microarchitecture 4.2, 4.3)
      - ``test=fabric_reset`` (reset during a profile commit), and sign-off's
        crossing check on the routed top (run T8)
+   * - C1
+     - Release 1.0 keeps three entries free where two suffice. A port without
+       free slots absorbs three releases, not four, and releases for one port
+       offered at every edge with free slots are accepted at three edges in
+       every five
+     - Serious
+     - Ready bound ``REL_DEPTH - 2`` by ECO in release 1.1, and the FIFO's
+       assertion tightened to no write into a full FIFO (Interface 5.2)
+     - ``test=release`` (a starved port takes exactly ``REL_DEPTH``),
+       ``test=release_rate``, model
+       ``test_blocked_port_absorbs_release_burst`` and
+       ``test_release_rate_with_free_slots``
+   * - C2
+     - The ECO copies the new cone up to register outputs and ports, so its
+       leaves add about 100 um of wire to ``rst_q``, ``sweeping`` or the
+       ``rst`` pin. At 18 fF more, paths from ``rst_q`` fall from +25.6 to
+       -93.9 ps (SS) all over the lanes, and the pin's capacitance in the
+       partition's view rises from 0.6 to about 25 fF
+     - Serious
+     - Only gates whose value no release 1.0 net carries are copied (ten),
+       and each leaf joins the buffered copy of its value that the old cone
+       read, so ``rst`` is taken from the old cone's buffer ``place8192``
+     - ECO stage report of the cones, partition ECO sign-off timing, flat
+       timing, and the top's sign-off on the new views
+   * - C3
+     - The top re-signed on the release 1.0 design file simulates the 1.0
+       partition RTL and bench, tests nothing of the change, and its levels
+       check finds no partition run on the same RTL
+     - Moderate
+     - The top's ECO configuration reads its own design file with the
+       patched RTL and bench, the ECO views and GDS, and the partition ECO
+       run's report
+     - Top ECO sign-off (bench, levels)
+   * - C4
+     - The plan signs off the ECO with the tool alone and leaves out flat
+       timing, the scan shift simulations, the four-state run and the SLVT
+       share, while the changed path starts at the partition's ``rst`` pin
+     - Moderate
+     - ``make signoff`` runs every own check on the ECO'd partition with the
+       released top, each with its planted fault
+     - Release 1.1 summary
+   * - C5
+     - A starved port that is offered a release at every second edge stops at
+       three entries, so "a port at full load absorbs exactly ``REL_DEPTH``"
+       holds only for back-to-back releases
+     - Moderate
+     - Interface 5.2 states ``REL_DEPTH`` for back-to-back releases and
+       ``REL_DEPTH - 1`` with gaps. Counting the transfer of the current
+       edge would reach ``REL_DEPTH`` with gaps, but brings the link's pins
+       into the cone and is left out of this ECO
+     - ``test=release`` (back-to-back and gapped bursts)
+   * - C6
+     - Release 1.0 loses rate with free slots only when successive releases
+       are for one port. With the ports in turn it accepts one per edge
+     - Minor
+     - Interface 5.2 gives three in five for one port and full rate for the
+       ports in turn
+     - ``test=release_rate``
+   * - C7
+     - With every release for one port, each slot of that port taken by a
+       copy costs the link two releases, so one taken slot in eight gives
+       12,002 of 16,000
+     - Minor
+     - Stated in Interface 5.2. A bound on the next count would reach the
+       slot limit, but brings the slot choice into the cone and is left out
+     - ``test=release_rate``
+   * - C8
+     - After a shift the FIFO counts and ``relQ_ready`` hold scan data, and
+       the interface did not require a core reset before functional traffic
+     - Minor
+     - Interface 7 requires a core reset applied with ``scan_en`` low
+       before functional operation, which empties the FIFOs
+     - ``test=shift`` (a starved port takes exactly ``REL_DEPTH`` after the
+       return from shift)
+   * - C9
+     - A draft partition ECO configuration named release 1.0's synthesis
+       and database, so equivalence would have compared the old netlist
+     - Minor
+     - The ECO configuration names the patched synthesis and the ECO's
+       database, with a ``[frozen]`` table against release 1.0 and goals
+     - Partition ECO sign-off (equiv, frozen, goals)
 
 "Interface", "Microarchitecture" and "Design Plan" give sections of the
 Calpe-ADM Interface Specification, the Calpe-ADM Microarchitecture and the

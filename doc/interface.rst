@@ -308,18 +308,43 @@ port's release FIFO. A slot that serves none of them is idle.
 5.2 Release acceptance
 ----------------------
 
-``relQ_ready`` is a registered output. It is high only while each of the
-four release FIFOs of the quad has at least three free entries, counted
-after the previous edge with a release accepted at that edge as an entry.
-It is low from the moment ``core_rst_n`` is asserted until the sweep has
-ended. A release is accepted at every edge at which ``relQ_valid`` and
-``relQ_ready`` are both high, and no accepted release is ever lost.
+Each port has a release FIFO of ``REL_DEPTH`` entries (4 in this design). A
+release holds an entry of its port's FIFO from the edge that accepts it until
+the edge of its slot (section 5.3).
 
-Each port has a release FIFO of ``REL_DEPTH`` entries (4 in this design),
-so a quad takes a release only while each of its FIFOs holds at most one.
-A FIFO of one port that fills lowers ``relQ_ready`` for all four ports of
-its quad, so a port that gets no free slots blocks the releases of its
-neighbours.
+``relQ_ready`` is a registered output. Outside the core reset and the sweep,
+its value sampled at edge e is high exactly when each of the four FIFOs of
+the quad had at least two free entries after edge e - 2, with a release
+accepted at edge e - 2 counted as an entry. It is low from the moment
+``core_rst_n`` is asserted until the sweep has ended. A release is accepted
+at every edge at which ``relQ_valid`` and ``relQ_ready`` are both high.
+
+The two free entries cover the releases that can be accepted at edges
+e - 1 and e before the ready sees them. A FIFO therefore never holds more
+than ``REL_DEPTH`` releases, no release is written into a full FIFO, and no
+accepted release is ever lost. The rule has these consequences at the
+ports.
+
+* With empty FIFOs and every slot of one port taken, a release for that
+  port offered at every edge is accepted exactly ``REL_DEPTH`` times, and
+  ``relQ_ready`` falls at the edge that accepts the last of them. Offered
+  with an idle edge between releases, it is accepted ``REL_DEPTH - 1``
+  times, because the last entry is written only by two releases accepted at
+  consecutive edges.
+* While the slots of its ports are free, the quad accepts a release at every
+  edge, whether the releases are for one port or for several. Each slot of
+  a port that a copy or a configuration access takes costs the link up to
+  two releases for that port.
+* A FIFO of one port that fills lowers ``relQ_ready`` for all four ports of
+  its quad, so a port that gets no free slots blocks the releases of its
+  neighbours.
+
+Release 1.0 of the design required three free entries instead of two, so a
+FIFO held at most three releases and a port without free slots absorbed
+three releases, not four. With free slots, releases for one port offered at
+every edge were accepted at three edges in every five, while releases for
+the ports in turn were accepted at every edge. The two releases differ only
+in this rule.
 
 5.3 Release timing
 ------------------
@@ -451,6 +476,12 @@ unscanned flop on the group 3 shift clock before it is distributed, so a
 change of ``scan_en`` at the port takes effect from the next group 0 edge
 after the group 3 edge that samples it. The retiming flop is not on a
 chain, and ``test_mode`` at 0 holds its output low.
+
+Shifting changes the state of every scan flop. The clock gates of the
+release FIFO entries are enabled by ``scan_en``, so shifting also overwrites
+every entry. Functional operation after a shift must therefore start with a
+core reset applied while ``scan_en`` is low, and that reset empties the
+release FIFOs (section 6.1).
 
 8. AHB-Lite slave
 =================

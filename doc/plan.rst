@@ -130,9 +130,11 @@ logic places at 8,285 cells (run T3), below its estimate of 12,000, and its
 planned size is corrected to 8,300. The whole design is then about 221,000
 cells as placed, against 204,000 in the plan.
 
-With four entries and three kept free, a quad accepts releases only while
-each FIFO holds at most one, so a port that gets no free slots closes the
-release link of its quad sooner than with eight. Admission is not affected.
+With four entries and two kept free for the releases in flight, a port
+that gets no free slots absorbs four releases before it closes the release
+link of its quad, four fewer than with eight. Admission is not affected.
+Release 1.0 kept three entries free, so such a port closed the link after
+three (Interface Specification, section 5.2).
 
 3.4 Die outline and north strip
 -------------------------------
@@ -574,7 +576,18 @@ Run                        Stimulus and checks                      Sections
                            charges
 ``test=release``           A release burst into a quad whose ports  5.2, 5.3
                            get no free slots. Every release is
-                           applied
+                           applied. Then each lane of each quad,
+                           from each FIFO entry, is starved and
+                           offered a release at every edge: it
+                           takes exactly ``REL_DEPTH`` before
+                           ``relQ_ready`` falls, and exactly
+                           ``REL_DEPTH - 1`` with an idle edge
+                           between offers
+``test=release_rate``      Every slot free: a quad takes a release  5.2
+                           at every edge for one port and for the
+                           ports in turn (100 in 100 cycles), and
+                           600 of 800 when one slot in eight of
+                           the port is taken by a copy
 ``test=starve``            Saturated multicast with configuration   5.6
                            accesses. Each completes, and each
                            bubble costs one cycle
@@ -587,7 +600,9 @@ Run                        Stimulus and checks                      Sections
                            read caught in the crossing; then a
                            core reset released in test mode, with
                            each ``relQ_ready`` rising on its own
-                           group's edge
+                           group's edge. A core reset in mid-burst
+                           of releases, after which each starved
+                           port takes exactly ``REL_DEPTH`` again
 ``test=fabric_reset``      Fabric reset alone in mid-traffic, a     6.2
                            write in the first fabric cycle after
                            it, a reset during a profile commit
@@ -602,8 +617,10 @@ Run                        Stimulus and checks                      Sections
                            outputs held low; then the reset
                            released on the group clocks, each
                            ``relQ_ready`` rising 32 to 48 shift
-                           periods later on its group's edge, and
-                           a short checked workload
+                           periods later on its group's edge, a
+                           short checked workload, and each
+                           starved port taking exactly
+                           ``REL_DEPTH`` releases
 ========================== ======================================== ============
 
 The shift run gives the activity for the shift-mode power variant. It

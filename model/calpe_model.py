@@ -14,7 +14,7 @@ PORTS = 32
 QUEUES = 32
 QUADS = 8
 LANES = 4
-REL_DEPTH = 8
+REL_DEPTH = 4
 
 UNITS_PER_CELL = 64
 STAT_MAX = 4095
@@ -31,7 +31,11 @@ INFLIGHT_SLOTS = 9
 POOL_LAG = 17
 RELEASE_OFFSET = 2
 CONFIG_OFFSET = 1
-READY_MARGIN = 3
+
+# release ready
+READY_LAG = 2
+READY_MARGIN = 2
+READY_MARGIN_1_0 = 3
 
 # configuration operations
 COUNTER_READ = 0
@@ -186,11 +190,13 @@ class CalpeModel:
     """With timed=False every call is applied at once to exact state.  With
     timed=True the model is advanced by step(), one core edge per call."""
 
-    def __init__(self, timed=False, profile_seed=None, rel_depth=REL_DEPTH, record_slots=False):
+    def __init__(self, timed=False, profile_seed=None, rel_depth=REL_DEPTH, ready_margin=READY_MARGIN,
+                 record_slots=False):
         self.timed = timed
         self.window = INFLIGHT_SLOTS if timed else 0
         self.pool_lag = POOL_LAG if timed else 1
         self.rel_depth = rel_depth
+        self.ready_margin = ready_margin
         self.record_slots = record_slots
 
         # profiles are not reset
@@ -232,6 +238,7 @@ class CalpeModel:
         self._decisions = {}
         self._responses = {}
         self._fifos = [deque() for _ in range(PORTS)]
+        self._room = deque(([True] * QUADS for _ in range(READY_LAG)), maxlen=READY_LAG)
         self._configs = deque()
         self.slot_log = []
 
@@ -267,8 +274,16 @@ class CalpeModel:
         return sum(shared_usage(self.depth[port][queue], profile_fields(self.profiles[port][queue])[0])
                    for port in range(PORTS) for queue in range(QUEUES))
 
+    def release_held(self, port):
+        return len(self._fifos[port])
+
     def release_ready(self, quad):
-        return all(self.rel_depth - len(self._fifos[4 * quad + lane]) >= READY_MARGIN
+        """relQ_ready at the edge of the next step(), which sees the FIFOs
+        READY_LAG edges earlier."""
+        return not self.core_down and self._room[0][quad]
+
+    def _quad_room(self, quad):
+        return all(self.rel_depth - len(self._fifos[4 * quad + lane]) >= self.ready_margin
                    for lane in range(LANES))
 
     def free_pool(self):
@@ -291,10 +306,12 @@ class CalpeModel:
 
     def _push_release(self, word, quad, accepted):
         port = 4 * quad + field(word, 0, 2)
-        fifo = self._fifos[port]
-        if len(fifo) >= self.rel_depth:
-            raise OverflowError(f"release FIFO of port {port} overflows at edge {accepted}")
-        fifo.append((accepted, field(word, 2, 5), field(word, 7, 13)))
+        self._fifos[port].append((accepted, field(word, 2, 5), field(word, 7, 13)))
+
+    def _check_fifos(self, edge):
+        for port in range(PORTS):
+            if len(self._fifos[port]) > self.rel_depth:
+                raise OverflowError(f"release FIFO of port {port} overflows at edge {edge}")
 
     # -----------------------------------------------------------------------
     # Slot
@@ -425,13 +442,17 @@ class CalpeModel:
 
     def step(self, descriptor=None, releases=None, config=None):
         """Advance by one core edge.  descriptor is a word accepted at this
-        edge, releases maps a quad to a release word accepted at this edge,
-        and config is a ConfigRequest that enters its lane at this edge."""
+        edge, releases maps a quad to a release word accepted at this edge
+        while release_ready(quad) is high, and config is a ConfigRequest that
+        enters its lane at this edge."""
         if not self.timed:
             raise RuntimeError("step() needs a timed model")
         edge = self.edge
         if self.core_down and (descriptor is not None or releases):
             raise RuntimeError("no transfer is accepted while the core is in reset")
+        for quad in releases or {}:
+            if not self.release_ready(quad):
+                raise RuntimeError(f"release accepted by quad {quad} at edge {edge} while its ready is low")
 
         if descriptor is not None:
             self._admissions[edge + SLOT_OFFSET] = self._accept(descriptor)
@@ -445,6 +466,10 @@ class CalpeModel:
             decision = self._run_slot(edge)
             if decision is not None:
                 self._decisions[edge + DECISION_LATENCY - SLOT_OFFSET] = decision
+
+        # occupancy after this edge, counting releases accepted at it
+        self._check_fifos(edge)
+        self._room.append([self._quad_room(quad) for quad in range(QUADS)])
 
         self.edge += 1
         responses = self._responses.pop(edge, [])

@@ -320,20 +320,6 @@ def test_release_takes_first_idle_slot():
     assert model.depth[0][0] == 128
 
 
-def test_release_ready_and_fifo_bound():
-    model = configured(timed=True)
-    set_profile(model, 0, 0, minimum=BIG, limit=0, alpha=0)
-    for edge in range(40):
-        model.step(descriptor_word(1, 1, 0, 31))
-    assert model.release_ready(0)
-
-    for count in range(1, 9):
-        model.step(descriptor_word(1, 1, 0, 31), {0: cm.release_word(0, 0, 1)})
-        assert model.release_ready(0) == (count <= 5)
-    with pytest.raises(OverflowError):
-        model.step(descriptor_word(1, 1, 0, 31), {0: cm.release_word(0, 0, 1)})
-
-
 def test_configuration_waits_for_free_slot():
     model = configured(timed=True, record_slots=True)
     set_profile(model, 7, 0, minimum=BIG, limit=0, alpha=0)
@@ -512,6 +498,113 @@ def test_release_after_core_reset_is_clamped():
     assert model.counter(0, 0) == 0
     assert model.shared_used == 0
     assert model.underflow == 1
+
+
+# ---------------------------------------------------------------------------
+# Release link
+# ---------------------------------------------------------------------------
+
+def release_slots(model):
+    return sum(1 for _, _, kind, _ in model.slot_log if kind == "release")
+
+
+def drain(model):
+    while not model.drained():
+        model.step()
+
+
+@pytest.mark.parametrize("margin, absorbed", [(cm.READY_MARGIN, cm.REL_DEPTH), (cm.READY_MARGIN_1_0, 3)])
+def test_blocked_port_absorbs_release_burst(margin, absorbed):
+    model = configured(timed=True, ready_margin=margin, record_slots=True)
+    set_profile(model, 0, 0, minimum=BIG, limit=0, alpha=0)
+    copy = descriptor_word(1, 1, 0, 31)
+    for _ in range(cm.SLOT_OFFSET):
+        model.step(copy)
+
+    # every slot of port 0 carries a copy
+    accepted = []
+    for _ in range(20):
+        releases = None
+        if model.release_ready(0):
+            accepted.append(model.edge)
+            releases = {0: cm.release_word(0, 0, 1)}
+        model.step(copy, releases)
+
+    assert accepted == list(range(accepted[0], accepted[0] + absorbed))
+    assert model.release_held(0) == absorbed
+    assert not model.release_ready(0)
+    with pytest.raises(RuntimeError):
+        model.step(copy, {0: cm.release_word(0, 0, 1)})
+
+    drain(model)
+    assert release_slots(model) == absorbed
+    assert model.depth[0][0] == 64 * (cm.SLOT_OFFSET + 20) - absorbed
+    assert model.release_ready(0)
+
+
+@pytest.mark.parametrize("margin, pattern", [(cm.READY_MARGIN, [1, 1, 1, 1, 1]),
+                                             (cm.READY_MARGIN_1_0, [1, 1, 1, 0, 0])])
+def test_release_rate_with_free_slots(margin, pattern):
+    model = configured(timed=True, ready_margin=margin, record_slots=True)
+    set_profile(model, 0, 0, minimum=BIG, limit=0, alpha=0)
+    run(model, {model.edge: descriptor_word(1, 127, 0, 31)})
+    model.slot_log.clear()
+
+    accepted = []
+    for _ in range(100):
+        ready = model.release_ready(0)
+        accepted.append(int(ready))
+        model.step(releases={0: cm.release_word(0, 0, 1)} if ready else None)
+
+    assert accepted == pattern * 20
+    drain(model)
+    assert release_slots(model) == sum(accepted)
+    assert model.depth[0][0] == 64 * 127 - sum(accepted)
+    assert model.underflow == 0
+
+
+def random_release_traffic(model, seed, edges=3000):
+    """Offer a release whenever relQ0_ready is high, to ports of quad 0 whose
+    slots are taken by copies at a load that changes every 200 edges."""
+    source = random.Random(seed)
+    for port in range(4):
+        set_profile(model, port, 0, minimum=BIG, limit=0, alpha=0)
+    model.slot_log.clear()
+
+    accepted = 0
+    most = 0
+    for edge in range(edges):
+        if edge % 200 == 0:
+            load = source.choice((0.2, 0.6, 0.9, 1.0))
+            favourite = source.randrange(4)
+        bitmap = sum(1 << port for port in range(4) if source.random() < load)
+        releases = None
+        if model.release_ready(0) and source.random() < 0.9:
+            port = favourite if source.random() < 0.5 else source.randrange(4)
+            releases = {0: cm.release_word(port, 0, 1)}
+            accepted += 1
+        model.step(descriptor_word(bitmap, 1, 0, 31), releases)
+        most = max(most, *(model.release_held(port) for port in range(4)))
+
+    drain(model)
+    return accepted, most, release_slots(model)
+
+
+@pytest.mark.parametrize("seed", [4, 5, 6])
+def test_random_releases_never_overflow(seed):
+    model = configured(timed=True, record_slots=True)
+
+    accepted, most, applied = random_release_traffic(model, seed)
+
+    assert most == cm.REL_DEPTH
+    assert applied == accepted > 1000
+
+
+def test_release_bound_one_entry_short_overflows():
+    model = configured(timed=True, ready_margin=cm.READY_MARGIN - 1, record_slots=True)
+
+    with pytest.raises(OverflowError):
+        random_release_traffic(model, 4)
 
 
 # ---------------------------------------------------------------------------

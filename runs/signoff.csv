@@ -15,6 +15,28 @@ adm_quad,setup_slack_ns,-0.007816
 adm_quad,synth_cells,24193
 adm_quad,timed_endpoints,27760
 adm_quad,wire_length_um,151914
+adm_quad_eco,bench_core_reset_fill_entries,4
+adm_quad_eco,bench_decision_latency_cycles,8
+adm_quad_eco,bench_descriptors_per_kcycle,1000
+adm_quad_eco,bench_power_window_end_ns,8285
+adm_quad_eco,bench_power_window_start_ns,6285
+adm_quad_eco,bench_release_fill_entries,4
+adm_quad_eco,bench_release_fill_gapped_entries,3
+adm_quad_eco,bench_release_rate_in_turn_per_100_cycles,100
+adm_quad_eco,bench_release_rate_per_100_cycles,100
+adm_quad_eco,bench_release_rate_taken_per_800_cycles,600
+adm_quad_eco,cell_area_um2,4420.23
+adm_quad_eco,core_area_um2,9587.81
+adm_quad_eco,die_area_um2,10018.8
+adm_quad_eco,excepted_endpoints,0
+adm_quad_eco,exceptions,1
+adm_quad_eco,hold_slack_ns,0.005778
+adm_quad_eco,period_ns,0.8
+adm_quad_eco,power_mw,69.1806
+adm_quad_eco,setup_slack_ns,0.002325
+adm_quad_eco,synth_cells,24143
+adm_quad_eco,timed_endpoints,27760
+adm_quad_eco,wire_length_um,151984
 calpe_adm,bench_decision_latency_cycles,8
 calpe_adm,bench_descriptors_per_kcycle,1000
 calpe_adm,bench_power_window_end_ns,8285

@@ -40,7 +40,7 @@ def run(source_root, work):
     program = work / "xcheck.vvp"
     compile_log = work / "compile.log"
     command = ["iverilog", "-g2012", "-o", str(program), "-I", str(source_root / "rtl"),
-               *kit_models(), *memories, *rtl, str(ROOT / BENCH)]
+               *kit_models(), *memories, *rtl, str(source_root / BENCH)]
     with open(compile_log, "w") as log:
         built = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
     if built.returncode:
@@ -59,18 +59,21 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--plant", action="store_true", help="run on a copy with a planted fault, which must fail")
     parser.add_argument("--work", default="build/four_state")
+    parser.add_argument("--source", default=".", help="folder that holds rtl/ and tb/, such as a patched copy")
     arguments = parser.parse_args()
+    source = (ROOT / arguments.source).resolve()
 
     work = ROOT / arguments.work / ("planted" if arguments.plant else "design")
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)
 
     if not arguments.plant:
-        sys.exit(0 if run(ROOT, work) else 1)
+        sys.exit(0 if run(source, work) else 1)
 
     # Planted fault
     copy = work / "source"
-    shutil.copytree(ROOT / "rtl", copy / "rtl")
+    shutil.copytree(source / "rtl", copy / "rtl")
+    shutil.copytree(source / "tb", copy / "tb")
     faulty = copy / FAULT_FILE
     text, count = FAULT_FROM.subn(FAULT_TO, faulty.read_text())
     if count != 1:
