@@ -131,13 +131,29 @@ eco: eco-top
 ECO_CENSUS := $(ODB_PYTHON) scripts/eco_census.py --released $(RELEASED_QUAD)/6_final.odb \
               --eco $(ECO_QUAD_DIR)/6_final.odb --endpoint '$(ECO_CHANGED)'
 
-.PHONY: eco-census eco-census-plant
+.PHONY: eco-census eco-census-plant eco-top-scandef-plant eco-slvt-share-plant
 eco-census:
 	@mkdir -p $(ECO_QUAD_DIR)/reports
 	$(ECO_CENSUS) 2>&1 | tee $(ECO_QUAD_DIR)/reports/eco_census.txt
 
 eco-census-plant:
 	! $(ECO_CENSUS) --plant
+
+# The top's planted faults of release 1.0 on the ECO's databases: one
+# lockup latch taken out of its chain, and an SLVT limit below the share.
+# The scandef check must fail with its own message, since a crash of the
+# planted copy proves nothing.
+eco-top-scandef-plant:
+	@mkdir -p $(ECO_TOP_DIR)
+	if QUAD_SCANDEF=$(ECO_QUAD_DIR)/adm_quad.scandef PARTITION=adm_quad $(ODB_PYTHON) scripts/write_top_scandef.py \
+	    --plant $(ECO_TOP_DIR)/6_final.odb $(ECO_TOP_DIR)/plant.scandef > $(ECO_TOP_DIR)/plant_scandef.log 2>&1; \
+	    then echo "the planted fault was not found"; exit 1; fi
+	tail -3 $(ECO_TOP_DIR)/plant_scandef.log
+	grep -q 'without a lockup latch' $(ECO_TOP_DIR)/plant_scandef.log
+
+eco-slvt-share-plant:
+	! $(ODB_PYTHON) scripts/slvt_share.py --partition $(ECO_QUAD_DIR)/6_final.odb --top $(ECO_TOP_DIR)/6_final.odb \
+	    --limit 5
 
 # ===========================================================================
 # Floorplan picture

@@ -72,8 +72,8 @@ signoff-checks:
 	  $(STEP) scan-sim-plant $(MAKE) $(ECO_SCAN) scan-sim-plant ; \
 	  $(STEP) four-state-plant $(PYTHON) scripts/four_state_check.py --source $(ECO_SOURCE_DIR) \
 	      --work build/four_state_eco --plant ; \
-	  $(STEP) top-scandef-plant $(MAKE) DESIGN=calpe_adm top-scandef-plant ; \
-	  $(STEP) slvt-share-plant $(MAKE) DESIGN=calpe_adm slvt-share-plant ) & \
+	  $(STEP) top-scandef-plant $(MAKE) eco-top-scandef-plant ; \
+	  $(STEP) slvt-share-plant $(MAKE) eco-slvt-share-plant ) & \
 	wait
 	@cat $(SIGNOFF_SUMMARY)
 	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)

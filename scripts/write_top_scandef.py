@@ -29,6 +29,10 @@ if plant:
     latch = next(inst for inst in block.getInsts() if latch_cell.match(inst.getMaster().getName()))
     source_net = latch.findITerm("D").getNet()
     loads = [term for term in latch.findITerm("Q").getNet().getITerms() if term.isInputSignal()]
+    # The latch's clock net is a held tree net, which refuses the change.
+    for term in latch.getITerms():
+        if term.getNet() is not None:
+            term.getNet().setDoNotTouch(False)
     odb.dbInst.destroy(latch)
     for term in loads:
         term.disconnect()

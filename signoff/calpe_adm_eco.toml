@@ -196,9 +196,11 @@ reason = "lockup latches between shift groups"
 # ===========================================================================
 
 # The top keeps release 1.0's netlist and layout. Only the partition's
-# views and GDS are new.
+# views and GDS are new. The ECO's database is a copy of the released one,
+# which sign-off refuses as a start since it is the final layout itself,
+# so the start is the DEF that release 1.0 wrote from that database.
 [frozen]
-start  = "build/calpe_adm/6_final.odb"
+start  = "build/calpe_adm/6_final.def"
 keep   = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
 
