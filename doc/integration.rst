@@ -18,10 +18,12 @@ clocking in a strip along the north edge. Eight copies of the hardened
 partition ``adm_quad`` (``u_quad0`` to ``u_quad7``) stand in one row below
 it, each serving four ports with eight SRAM macros.
 
-The views described here come from run T12 of the top and run Q15 of the
-partition, which the release run of release 1.0 rebuilt file for file.
-Both levels are signed off (SIGNOFF PASS), and flat timing
-across both levels passes in both modes at SS and FF. Section 9 lists the
+The views described here are those of release 1.1: run Q16 of the
+partition, the ECO of the release-ready bound on the partition of run Q15,
+and the top of run T12, unchanged and signed off again on the new
+partition as run T13 (section 8.4). Both levels are signed off (SIGNOFF
+PASS), and flat timing across both levels passes in both modes at SS and
+FF. Section 9 lists the
 limits that the chip team must know. The main figures are given below.
 
 ============================= ================================================== ========
@@ -392,10 +394,13 @@ model's arcs count from that pin.
 
 ``make handoff`` builds every view from the final databases of both levels
 into ``build/handoff`` (``HANDOFF_DIR``). The databases are read from
-``build/adm_quad`` and ``build/calpe_adm`` (``HANDOFF_QUAD``,
-``HANDOFF_TOP``), which ``make DESIGN=adm_quad backend`` and
-``make DESIGN=calpe_adm backend`` make, and the constraints from
-``constraints`` (``HANDOFF_SDC``). Each level has a folder of its own.
+``build/adm_quad_eco`` and ``build/calpe_adm`` (``HANDOFF_QUAD``,
+``HANDOFF_TOP``), which ``make eco`` and ``make DESIGN=calpe_adm backend``
+make, with the top's scan definitions from ``build/calpe_adm_eco``, and the
+constraints from ``constraints`` (``HANDOFF_SDC``). Release 1.0's views
+take ``HANDOFF_QUAD=build/adm_quad``,
+``HANDOFF_TOP_SCANDEF=build/calpe_adm/calpe_adm.scandef`` and
+``HANDOFF_FLAT=build/own_checks/flat``. Each level has a folder of its own.
 The views and the commands that make them are listed below.
 
 .. list-table::
@@ -526,6 +531,30 @@ In shift mode the model has no arcs through ``scan_en``, so the retimed
 enable's paths inside the partitions are seen only flat, where they pass.
 The chip should still time the boundary flat, with both netlists and their
 SPEF, and treat the models as estimates for paths into a partition.
+
+8.4 Changes in release 1.1
+--------------------------
+
+Release 1.1 changes the partition's release-ready bound by an ECO on
+its routed database (Interface Specification, section 5.2). Nothing
+changes at the partition's pins: its abstract and its scan definitions are
+equal, byte for byte, to those of release 1.0, and so are the top's
+netlist, layout and scan definitions. The partition's GDS and netlist
+differ in ten new cells, five removed ones and the wires of 37 nets, all in
+the lane logic near the south edge.
+
+In the partition's timing model every arc but one moves by less than
+0.3 ps, and every pin capacitance by less than 0.001 fF. The exception is
+the setup of ``rst`` against ``clk``, since the reset now reaches the
+``rel_ready`` register through a new gate. The table gives it by corner.
+
+=========== ========================= =========================
+Corner      Release 1.0 (ps)          Release 1.1 (ps)
+=========== ========================= =========================
+SS          60.3 rise, 135.8 fall     145.3 rise, 149.7 fall
+TT          30.6 rise, 89.9 fall      81.6 rise, 87.4 fall
+FF          16.2 rise, 68.0 fall      49.2 rise, 51.9 fall
+=========== ========================= =========================
 
 9. Limits and open items
 ========================

@@ -578,25 +578,30 @@
      logic [31:0] ports;
  
      // Test mode under reset
-@@ -2562,8 +2919,24 @@
+@@ -2562,8 +2919,29 @@
      reg_check(A_POOL);
      reg_check(A_STATUS);
  
 -    // One lane of every partition, each lane position twice
 +    // Release FIFOs empty again
 +    // The shift loaded every FIFO entry and count, and the core reset that
-+    // ends test mode must leave a full FIFO of room at each port.
++    // ends test mode must leave a full FIFO of room at each port. The shift
++    // power run leaves this out (+no_return_fill): with its functional
++    // cycles, sign-off read that run's clock as 0.8 ns and refused it as
++    // the workload of shift mode.
      ports = 32'h8421_8421;
-+    write_port_profiles(ports, 19, 2000, 4000, 7);
-+    write_port_profiles(ports, 28, 0, 0, 0);
-+    reg_write(A_HAIRPIN, 32'hFFFF_FFFF);
-+    reg_write(A_CTRL, 1);
-+    hold_releases(ports, 19, 24);
-+    starve_ports(ports, 28);
-+    measure_fill(ports, 0, lowest, highest);
-+    report_fill("shift_fill_entries", 0, lowest, highest, 1);
-+    pause_traffic();
-+    port_checks(ports, {19, 28});
++    if (!$test$plusargs("no_return_fill")) begin
++      write_port_profiles(ports, 19, 2000, 4000, 7);
++      write_port_profiles(ports, 28, 0, 0, 0);
++      reg_write(A_HAIRPIN, 32'hFFFF_FFFF);
++      reg_write(A_CTRL, 1);
++      hold_releases(ports, 19, 24);
++      starve_ports(ports, 28);
++      measure_fill(ports, 0, lowest, highest);
++      report_fill("shift_fill_entries", 0, lowest, highest, 1);
++      pause_traffic();
++      port_checks(ports, {19, 28});
++    end
 +    admitted_before = copies_admitted;
 +    dropped_before  = copies_dropped;
 +
@@ -604,7 +609,7 @@
      for (int p = 0; p < 32; p++)
        if (ports[p]) profile_write(p, 18, make_profile(3, 24, 6, p));
      reg_write(A_POOL, 600);
-@@ -2583,9 +2956,9 @@
+@@ -2583,9 +2961,9 @@
      for (int p = 0; p < 32; p++)
        if (ports[p]) counter_check(p, 18);
      check_read_totals();
@@ -616,7 +621,7 @@
    endtask
  
    // =========================================================================
-@@ -2616,6 +2989,7 @@
+@@ -2616,6 +2994,7 @@
        "random":       test_random();
        "queue":        test_queue();
        "release":      test_release();

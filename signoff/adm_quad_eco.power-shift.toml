@@ -4,10 +4,12 @@
 
 name = "adm_quad_eco-shift"
 
-# The window opens once every chain carries the random stream.
+# The window opens once every chain carries the random stream. The run
+# stops after the return from shift (+no_return_fill), so that its clock
+# is the shift clock.
 [power]
 mode      = "shift"
-workload  = "+test=shift"
+workload  = "+test=shift +no_return_fill"
 from_ns   = "shift_window_start_ns"
 to_ns     = "shift_window_end_ns"
 
