@@ -394,13 +394,11 @@ model's arcs count from that pin.
 
 ``make handoff`` builds every view from the final databases of both levels
 into ``build/handoff`` (``HANDOFF_DIR``). The databases are read from
-``build/adm_quad_eco`` and ``build/calpe_adm`` (``HANDOFF_QUAD``,
-``HANDOFF_TOP``), which ``make eco`` and ``make DESIGN=calpe_adm backend``
-make, with the top's scan definitions from ``build/calpe_adm_eco``, and the
-constraints from ``constraints`` (``HANDOFF_SDC``). Release 1.0's views
-take ``HANDOFF_QUAD=build/adm_quad``,
-``HANDOFF_TOP_SCANDEF=build/calpe_adm/calpe_adm.scandef`` and
-``HANDOFF_FLAT=build/own_checks/flat``. Each level has a folder of its own.
+``build/adm_quad_eco`` and ``build/calpe_adm_eco`` (``HANDOFF_QUAD``,
+``HANDOFF_TOP``), which ``make eco`` makes from release 1.0's databases,
+and the constraints from ``constraints`` (``HANDOFF_SDC``). Release 1.0's
+views take ``HANDOFF_QUAD=build/adm_quad``, ``HANDOFF_TOP=build/calpe_adm``
+and ``HANDOFF_FLAT=build/own_checks/flat``. Each level has a folder of its own.
 The views and the commands that make them are listed below.
 
 .. list-table::
@@ -495,19 +493,20 @@ while the top's own stream fails it on those 153 cells.
 8.3 Timing model against flat timing
 ------------------------------------
 
-The top of run T12 was timed on the partition's models of run Q15 in the
-four sessions of the flat timing (``make DESIGN=calpe_adm handoff-timing``)
-and compared with the flat timing of both netlists with their SPEF on the
-same run. The totals are given below.
+The top was timed on the partition's models of run Q16 in the four
+sessions of the flat timing (``make DESIGN=calpe_adm handoff-timing``) and
+compared with the flat timing of both netlists with their SPEF (runs Q16
+and T13). The totals are given below. The model's totals equal those of
+release 1.0, and the flat ones moved by at most 0.4 ps.
 
 ============ ====== ========== ============ ===== ========= ========= =====
 Session      Timing Setup WNS  Setup TNS    Ends  Hold WNS  Hold TNS  Ends
 ============ ====== ========== ============ ===== ========= ========= =====
-func, SS     flat   2.4        0            0     35.2      0         0
+func, SS     flat   2.4        0            0     35.0      0         0
 func, SS     model  6.1        0            0     24.2      0         0
-func, FF     flat   240.2      0            0     10.8      0         0
+func, FF     flat   239.8      0            0     10.5      0         0
 func, FF     model  245.5      0            0     6.4       0         0
-shift, SS    flat   413.3      0            0     35.2      0         0
+shift, SS    flat   413.3      0            0     35.0      0         0
 shift, SS    model  413.3      0            0     43.6      0         0
 shift, FF    flat   612.4      0            0     10.9      0         0
 shift, FF    model  612.4      0            0     10.9      0         0
@@ -555,6 +554,9 @@ SS          60.3 rise, 135.8 fall     145.3 rise, 149.7 fall
 TT          30.6 rise, 89.9 fall      81.6 rise, 87.4 fall
 FF          16.2 rise, 68.0 fall      49.2 rise, 51.9 fall
 =========== ========================= =========================
+
+On the top, the reset's worst path into a partition (``u_quad5/rst``)
+keeps +87.0 ps of setup at SS on the new model (section 8.3).
 
 9. Limits and open items
 ========================

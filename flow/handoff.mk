@@ -2,15 +2,13 @@
 # handoff.mk  Hand-off views of both levels for chip integration
 # ---------------------------------------------------------------------------
 
-# Release 1.1 by default: the ECO's partition with the released top, whose
-# scan definitions and flat timing come from the ECO's own runs. Release
-# 1.0's views take HANDOFF_QUAD=build/adm_quad HANDOFF_TOP_SCANDEF=
-# build/calpe_adm/calpe_adm.scandef HANDOFF_FLAT=build/own_checks/flat.
-HANDOFF_DIR         ?= build/handoff
-HANDOFF_QUAD        ?= build/adm_quad_eco
-HANDOFF_TOP         ?= build/calpe_adm
-HANDOFF_TOP_SCANDEF ?= build/calpe_adm_eco/calpe_adm.scandef
-HANDOFF_FLAT        ?= build/own_checks_eco/flat
+# Release 1.1 by default, from the ECO's folders. Release 1.0's views take
+# HANDOFF_QUAD=build/adm_quad HANDOFF_TOP=build/calpe_adm and
+# HANDOFF_FLAT=build/own_checks/flat.
+HANDOFF_DIR     ?= build/handoff
+HANDOFF_QUAD    ?= build/adm_quad_eco
+HANDOFF_TOP     ?= build/calpe_adm_eco
+HANDOFF_FLAT    ?= build/own_checks_eco/flat
 # The partition's views read its SDC from constraints/ (quad_views.tcl).
 HANDOFF_SDC     ?= constraints
 HANDOFF_THREADS ?= 2
@@ -42,7 +40,7 @@ $(QUAD_OUT)/adm_quad.v:          $(HANDOFF_QUAD)/6_final.v
 $(QUAD_OUT)/adm_quad.scandef:    $(HANDOFF_QUAD)/adm_quad.scandef
 $(QUAD_OUT)/adm_quad_slow.spef:  $(HANDOFF_QUAD)/6_final.spef
 $(TOP_OUT)/calpe_adm.v:          $(HANDOFF_TOP)/6_final.v
-$(TOP_OUT)/calpe_adm.scandef:    $(HANDOFF_TOP_SCANDEF)
+$(TOP_OUT)/calpe_adm.scandef:    $(HANDOFF_TOP)/calpe_adm.scandef
 $(TOP_OUT)/calpe_adm_slow.spef:  $(HANDOFF_TOP)/6_final.spef
 
 $(HANDOFF_COPIES):
