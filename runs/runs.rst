@@ -328,3 +328,25 @@ partitions fill most of the core.
      - Release run, after Q15, 1.0; equal to run T12 file for file; SIGNOFF
        PASS, and with ``--release`` at commit e7d7141, see the record of
        release 1.0
+   * - Q16
+     - 3937db4
+     - ECO, GDS, sign-off
+     - +2.3
+     - 0
+     - +5.6
+     - 30,177
+     - 53.8
+     - Release 1.1: functional ECO of the release-ready bound on run Q15,
+       10 cells added and 5 removed, frozen placement; SIGNOFF PASS on the
+       ECO configuration, see the record of release 1.1
+   * - T13
+     - 3937db4
+     - ECO (copy, GDS), sign-off
+     - +6.1
+     - 0
+     - +10.1
+     - 12,151
+     - n/a
+     - Release 1.1: database of run T12 copied unchanged (slack of its
+       reports), signed off again on the partition of run Q16; SIGNOFF PASS
+       on the ECO configuration
