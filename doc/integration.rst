@@ -561,16 +561,16 @@ keeps +87.0 ps of setup at SS on the new model (section 8.3).
 9. Limits and open items
 ========================
 
-Both levels are signed off, the partition on run Q15 and the top on run
-T12, and the project's own checks pass on both runs. The limits below
-stand.
+Both levels are signed off, the partition on runs Q15 and Q16 (release
+1.1's ECO) and the top on runs T12 and T13, and the project's own checks
+pass on them. The limits below stand.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 82
 
    * - Item
-     - State in runs Q15 and T12
+     - State in runs Q16 and T13
    * - Memories
      - No layout in the kit, and a typical timing view only, derated by
        10%. Timing and power that rest on them are estimates.
@@ -590,6 +590,7 @@ stand.
    * - Release
      - Release 1.0 is commit e7d7141. Its release run rebuilt both levels
        equal to runs Q15 and T12 from a clean clone, and
-       ``signoff run --release`` gives SIGNOFF PASS at both levels. The
-       hand-off views were built from the databases of runs Q15 and T12,
-       not by the release run.
+       ``signoff run --release`` gives SIGNOFF PASS at both levels.
+       Release 1.1, the ECO of runs Q16 and T13, is signed off on the
+       development build, and its views were built there; its release run
+       from a clean clone is still to be made.
