@@ -295,14 +295,25 @@ databases are those of the release run's commit (runs Q15 and T12):
   committed scripts, which gave the same DEF, netlist and GDS (section
   4.1);
 * the landing checks (``.ci/run``) in a clean clone with an empty home
-  folder.
+  folder;
+* ``signoff run --release`` on both ECO configurations on the development
+  build, each with its own output folder, as a trial of the release bars:
+
+  .. code-block:: text
+
+     SIGNOFF PASS adm_quad_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+     SIGNOFF PASS calpe_adm_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+  Their record checks compared the figures of runs Q16 and T13 with
+  ``runs/signoff.csv`` and passed.
 
 Not run:
 
 * release 1.1's release run (``make signoff`` from a clean clone with an
   empty build folder), which takes about as long as release 1.0's, and
-  ``signoff run --release`` on the ECO configurations at a release commit.
-  Until they pass, release 1.1 is not released;
+  ``signoff run --release`` on the ECO configurations at the release
+  commit on that run's databases. Until they pass, release 1.1 is not
+  released;
 * ``make handoff`` of release 1.1 from a clean build (it was run on the
   development build);
 * a proof of the false paths to the scan inputs, as for release 1.0.

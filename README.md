@@ -33,9 +33,12 @@ keeps its netlist and layout and is signed off again on the new partition
 (run T13). Both ECO configurations give SIGNOFF PASS on the development
 build, the partition (`signoff/adm_quad_eco.toml`) with 29 checks and the
 top (`signoff/calpe_adm_eco.toml`) with 30 checks, and every own check
-passes with its planted fault. Release 1.1's release run (`make signoff`
-from a clean clone, then `signoff run --release` on both ECO
-configurations) has not been made yet, so release 1.1 is not released;
+passes with its planted fault. As a trial of the release bars,
+`signoff run --release` on the development build also gives SIGNOFF PASS
+at both levels (30 and 31 checks). Release 1.1's release run (`make
+signoff` from a clean clone, then `signoff run --release` on its
+databases at the release commit) has not been made yet, so release 1.1 is
+not released;
 release 1.0 (commit e7d7141) is the last release. `signoff/pending` is
 empty. `runs/release-1.1-eco.rst` is the record of the ECO.
 
