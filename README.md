@@ -70,7 +70,7 @@ that follows from it.
 | Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass (the partition's levels check among them) | top ECO sign-off, run T13, figures in `runs/signoff.csv` | met |
 | Power, functional peak | reported | 561.0 mW, of it 553.4 mW for the partitions at the 69.18 mW of their own run (estimate) | top sign-off, run T13 | reported |
 | Power, shift | reported | 73.7 mW, the partitions at the 9.0 mW of their own shift run (estimate) | top sign-off, run T13, variant shift | reported |
-| 10.2% partition, 3.3% top, 9.9% whole design share | at most 28% of cells | 10.2% partition, 3.3% top, 9.9% whole design | `slvt_share.py`, runs Q16 and T13 | met |
+| SLVT share of cells | at most 28% of cells at each level and in the whole design | 10.2% partition, 3.3% top, 9.9% whole design | `slvt_share.py`, runs Q16 and T13 | met |
 | Channels between partitions | 12 um | 10.368 um, every one of the seven | `check_routed.py`, run T13 | met |
 | Outline | 6:1, at most 10,030 um2 (partition) and 118,400 um2 (top) | 88.56 x 113.13 um (10,019 um2); 842.83 x 140.4 um (118,334 um2), 6.00:1 | runs Q16 and T13 | met |
 | Instances | 26,600 per partition, 8,300 top (corrected plan) | 26,676 and 8,400 placed (release 1.0; the ECO adds 5 cells net to a partition) | release 1.0, placement | met |
@@ -162,7 +162,7 @@ sign-off run beside it.
 | `make DESIGN=calpe_adm top-ir` | Early static IR analysis of the placed top |
 | `python3 -m pytest model` | Reference model tests |
 | `python3 scripts/four_state_check.py` | Four-state check of control outputs after reset (Icarus) |
-| `make slvt-share` | 10.2% partition, 3.3% top, 9.9% whole design share of both levels and the whole design |
+| `make slvt-share` | SLVT share of cells at each level and in the whole design, from the placed databases, against the 28% limit |
 | `signoff run signoff/calpe_adm.toml -D variant=shift --only power,ir` | Shift-mode power and static drop of the routed top |
 | `make floorplan-picture` | Floorplan picture of the routed top, `doc/images/calpe_adm_layout.png` |
 | `$PYTHON_EXE scripts/render_gds.py build/calpe_adm/6_final.gds doc/images/calpe_adm_routed.png 1800 330` | Picture of the routed top's wires, M2 to M6 |
