@@ -38,21 +38,24 @@ ECO_SCAN  = SCAN_SIM_DIR=build/scan_sim_eco SCAN_QUAD_NETLIST=$(ECO_QUAD_DIR)/6_
             SCAN_QUAD_SCANDEF=$(ECO_QUAD_DIR)/adm_quad.scandef SCAN_TOP_SCANDEF=$(ECO_TOP_DIR)/calpe_adm.scandef
 
 # Every step runs, whatever an earlier one gave, and the summary lists
-# each with its result. The target fails when any step failed. The top's
-# sign-off needs the partition's report, so the two run in one stream, and
-# the rest runs in a second stream beside it. The shift variants judge
-# power and static drop at the shift workload; the full runs already time
-# both modes.
+# each with its result. The target fails when any step failed. Both of the
+# top's runs, its shift variant too, read the partition's report, and a
+# sign-off run empties its folder when it starts, so the partition's
+# sign-off ends before either top run starts; its shift variant runs beside
+# it. The top's sign-off then runs in one stream, and the rest in a second
+# stream beside it. The shift variants judge power and static drop at the
+# shift workload; the full runs already time both modes.
 signoff-checks:
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_SUMMARY)
 	( $(STEP) signoff-adm_quad_eco signoff run signoff/adm_quad_eco.toml -j $(SIGNOFF_RUN_JOBS) \
-	      --out $(SIGNOFF_DIR)/adm_quad_eco ; \
-	  $(STEP) signoff-calpe_adm_eco signoff run signoff/calpe_adm_eco.toml -j $(SIGNOFF_RUN_JOBS) \
-	      --out $(SIGNOFF_DIR)/calpe_adm_eco ) & \
+	      --out $(SIGNOFF_DIR)/adm_quad_eco ) & \
 	( $(STEP) signoff-adm_quad_eco-shift signoff run signoff/adm_quad_eco.toml -D variant=shift --only power,ir \
-	      -j $(SIGNOFF_AUX_JOBS) --out $(SIGNOFF_DIR)/adm_quad_eco-shift ; \
-	  $(STEP) signoff-calpe_adm_eco-shift signoff run signoff/calpe_adm_eco.toml -D variant=shift --only power,ir \
+	      -j $(SIGNOFF_AUX_JOBS) --out $(SIGNOFF_DIR)/adm_quad_eco-shift ) & \
+	wait
+	( $(STEP) signoff-calpe_adm_eco signoff run signoff/calpe_adm_eco.toml -j $(SIGNOFF_RUN_JOBS) \
+	      --out $(SIGNOFF_DIR)/calpe_adm_eco ) & \
+	( $(STEP) signoff-calpe_adm_eco-shift signoff run signoff/calpe_adm_eco.toml -D variant=shift --only power,ir \
 	      -j $(SIGNOFF_AUX_JOBS) --out $(SIGNOFF_DIR)/calpe_adm_eco-shift ; \
 	  $(STEP) bump-sources cmp build/calpe_adm/bumps/power_sources.toml signoff/calpe_adm.sources.toml ; \
 	  $(STEP) eco-census $(MAKE) eco-census ; \
