@@ -193,7 +193,7 @@ SIGNOFF_JOBS ?= 12
 
 .PHONY: check
 check:
-	$(PYTHON) -m pytest -q model scripts/test_view_margins.py
+	$(PYTHON) -m pytest -q model scripts/test_view_margins.py scripts/test_release_manifest.py
 	$(MAKE) eco-sources
 	$(PYTHON) scripts/four_state_check.py --source $(ECO_SOURCE_DIR) --work build/four_state_eco
 	$(PYTHON) scripts/four_state_check.py --source $(ECO_SOURCE_DIR) --work build/four_state_eco --plant
@@ -357,6 +357,7 @@ include flow/scan_sim.mk
 include flow/signoff.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/release.mk
 
 # A Tcl script of one's own in the flow's environment, for inspection
 .PHONY: run-tcl

@@ -58,6 +58,7 @@ signoff-checks:
 	( $(STEP) signoff-calpe_adm_eco-shift signoff run signoff/calpe_adm_eco.toml -D variant=shift --only power,ir \
 	      -j $(SIGNOFF_AUX_JOBS) --out $(SIGNOFF_DIR)/calpe_adm_eco-shift ; \
 	  $(STEP) bump-sources cmp build/calpe_adm/bumps/power_sources.toml signoff/calpe_adm.sources.toml ; \
+	  $(STEP) manifest-1.0 $(MAKE) release-manifest-check-1.0 ; \
 	  $(STEP) eco-census $(MAKE) eco-census ; \
 	  $(STEP) flat-timing $(MAKE) -j4 DESIGN=calpe_adm FLAT_THREADS=1 $(ECO_OWN) flat-timing ; \
 	  $(STEP) shift-groups $(MAKE) DESIGN=calpe_adm $(ECO_OWN) shift-groups ; \
