@@ -29,15 +29,15 @@ limits that the chip team must know. The main figures are given below.
 ============================= ================================================== ========
 Item                          Value                                              Run
 ============================= ================================================== ========
-Die                           842.832 x 140.4 um (6:1)                           T12
-Partition outline             88.56 x 113.13 um                                  Q15
-Channels between partitions   10.368 um                                          T12
-Standard cells, routed        30,172 per partition, 12,151 in the top            Q15, T12
-Macros                        32 ``fakeregfile_32x46`` and 32 ``fakeram_32x46``  Q15
+Die                           842.832 x 140.4 um (6:1)                           T13
+Partition outline             88.56 x 113.13 um                                  Q16
+Channels between partitions   10.368 um                                          T13
+Standard cells, routed        30,177 per partition, 12,151 in the top            Q16, T13
+Macros                        32 ``fakeregfile_32x46`` and 32 ``fakeram_32x46``  Q16
 Routing layers                M1 to M6 in a partition, M1 to M7 at the top,
                               M8 and M9 for power
-Power, functional peak        561.0 mW (TT, workload run)                        T12
-Power, shift                  73.7 mW (TT, shift run)                            T12
+Power, functional peak        561.0 mW (TT, workload run)                        T13
+Power, shift                  73.7 mW (TT, shift run)                            T13
 ============================= ================================================== ========
 
 2. Ports
@@ -148,7 +148,7 @@ and 10% on the memories, which have a typical view only.
 -------------------
 
 The mean arrival of each clock at the top's port registers, from its edge
-at the source, is given below for run T12 as sign-off's port-skew check
+at the source, is given below for runs T12 and T13 as sign-off's port-skew check
 reports it, with the partitions as their models (section 8.3). The port
 budgets of section 2.1 count from these arrivals.
 
@@ -290,8 +290,8 @@ Ports               Clock     Window from a ``shift_clk_out`` rising edge
 
 An input must be stable outside its window, and an output is valid for the
 1.6 ns before the edge of its group. The windows hold to within the spread
-of the group edges at the registers, which run T12 keeps between 1,535.0
-and 1,673.5 ps apart at SS and between 1,556.2 and 1,650.0 ps at FF for
+of the group edges at the registers, which runs Q16 and T13 keep between
+1,535.1 and 1,673.5 ps apart at SS and between 1,556.2 and 1,650.0 ps at FF for
 every pair of consecutive groups.
 
 6. Power grid
@@ -330,20 +330,20 @@ under the pad.
 The static drop limit is 3% per rail at 1.25 times peak power, which is
 2.4% at the measured workload power. The drops of the two levels add, so the
 limit is shared between them. The table gives the current per bump, taken
-as the power of run T12 over 0.63 V and shared evenly by the 34 bumps of a
+as the power of run T13 over 0.63 V and shared evenly by the 34 bumps of a
 rail, and the drop measured by sign-off.
 
 =================== ================ ================ ==========================
 Figure              Functional       Shift            Run
 =================== ================ ================ ==========================
-Power               561.0 mW         73.7 mW          T12
-Current per bump    26.2 mA          3.4 mA           T12
-At 1.25 times       32.7 mA          4.3 mA           T12
+Power               561.0 mW         73.7 mW          T13
+Current per bump    26.2 mA          3.4 mA           T13
+At 1.25 times       32.7 mA          4.3 mA           T13
 Top share           1.8%             1.8%             specification
-Top drop            1.45% VDD,       0.19% VDD,       T12
+Top drop            1.45% VDD,       0.19% VDD,       T13
                     1.60% VSS        0.37% VSS
 Partition share     0.6%             0.6%             specification
-Partition drop      0.51% VDD,       0.065% VDD,      Q15
+Partition drop      0.51% VDD,       0.065% VDD,      Q16
                     0.45% VSS        0.057% VSS
 =================== ================ ================ ==========================
 

@@ -10,7 +10,7 @@
 # change.
 MANIFEST_DIR    := runs/manifests
 MANIFEST        := $(PYTHON) scripts/release_manifest.py
-MANIFEST_SOURCE ?= make release-manifest-$(RELEASE) in $(CURDIR)
+MANIFEST_SOURCE ?= make release-manifest-$* in $(CURDIR)
 
 # Release 1.0: netlists, DEF, SPEF, GDS and scan definitions of both levels,
 # with the partition's abstract and timing views.
@@ -33,13 +33,14 @@ RELEASE_1.1_FILES := \
 
 .PHONY: release-manifest-1.0 release-manifest-1.1 release-manifest-check-1.0 release-manifest-check-1.1
 
-# Writes the manifest. Run once, on the release run's build, with
+# Static pattern rules, since make looks for no implicit rule for a phony
+# target. Writes the manifest. Run once, on the release run's build, with
 # MANIFEST_SOURCE naming that run.
-release-manifest-%:
+release-manifest-1.0 release-manifest-1.1: release-manifest-%:
 	@mkdir -p $(MANIFEST_DIR)
 	$(MANIFEST) write --release $* --source "$(MANIFEST_SOURCE)" --out $(MANIFEST_DIR)/release-$*.manifest \
 	    $(RELEASE_$*_FILES)
 
 # Fails on any file missing or different, and on a planted change missed.
-release-manifest-check-%:
+release-manifest-check-1.0 release-manifest-check-1.1: release-manifest-check-%:
 	$(MANIFEST) check $(MANIFEST_DIR)/release-$*.manifest --plant
