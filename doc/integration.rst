@@ -588,9 +588,9 @@ pass on them. The limits below stand.
        analysis of ``test_mode``, and on the scan simulation's check that
        the partitions' ``scan_en`` stays low. They have no formal proof.
    * - Release
-     - Release 1.0 is commit e7d7141. Its release run rebuilt both levels
-       equal to runs Q15 and T12 from a clean clone, and
-       ``signoff run --release`` gives SIGNOFF PASS at both levels.
-       Release 1.1, the ECO of runs Q16 and T13, is signed off on the
-       development build, and its views were built there; its release run
-       from a clean clone is still to be made.
+     - Release 1.1 is commit eb52160. Its release run, ``make signoff`` in a
+       clean clone, rebuilt release 1.0 equal to two other builds of it,
+       applied the ECO and gave runs Q16 and T13 again, with every own
+       check passing, and ``signoff run --release`` gives SIGNOFF PASS on
+       both ECO configurations. The views of section 8 were built from that
+       run's build. Release 1.0 is commit e7d7141.

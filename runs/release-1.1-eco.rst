@@ -24,8 +24,9 @@ placement: ten new cells stand in free sites, five old cells are removed,
 and no start cell moves. Run Q16 gives SIGNOFF PASS on the partition's ECO
 configuration (29 checks) and run T13 on the top's (30 checks), and every
 own check passes with its planted fault. These runs were made on the
-development build of commit 3937db4; release 1.1's release run from a
-clean clone is still to be made (section 7).
+development build of commit 3937db4. Release 1.1's release run from a
+clean clone, at commit eb52160, gave them again; ``runs/release-1.1.rst``
+is its record.
 
 2. The defect on release 1.0
 ============================
@@ -309,13 +310,8 @@ databases are those of the release run's commit (runs Q15 and T12):
 
 Not run:
 
-* release 1.1's release run (``make signoff`` from a clean clone with an
-  empty build folder), which takes about as long as release 1.0's, and
-  ``signoff run --release`` on the ECO configurations at the release
-  commit on that run's databases. Until they pass, release 1.1 is not
-  released;
-* ``make handoff`` of release 1.1 from a clean build (it was run on the
-  development build);
+* release 1.1's release run and ``make handoff`` from its build, recorded
+  in ``runs/release-1.1.rst`` and not in this record;
 * a proof of the false paths to the scan inputs, as for release 1.0.
 
 The choice of the changed cone rests on random-pattern simulation, which

@@ -350,3 +350,26 @@ partitions fill most of the core.
      - Release 1.1: database of run T12 copied unchanged (slack of its
        reports), signed off again on the partition of run Q16; SIGNOFF PASS
        on the ECO configuration
+   * - Q16, 1.1
+     - eb52160
+     - ECO, GDS, sign-off
+     - +2.3
+     - 0
+     - +5.6
+     - 30,177
+     - 53.8
+     - Release run of release 1.1 from a clean clone with an empty build
+       folder, release 1.0 rebuilt and the ECO applied; equal figures to run
+       Q16; SIGNOFF PASS, and with ``--release``, see the record of release
+       1.1
+   * - T13, 1.1
+     - eb52160
+     - ECO (copy, GDS), sign-off
+     - +6.1
+     - 0
+     - +10.1
+     - 12,151
+     - n/a
+     - Release run of release 1.1, after Q16, 1.1; equal figures to run
+       T13; SIGNOFF PASS, and with ``--release``, see the record of
+       release 1.1

@@ -22,28 +22,25 @@ ten cells leave it equal to release 1.0's picture.
 
 ## Status
 
-Release 1.1 is the current design: release 1.0 with the bound of the
-release ready corrected by a functional ECO, so that a port's release FIFO
-fills to its four entries and a quad takes a release at every edge while
-its ports' slots are free (Interface Specification, section 5.2). The
-released RTL, bench, constraints and flow stay as they were, and `eco/`
-holds the RTL and bench patches that make applies to a copy. The ECO is a
-scripted stage on release 1.0's routed partition (run Q16), and the top
-keeps its netlist and layout and is signed off again on the new partition
-(run T13). Both ECO configurations give SIGNOFF PASS on the development
-build, the partition (`signoff/adm_quad_eco.toml`) with 29 checks and the
-top (`signoff/calpe_adm_eco.toml`) with 30 checks, and every own check
-passes with its planted fault. As a trial of the release bars,
-`signoff run --release` on the development build also gives SIGNOFF PASS
-at both levels (30 and 31 checks). Release 1.1's release run (`make
-signoff` from a clean clone, then `signoff run --release` on its
-databases at the release commit) has not been made yet, so release 1.1 is
-not released;
-release 1.0 (commit e7d7141) is the last release. `signoff/pending` is
-empty. `runs/release-1.1-eco.rst` is the record of the ECO.
+Release 1.1 (commit eb52160) is the current release: release 1.0 with the
+bound of the release ready corrected by a functional ECO, so that a port's
+release FIFO fills to its four entries and a quad takes a release at every
+edge while its ports' slots are free (Interface Specification, section
+5.2). The released RTL, bench, constraints and flow stay as they were, and
+`eco/` holds the RTL and bench patches that make applies to a copy. The
+ECO is a scripted stage on release 1.0's routed partition (run Q16), and
+the top keeps its netlist and layout and is signed off again on the new
+partition (run T13). Its release run (`make signoff` in a clean clone of
+commit eb52160 with an empty build folder) passed every step, and `signoff
+run --release` on that run's databases gives SIGNOFF PASS on both ECO
+configurations (section Release 1.1 below). `signoff/pending` is empty.
+`runs/release-1.1.rst` is the record of the release and
+`runs/release-1.1-eco.rst` that of the ECO.
 
 The table gives each target of the specification against runs Q16 and
-T13, made from commit 3937db4, and the own checks on them;
+T13, made from commit 3937db4, and the own checks on them; the release run
+of commit eb52160 gave every figure again (`runs/release-1.1.rst`,
+section 6);
 `runs/runs.rst` lists the runs with their commits. Bench figures come from
 the ECO's testbench. The memories have a typical timing view only,
 derated by 10%, and a fixed power, so the figures marked (estimate) rest
@@ -100,35 +97,54 @@ Closed:
   (`doc/integration.rst`, section 8.4 for what release 1.1 changes).
 - Release 1.0 (commit e7d7141): release run, `--release` at both levels,
   and its record (`runs/release-1.0.rst`).
+- Release 1.1 (commit eb52160): release run, `--release` at both levels,
+  hand-off views from the release run's build, manifests of releases 1.0
+  and 1.1 (`runs/manifests/`), and its record (`runs/release-1.1.rst`).
 
 Open:
-- Release 1.1's release run and `signoff run --release` on both ECO
-  configurations. Nothing in the specification's targets is open.
+- Nothing in the specification's targets is open. Not done: a formal
+  proof of the functional false paths to the scan inputs (they rest on
+  case analysis and the scan simulation), layout rules outside sign-off's
+  default draw of windows, and LVS, for which the kit has no deck.
 
 ## Release 1.1
 
-`make signoff` rebuilds release 1.0 from a clean checkout, applies the ECO
-at both levels and signs off the ECO configurations with every own check,
-in two streams side by side: the partition's and then the top's sign-off
-in one, the shift variants and the own checks in the other.
-`runs/release-1.1-eco.rst` gives the defect on release 1.0 with the bench
-figures before and after, the ECO's method and the tool's lines, the cells
-and nets changed, slack and drop before and after, and what was run and
-what was not. The partition's abstract and scan definitions, and the top's
-netlist, layout and scan definitions, are equal to release 1.0's; the
-partition's timing model changes only in the setup of `rst`.
+Release 1.1 is commit eb52160. Its release run, a clean clone of that
+commit with an empty build folder, ran `make signoff` in 1 h 33 min 40 s
+on 15 cores (2026-12-22, 14:09 to 15:43 UTC): release 1.0 rebuilt, `make
+eco`, the partition's sign-off with its shift variant, then the top's
+sign-off beside its shift variant and every own check with its planted
+fault. Every step of its summary passes: SIGNOFF PASS for the partition
+(30 checks) and the top (31 checks), power and static drop passing in
+both shift variants, and all 16 own steps, six of them self-tests on
+planted faults. `signoff run --release` in the
+same clone on its databases gave:
+
+```
+SIGNOFF PASS adm_quad_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS calpe_adm_eco: 31 passed; not applicable: antenna, rebuilt, faults
+```
+
+The rebuilt release 1.0 is equal, file for file, to two other builds of
+it on this machine; release 1.0's own build is gone with the machine that
+made it. `runs/manifests/release-1.0.manifest` and
+`runs/manifests/release-1.1.manifest` list both releases' files with
+their digests, written from the release run; `make
+release-manifest-check-1.0` (or `-1.1`) checks a build against them with
+a planted change of each kind, and `make signoff` checks its rebuilt
+release 1.0 that way. The hand-off views (`make DESIGN=calpe_adm
+handoff`) were built from the release run's build. Release 1.1 has no
+listed miss. Two earlier attempts stopped in their checks, the second
+because the top's shift variant read the partition's report while the
+partition's sign-off had emptied its folder; commit eb52160 orders the two
+(`runs/release-1.1.rst`, section 2.1).
 
 ## Release 1.0
 
-Release 1.0 is commit e7d7141. Its release run, a clean clone of commit
-d3de1fc (equal to e7d7141 in every file that the flow reads), ran `make
-signoff` in 5 h 17 min and rebuilt both levels equal, file for file, to
-runs Q15 and T12, with SIGNOFF PASS at both levels and every own check
-passing; `signoff run --release` gave SIGNOFF PASS at both levels. The
-planted fault of the top's scan definition check passed there by a crash,
-which release 1.1's step no longer accepts. `make signoff-1.0` still runs
-release 1.0's build and sign-off alone. `runs/release-1.0.rst` is its
-record.
+Release 1.0 is commit e7d7141: its release run rebuilt runs Q15 and T12
+file for file in 5 h 17 min, and `signoff run --release` gave SIGNOFF
+PASS at both levels. `make signoff-1.0` runs its build and sign-off alone.
+`runs/release-1.0.rst` is its record.
 
 ## Building and testing
 
@@ -154,7 +170,9 @@ sign-off run beside it.
 | `make DESIGN=calpe_adm backend` | Top scan chains, clock trees, routing, routed ECO, GDS and scan definitions |
 | `make DESIGN=calpe_adm handoff` | Hand-off views of release 1.1 in `build/handoff/`: merged GDS, netlists with scan definitions, abstracts, Liberty and SPEF at three corners, SDC by mode |
 | `make eco` | Release 1.1's ECO on release 1.0's databases: patched sources in `build/eco/src/`, the partition's ECO stage in `build/adm_quad_eco/` with its views, the top's copy, GDS and scan definitions in `build/calpe_adm_eco/` |
-| `make signoff` | Release 1.0 from a clean checkout to GDS, the ECO, then `signoff` on both ECO configurations, the project's own checks and their planted faults, with a summary in `build/signoff/summary.txt` |
+| `make signoff` | Release 1.0 from a clean checkout to GDS, the ECO, then `signoff` on both ECO configurations, the project's own checks and their planted faults, and the rebuilt release 1.0 against its manifest, with a summary in `build/signoff/summary.txt` |
+| `make release-manifest-check-1.0`, `make release-manifest-check-1.1` | A build's files of release 1.0 or 1.1 against the committed manifest in `runs/manifests/`, with a planted change of each kind that must be found |
+| `make release-manifest-1.1 MANIFEST_SOURCE=...` | Writes a release's manifest from a release run's build, naming that run |
 | `make signoff-1.0` | Release 1.0 alone: both levels to GDS and its sign-off and own checks, summary in `build/signoff/summary-1.0.txt` |
 | `make eco-census` | Cells and nets that the ECO changed, each checked to lie in the changed cone |
 | `make scan-sim-quad`, `make scan-sim-top` | Scan shift simulation of the routed netlists |
@@ -187,4 +205,5 @@ which run-time copies are made under `build/`. Build results go to
 | `flow/` | OpenROAD and Yosys stage scripts and settings by level |
 | `scripts/` | Python on OpenDB for floorplan, macros, pins, scan flops and checks |
 | `signoff/` | Sign-off configurations and the specification's limits |
-| `runs/` | Table of runs and records of the runs that decided something |
+| `designs/` | Design descriptions of the ECO configurations for sign-off |
+| `runs/` | Table of runs, records of the runs that decided something, sign-off figures and the releases' manifests (`runs/manifests/`) |
