@@ -168,8 +168,8 @@ its date line, a GDS past its header) and fails unless every planted
 change is found. ``make release-manifest-1.0`` and
 ``make release-manifest-1.1`` write them, ``make
 release-manifest-check-1.0`` and ``make release-manifest-check-1.1`` check
-a build, and ``make signoff`` now checks its rebuilt release 1.0 against
-the committed manifest as a step of its own.
+a build, and ``make signoff`` after the release checks its rebuilt
+release 1.0 against the committed manifest as a step of its own.
 
 * ``runs/manifests/release-1.0.manifest``: 16 files of both levels, written
   from the release run's build of commit eb52160 after the comparisons of
@@ -289,5 +289,8 @@ out:
   in release 1.0.
 * Release 1.0's sign-off configurations (``make signoff-1.0``) were not
   run again; release 1.0's databases were compared as files (section 4).
+* ``make signoff`` with its ``manifest-1.0`` step, added after the
+  release, has not run end to end; the step's command was run alone on
+  the release run's build (section 5).
 * The release run was not repeated on another machine, and the rebuild
   was not compared with release 1.0's own build, which is gone.

@@ -131,8 +131,9 @@ made it. `runs/manifests/release-1.0.manifest` and
 `runs/manifests/release-1.1.manifest` list both releases' files with
 their digests, written from the release run; `make
 release-manifest-check-1.0` (or `-1.1`) checks a build against them with
-a planted change of each kind, and `make signoff` checks its rebuilt
-release 1.0 that way. The hand-off views (`make DESIGN=calpe_adm
+a planted change of each kind. Since the release, `make signoff` also
+checks its rebuilt release 1.0 that way, as a step that has not yet run
+within a whole `make signoff`. The hand-off views (`make DESIGN=calpe_adm
 handoff`) were built from the release run's build. Release 1.1 has no
 listed miss. Two earlier attempts stopped in their checks, the second
 because the top's shift variant read the partition's report while the
