@@ -107,9 +107,9 @@ module adm_lane
     .count      (release_count)
   );
 
-  // The partition registers its ready, so three entries stay free for the
-  // releases already on their way.
-  assign release_room = COUNT_W'(release_count + COUNT_W'(release_push)) <= COUNT_W'(REL_DEPTH - 3);
+  // The partition registers its ready, so two entries stay free for the
+  // releases accepted after this count.
+  assign release_room = COUNT_W'(release_count + COUNT_W'(release_push)) <= COUNT_W'(REL_DEPTH - 2);
 
   // -------------------------------------------------------------------------
   // Slot choice

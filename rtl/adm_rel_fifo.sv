@@ -74,7 +74,7 @@ module adm_rel_fifo #(
   // Overflow and underflow
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(push && !pop && count == COUNT_W'(DEPTH)));
+      assert (!(push && count == COUNT_W'(DEPTH)));
       assert (!(pop && count == '0));
     end
   end
