@@ -30,7 +30,7 @@ ODB_PYTHON  := openroad -no_splash -exit -python
 STAMP        = $(PYTHON) scripts/stamp.py $@ $(foreach var,$(VARS_$*),--var '$(var)=$($(var))')
 
 export DESIGN NUM_CORES STAGE_DIR REPORT_DIR RTL_FILES SDC_FILE SCAN_ENABLE MACROS
-export CELL_LIBS DFF_LIB MACRO_LIBS DONT_USE TIE_HI TIE_LO DRIVER_CELL ABC_LOAD_FF CLOCK_PERIOD_PS
+export CELL_LIBS DFF_LIB MACRO_LIBS DONT_USE TIE_HI TIE_LO DRIVER_CELL ABC_LOAD_FF ABC_DELAY_PS CLOCK_PERIOD_PS
 export TECH_LEF CELL_LEFS MACRO_LEFS SITE TRACKS_TCL RC_TCL TAP_CELL SCAN_FROM SCAN_TO SCAN_EXCLUDE
 export CORE_UTILIZATION UTILIZATION_TOL BACKEND_ROOM_PCT PLACE_GROWTH_PCT CORE_ASPECT CORE_MARGIN ROUTING_LAYERS SIGNAL_LAYERS
 export LANES MACRO_ORIENT MACRO_COLUMN_Y MACRO_HALO HOLD_PINS_BUFFERS HOLD_BAND_DENSITY
@@ -68,7 +68,7 @@ LOAD_INPUTS := flow/common/load.tcl $(CELL_LIBS) $(MACRO_LIBS)
 # ===========================================================================
 
 INPUTS_synth := $(RTL_FILES) flow/common/synth.tcl $(CELL_LIBS) $(MACRO_LIBS)
-VARS_synth   := DESIGN VT_LIST DONT_USE ABC_LOAD_FF CLOCK_PERIOD_PS TIE_HI TIE_LO DRIVER_CELL
+VARS_synth   := DESIGN VT_LIST DONT_USE ABC_LOAD_FF ABC_DELAY_PS CLOCK_PERIOD_PS TIE_HI TIE_LO DRIVER_CELL
 $(STAMP_DIR)/synth.sha: | $(CELL_LIBS) $(MACRO_LIBS)
 
 $(STAGE_DIR)/1_synth.v: $(STAMP_DIR)/synth.sha
@@ -184,23 +184,21 @@ slvt-share:
 # ===========================================================================
 
 # The model's tests, the four-state reset check and its planted fault,
-# sign-off's function checks with coverage and mutants at both levels on the
-# patched sources of release 1.1, the partition's flow to placement with its
-# checks, and sign-off's early checks on the placed partition and the
-# synthesized top.
+# sign-off's function checks with coverage and mutants at both levels, the
+# partition's flow to placement with its checks, and sign-off's early checks
+# on the placed partition and the synthesized top.
 CHECK_DIR    := build/check
 SIGNOFF_JOBS ?= 12
 
 .PHONY: check
 check:
 	$(PYTHON) -m pytest -q model scripts/test_view_margins.py scripts/test_release_manifest.py
-	$(MAKE) eco-sources
-	$(PYTHON) scripts/four_state_check.py --source $(ECO_SOURCE_DIR) --work build/four_state_eco
-	$(PYTHON) scripts/four_state_check.py --source $(ECO_SOURCE_DIR) --work build/four_state_eco --plant
-	signoff run signoff/calpe_adm_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
-	    --out $(CHECK_DIR)/calpe_adm_eco
-	signoff run signoff/adm_quad_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
-	    --out $(CHECK_DIR)/adm_quad_eco
+	$(PYTHON) scripts/four_state_check.py
+	$(PYTHON) scripts/four_state_check.py --plant
+	signoff run signoff/calpe_adm.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	    --out $(CHECK_DIR)/calpe_adm
+	signoff run signoff/adm_quad.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	    --out $(CHECK_DIR)/adm_quad
 	$(MAKE) DESIGN=adm_quad ci
 	signoff run signoff/adm_quad.toml --early build/adm_quad/3_place.odb -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/adm_quad_early
 	$(MAKE) DESIGN=calpe_adm QUAD_STAGE=place quad-views synth
@@ -237,7 +235,8 @@ GDS_FILES       := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(
 KLAYOUT_TECH    := $(PLATFORM_COPY)/klayout.lyt
 
 export FAST_CELL_LIBS SCAN_SEGMENTS SCAN_BAND CLOCK_PORT CLOCK_LAYERS CTS_ROOT_BUFFER CTS_BUFFERS CTS_GATE_LEVELS CTS_GATE_CELL
-export HOLD_MARGIN ROUTE_ADJUST FILL_CELLS ECO_SETUP_MARGIN
+export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_DUMMY_LOADS
+export HOLD_MARGIN HOLD_CELLS ROUTE_ADJUST FILL_CELLS ECO_SETUP_MARGIN
 
 .PHONY: stitch cts global-route route eco route-eco finish gds scandef backend
 
@@ -254,7 +253,7 @@ $(STAGE_DIR)/4_1_scan.odb: $(STAMP_DIR)/stitch.sha
 
 # Clock tree and repair at both corners
 INPUTS_cts := $(STAGE_DIR)/4_1_scan.odb flow/common/cts.tcl $(BACKEND_INPUTS)
-VARS_cts   := CTS_ROOT_BUFFER CTS_BUFFERS CTS_GATE_LEVELS CTS_GATE_CELL HOLD_MARGIN CLOCK_LAYERS SIGNAL_LAYERS SDC_FILE DONT_USE
+VARS_cts   := CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_DUMMY_LOADS HOLD_CELLS CTS_ROOT_BUFFER CTS_BUFFERS CTS_GATE_LEVELS CTS_GATE_CELL HOLD_MARGIN CLOCK_LAYERS SIGNAL_LAYERS SDC_FILE DONT_USE
 $(STAMP_DIR)/cts.sha: | $(STAGE_DIR)/4_1_scan.odb $(FAST_CELL_LIBS)
 
 $(STAGE_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sha
@@ -265,7 +264,7 @@ endif
 # Global route (the top has its own)
 ifneq ($(DESIGN),calpe_adm)
 INPUTS_grt := $(STAGE_DIR)/4_cts.odb flow/common/global_route.tcl $(BACKEND_INPUTS)
-VARS_grt   := HOLD_MARGIN ROUTE_ADJUST CLOCK_LAYERS SIGNAL_LAYERS SDC_FILE
+VARS_grt   := HOLD_CELLS HOLD_MARGIN ROUTE_ADJUST CLOCK_LAYERS SIGNAL_LAYERS SDC_FILE
 $(STAMP_DIR)/grt.sha: | $(STAGE_DIR)/4_cts.odb
 
 $(STAGE_DIR)/5_1_grt.odb: $(STAMP_DIR)/grt.sha
@@ -300,7 +299,7 @@ ECO_CLOCK_TCL    ?=
 export ECO_CLOCK_TCL
 INPUTS_route_eco := $(STAGE_DIR)/5_3_eco.odb $(STAGE_DIR)/5_3_eco_before.spef flow/common/route_eco.tcl \
                     $(ECO_CLOCK_TCL) $(BACKEND_INPUTS)
-VARS_route_eco   := ECO_HOLD_MARGIN SIGNAL_LAYERS
+VARS_route_eco   := HOLD_CELLS ECO_HOLD_MARGIN SIGNAL_LAYERS
 $(STAMP_DIR)/route_eco.sha: | $(STAGE_DIR)/5_3_eco.odb
 
 $(STAGE_DIR)/5_4_route_eco.odb: $(STAMP_DIR)/route_eco.sha
@@ -356,10 +355,31 @@ include flow/own_checks.mk
 include flow/scan_sim.mk
 include flow/signoff.mk
 include flow/handoff.mk
-include flow/eco.mk
+include flow/scan_proof.mk
+include flow/picture.mk
 include flow/release.mk
 
 # A Tcl script of one's own in the flow's environment, for inspection
+# ===========================================================================
+# Power estimate of a stage database
+# ===========================================================================
+
+# flow/common/power_estimate.tcl: typical corner, estimated or extracted
+# wires, activity from a VCD where given. For comparing attempts before
+# detailed routing; sign-off's power check gives the figures.
+TYPICAL_CELL_LIBS := $(subst _$(CORNER)_,_TT_,$(CELL_LIBS))
+POWER_DB    ?= $(STAGE_DIR)/4_cts.odb
+POWER_SPEF  ?=
+POWER_VCD   ?=
+POWER_SCOPE ?= dut/u_quad0
+POWER_OUT   ?= $(basename $(POWER_DB))_power.txt
+export TYPICAL_CELL_LIBS POWER_DB POWER_SPEF POWER_VCD POWER_SCOPE POWER_OUT
+
+.PHONY: power-estimate
+power-estimate: $(TYPICAL_CELL_LIBS) $(MACRO_LIBS)
+	$(OPENROAD) flow/common/power_estimate.tcl 2>&1 | tail -60
+
+
 .PHONY: run-tcl
 run-tcl:
 	$(OPENROAD) $(TCL)

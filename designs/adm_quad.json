@@ -3,6 +3,7 @@
   "files": [
     "rtl/adm_pkg.sv",
     "rtl/adm_clock_gate.sv",
+    "rtl/adm_gated_reg.sv",
     "rtl/adm_clock_mux.sv",
     "rtl/adm_sync.sv",
     "rtl/adm_reset_sync.sv",
@@ -47,6 +48,7 @@
       "+test=random +seed=2",
       "+test=queue",
       "+test=release",
+      "+test=release_rate",
       "+test=starve",
       "+test=minimum",
       "+test=core_reset",

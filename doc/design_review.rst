@@ -12,7 +12,8 @@ Calpe-ADM Design Review
 The table gives each finding of the Calpe-ADM design review of the
 architecture plan (rows A1 to A12, in its order), of the second review of
 the later changes (rows B1 to B5), and of the release-ready change of
-release 1.1 and its review (rows C1 to C9), with its fix and the run that
+release 1.1 and its review (rows C1 to C9), and of the clock gating of
+release 1.2 and its review (rows D1 to D4), with its fix and the run that
 covers it.
 
 .. list-table::
@@ -242,6 +243,38 @@ covers it.
      - The ECO configuration names the patched synthesis and the ECO's
        database, with a ``[frozen]`` table against release 1.0 and goals
      - Partition ECO sign-off (equiv, frozen, goals)
+   * - D1
+     - The new gates of the release data and the configuration request take
+       their enables from input pins (``rel_valid``, ``cfg_valid``); a gate's
+       latch closes at its own clock pin, which sees the clock ahead of the
+       flops' leaf, so the enable path is shorter than the port's budget
+     - Warning
+     - The gates' enable paths are timed as clock-gating checks at every
+       corner against the ports' budgets, as the partition's registers are
+     - Partition sign-off (slack, gating checks; sdc port budgets)
+   * - D2
+     - At peak load a port whose FIFO is full keeps ``rel_valid`` high while
+       ``rel_ready`` is low, so a release data register gated by
+       ``rel_valid`` alone loads on every edge and saves nothing
+     - Note
+     - The gate's enable is ``rel_valid && rel_ready``, the edges at which a
+       release is taken; ``rel_ready`` is a register
+     - ``test=release``, ``test=release_rate``, ``test=workload``
+   * - D3
+     - Each slice of the gated register wrote part of one output variable
+       from its own ``always_ff`` block, which lint reports as multiple
+       drivers and some tools reject
+     - Note
+     - Each slice keeps its own register and drives its part of the output
+       by a continuous assignment
+     - Sign-off design check (portable forms) on both configurations
+   * - D4
+     - The profile-write bounds are packed as one word of three ``DEPTH_W``
+       fields and a sign, so narrower minima would shift the fields
+     - Note
+     - None needed: both minima are declared ``DEPTH_W`` bits wide, and the
+       packing is sized from ``DEPTH_W``
+     - ``test=minimum``, ``test=random`` (profile writes)
 
 "Interface", "Microarchitecture" and "Design Plan" give sections of the
 Calpe-ADM Interface Specification, the Calpe-ADM Microarchitecture and the

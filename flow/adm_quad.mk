@@ -15,6 +15,14 @@ CLOCK_PERIOD_PS     := 800
 VT_LIST             := LVT RVT SLVT
 DONT_USE            := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASR*
 ABC_LOAD_FF         := 3.9
+
+# ABC maps the logic between registers against a target below the period:
+# the scan flop's clock-to-output and setup, the clock uncertainty, the
+# 5% derate and the wires take about 200 ps of the 800. Mapped against
+# the whole period, the release subtraction's compare became a ripple of
+# MAJ cells, and the routed partition of the folded release 1.1 sources
+# missed setup by 25 ps on the counter words' write-back.
+ABC_DELAY_PS        := 600
 SLVT_LIMIT_PCT      := 28
 
 # ===========================================================================
@@ -73,3 +81,23 @@ MACRO_STRAP_WIDTH   := 0.312
 # ===========================================================================
 
 PLACE_DENSITY       := 0.62
+
+# ===========================================================================
+# Clock tree and hold repair
+# ===========================================================================
+
+# Release 1.1's tree builder chose leaf clusters of 10 sinks within 50 um:
+# 668 buffers and 476 dummy loads for 5,044 flops, and the clock group was
+# 7.9 of the 17.4 mW that the partition's standard cells draw at peak load.
+# Clusters of up to 30 sinks within 80 um and no dummy loads left 190
+# buffers, and the estimate of the clock group on the tree's database fell
+# from 8.0 to 3.6 mW (runs in runs/release-1.2.rst).
+CTS_CLUSTER_SIZE     := 30
+CTS_CLUSTER_DIAMETER := 80
+CTS_DUMMY_LOADS      := 0
+
+# Four in five hold buffers stand on scan inputs, whose nets toggle with the
+# functional data. Hold repair alone may use HB1xp67, whose internal energy
+# is half that of BUFx2 and whose input capacitance is 0.32 fF against 0.53.
+HOLD_CELLS           := HB1xp67_ASAP7_75t_R
+

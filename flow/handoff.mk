@@ -2,13 +2,11 @@
 # handoff.mk  Hand-off views of both levels for chip integration
 # ---------------------------------------------------------------------------
 
-# Release 1.1 by default, from the ECO's folders. Release 1.0's views take
-# HANDOFF_QUAD=build/adm_quad HANDOFF_TOP=build/calpe_adm and
-# HANDOFF_FLAT=build/own_checks/flat.
+# From the main flow's folders.
 HANDOFF_DIR     ?= build/handoff
-HANDOFF_QUAD    ?= build/adm_quad_eco
-HANDOFF_TOP     ?= build/calpe_adm_eco
-HANDOFF_FLAT    ?= build/own_checks_eco/flat
+HANDOFF_QUAD    ?= build/adm_quad
+HANDOFF_TOP     ?= build/calpe_adm
+HANDOFF_FLAT    ?= build/own_checks/flat
 # The partition's views read its SDC from constraints/ (quad_views.tcl).
 HANDOFF_SDC     ?= constraints
 HANDOFF_THREADS ?= 2

@@ -11,6 +11,9 @@
 MANIFEST_DIR    := runs/manifests
 MANIFEST        := $(PYTHON) scripts/release_manifest.py
 MANIFEST_SOURCE ?= make release-manifest-$* in $(CURDIR)
+# The build that a check reads: releases 1.0 and 1.1 are built in a clone
+# of their own commits (see the README), so a check names that clone.
+MANIFEST_ROOT   ?= .
 
 # Release 1.0: netlists, DEF, SPEF, GDS and scan definitions of both levels,
 # with the partition's abstract and timing views.
@@ -26,21 +29,33 @@ RELEASE_1.0_FILES := \
 RELEASE_1.1_FILES := \
     $(foreach file,1_synth.v 6_final.v 6_final.def 6_final.spef 6_final.gds adm_quad.scandef \
         views/adm_quad.lef views/adm_quad_slow.lib views/adm_quad_typical.lib views/adm_quad_fast.lib, \
-        $(ECO_QUAD_DIR)/$(file)) \
+        build/adm_quad_eco/$(file)) \
     build/calpe_adm/1_synth.v \
-    $(foreach file,6_final.v 6_final.def 6_final.spef 6_final.gds calpe_adm.scandef,$(ECO_TOP_DIR)/$(file)) \
+    $(foreach file,6_final.v 6_final.def 6_final.spef 6_final.gds calpe_adm.scandef,build/calpe_adm_eco/$(file)) \
     $(HANDOFF_FILES)
 
-.PHONY: release-manifest-1.0 release-manifest-1.1 release-manifest-check-1.0 release-manifest-check-1.1
+# Release 1.2 and later: both levels of the main flow with the partition's
+# views, and the hand-off views.
+RELEASE_1.2_FILES := \
+    $(foreach file,1_synth.v 6_final.v 6_final.def 6_final.spef 6_final.gds adm_quad.scandef \
+        views/adm_quad.lef views/adm_quad_slow.lib views/adm_quad_typical.lib views/adm_quad_fast.lib, \
+        build/adm_quad/$(file)) \
+    $(foreach file,1_synth.v 6_final.v 6_final.def 6_final.spef 6_final.gds calpe_adm.scandef, \
+        build/calpe_adm/$(file)) \
+    $(HANDOFF_FILES)
+
+RELEASES := 1.0 1.1 1.2
+
+.PHONY: $(foreach release,$(RELEASES),release-manifest-$(release) release-manifest-check-$(release))
 
 # Static pattern rules, since make looks for no implicit rule for a phony
 # target. Writes the manifest. Run once, on the release run's build, with
 # MANIFEST_SOURCE naming that run.
-release-manifest-1.0 release-manifest-1.1: release-manifest-%:
+$(foreach release,$(RELEASES),release-manifest-$(release)): release-manifest-%:
 	@mkdir -p $(MANIFEST_DIR)
 	$(MANIFEST) write --release $* --source "$(MANIFEST_SOURCE)" --out $(MANIFEST_DIR)/release-$*.manifest \
 	    $(RELEASE_$*_FILES)
 
 # Fails on any file missing or different, and on a planted change missed.
-release-manifest-check-1.0 release-manifest-check-1.1: release-manifest-check-%:
-	$(MANIFEST) check $(MANIFEST_DIR)/release-$*.manifest --plant
+$(foreach release,$(RELEASES),release-manifest-check-$(release)): release-manifest-check-%:
+	$(MANIFEST) check $(MANIFEST_DIR)/release-$*.manifest --root $(MANIFEST_ROOT) --plant

@@ -24,6 +24,7 @@ module adm_lane
   input  logic [1:0]          config_op,
   input  logic [CLASS_W-1:0]  config_queue,
   input  logic [WORD_W-1:0]   config_wdata,
+  input  logic                config_load,
   output logic                config_done,
   output logic [WORD_W-1:0]   config_rdata,
 
@@ -337,11 +338,24 @@ module adm_lane
     check_cells[0] <= cells_alone;
     check_cells[1] <= cells_after;
     check_alpha    <= 16'b1 << profile_data[35:32];
-
-    if (stage_kind[0] == SLOT_PROFILE_READ || stage_kind[0] == SLOT_PROFILE_OLD) begin
-      config_profile <= profile_data;
-    end
   end
+
+  // The profile of a configuration slot is kept for its response and for
+  // the bounds of a profile write. It changes only on such slots, so it
+  // runs on a gated clock.
+  logic                  profile_load;
+
+  assign profile_load = stage_kind[0] == SLOT_PROFILE_READ || stage_kind[0] == SLOT_PROFILE_OLD;
+
+  adm_gated_reg #(
+    .WIDTH (WORD_W)
+  ) u_config_profile (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (profile_load),
+    .d       (profile_data),
+    .q       (config_profile)
+  );
 
   // -------------------------------------------------------------------------
   // Check, stage 1 to the survive register
@@ -512,12 +526,28 @@ module adm_lane
 
   // Both minima hold still from the first slot of a profile write until its
   // response, so the bounds are registered well ahead of the write-back.
+  // They follow the kept profile and the request's data, so their register
+  // loads on the edge after either of those changed, and holds otherwise.
+  logic                  profile_loaded;
+  logic [3*DEPTH_W:0]    bounds_next;
+
   always_ff @(posedge clk) begin
-    minimum_raised <= new_minimum > old_minimum;
-    minimum_low    <= (new_minimum > old_minimum) ? old_minimum : new_minimum;
-    minimum_high   <= (new_minimum > old_minimum) ? new_minimum : old_minimum;
-    minimum_step   <= (new_minimum > old_minimum) ? new_minimum - old_minimum : old_minimum - new_minimum;
+    profile_loaded <= profile_load;
   end
+
+  assign bounds_next = (new_minimum > old_minimum)
+                     ? {1'b1, old_minimum, new_minimum, new_minimum - old_minimum}
+                     : {1'b0, new_minimum, old_minimum, old_minimum - new_minimum};
+
+  adm_gated_reg #(
+    .WIDTH (3 * DEPTH_W + 1)
+  ) u_minimum_bounds (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (profile_loaded || config_load),
+    .d       (bounds_next),
+    .q       ({minimum_raised, minimum_low, minimum_high, minimum_step})
+  );
 
   // Operands are registered one stage early, leaving only the adds on the
   // newest depth and the charge from the top for the write-back cycle.
@@ -606,15 +636,42 @@ module adm_lane
     end
   end
 
-  // A counter read returns the word that its own write clears
-  always_ff @(posedge clk) begin
+  // A counter read returns the word that its own write clears. The response
+  // register is zero but for the cycle after a read's write-back, so it
+  // loads on that edge and on the next one, which clears it, and on every
+  // edge of reset, and holds its zero otherwise.
+  logic                  response_read;
+  logic                  rdata_loaded;
+  logic [WORD_W-1:0]     rdata_next;
+
+  assign response_read = final_kind == SLOT_COUNTER_READ || final_kind == SLOT_PROFILE_READ;
+
+  always_comb begin
     if (final_kind == SLOT_COUNTER_READ) begin
-      config_rdata <= newest;
+      rdata_next = newest;
     end else if (final_kind == SLOT_PROFILE_READ) begin
-      config_rdata <= config_profile;
+      rdata_next = config_profile;
     end else begin
-      config_rdata <= '0;
+      rdata_next = '0;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rdata_loaded <= 1'b1;
+    end else begin
+      rdata_loaded <= response_read;
+    end
+  end
+
+  adm_gated_reg #(
+    .WIDTH (WORD_W)
+  ) u_config_rdata (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (response_read || rdata_loaded),
+    .d       (rdata_next),
+    .q       (config_rdata)
+  );
 
 endmodule

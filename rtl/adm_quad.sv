@@ -57,7 +57,6 @@ module adm_quad
   always_ff @(posedge clk) begin
     rst_q       <= rst;
     pool_free_q <= pool_free;
-    rel_data_q  <= rel_data;
     if (rst_q) begin
       bc_bitmap_q <= '0;
       cfg_valid_q <= 1'b0;
@@ -91,13 +90,35 @@ module adm_quad
   end
 
   // The request stays here until its response, as requests come one at a time
+  // The release data is read only when a release was taken, and the request
+  // only with cfg_valid, so both run on gated clocks that load them on those
+  // edges. rel_ready is a register, so the release gate's enable is early.
+  // cfg_load_q tells the lanes that the request's data changed at the last
+  // edge.
+  logic                cfg_load_q;
+
+  adm_gated_reg #(
+    .WIDTH (20)
+  ) u_rel_data (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (rel_valid && rel_ready),
+    .d       (rel_data),
+    .q       (rel_data_q)
+  );
+
+  adm_gated_reg #(
+    .WIDTH (4 + CLASS_W + WORD_W)
+  ) u_cfg_request (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (cfg_valid),
+    .d       ({cfg_op, cfg_port, cfg_queue, cfg_wdata}),
+    .q       ({cfg_op_q, cfg_port_q, cfg_queue_q, cfg_wdata_q})
+  );
+
   always_ff @(posedge clk) begin
-    if (cfg_valid) begin
-      cfg_op_q    <= cfg_op;
-      cfg_port_q  <= cfg_port;
-      cfg_queue_q <= cfg_queue;
-      cfg_wdata_q <= cfg_wdata;
-    end
+    cfg_load_q <= cfg_valid;
   end
 
   // -------------------------------------------------------------------------
@@ -157,6 +178,7 @@ module adm_quad
       .config_op       (cfg_op_q),
       .config_queue    (cfg_queue_q),
       .config_wdata    (cfg_wdata_q),
+      .config_load     (cfg_load_q),
       .config_done     (lane_done[lane]),
       .config_rdata    (lane_rdata[lane]),
       .release_push    (rel_valid_q && rel_data_q[1:0] == 2'(lane)),
@@ -211,8 +233,30 @@ module adm_quad
       pool_underflow <= |lane_underflow;
       cfg_done       <= |lane_done;
     end
-    cfg_rdata <= rdata_merged;
     rel_ready <= !rst && !rst_q && !sweeping && &release_room;
   end
+
+  // The response is zero but for the cycle after a lane's response, so its
+  // register loads on that edge and the next one, which clears it, and on
+  // every edge of reset, and holds its zero otherwise.
+  logic                rdata_loaded;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      rdata_loaded <= 1'b1;
+    end else begin
+      rdata_loaded <= |lane_done;
+    end
+  end
+
+  adm_gated_reg #(
+    .WIDTH (WORD_W)
+  ) u_cfg_rdata (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (|lane_done || rdata_loaded),
+    .d       (rdata_merged),
+    .q       (cfg_rdata)
+  );
 
 endmodule

@@ -8,3 +8,11 @@ mode = "func"
 [power.macro_mw]
 fakeregfile_32x46 = 1.6
 fakeram_32x46     = 1.0
+
+# Release 1.2 recovers power in the partition, where each milliwatt counts
+# eight times at the top: its standard cells draw 10% less than release
+# 1.1's 58.8 mW at peak load, and its eight macros keep the 10.4 mW that
+# the specification fixes for them, so 52.9 + 10.4 mW at most.
+[[goal]]
+figure = "power_mw"
+max    = 63.3

@@ -10,6 +10,7 @@ set report_dir $::env(REPORT_DIR)
 set eco_name   [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "5_3_eco"}]
 set input_db   $stage_dir/[expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route.odb"}]
 set ::clock_tree_built 1
+set ::sdc_after_parasitics 1
 source flow/common/corners.tcl
 source flow/common/slack.tcl
 
@@ -24,6 +25,8 @@ write_spef $stage_dir/${eco_name}_before.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $stage_dir/${eco_name}_before.spef
 }
+read_constraints
+report_port_references
 set summary [open $report_dir/${eco_name}_before.txt w]
 puts $summary [corner_slack extracted]
 close $summary

@@ -36,10 +36,30 @@ read_db $input_db
 # ===========================================================================
 
 # Stages after the tree set clock_tree_built first, so the port budgets
-# count from the propagated clock arrival.
-read_sdc $::env(SDC_FILE)
-if {[info exists ::clock_tree_built]} {
-    set_propagated_clock [all_clocks]
+# count from the propagated clock arrival. Each port budget counts from the
+# register nearest the mean clock arrival, which the SDC picks when it is
+# read. A stage that reads extracted parasitics sets sdc_after_parasitics
+# and calls read_constraints once they are loaded, so that the register is
+# picked on the final tree and wires, as sign-off picks it.
+proc read_constraints {} {
+    read_sdc $::env(SDC_FILE)
+    if {[info exists ::clock_tree_built]} {
+        set_propagated_clock [all_clocks]
+    }
+}
+if {![info exists ::sdc_after_parasitics]} {
+    read_constraints
+}
+
+# The registers that the port budgets count from, for the stage's log
+proc report_port_references {} {
+    if {![array exists ::clock_arrival::chosen]} {
+        puts "port budget references: none picked"
+        return
+    }
+    foreach name [lsort [array names ::clock_arrival::chosen]] {
+        puts "port budget reference: $name"
+    }
 }
 source $::env(RC_TCL)
 

@@ -44,12 +44,26 @@ puts "Clock pins taken off the tree: [llength $lifted]"
 # ===========================================================================
 
 # The tree is built without non-default rules, because repair_timing
-# after the tree can stop with ODB-0445 on them.
+# after the tree can stop with ODB-0445 on them. A level may set the size
+# and diameter of the leaf clusters, and leave out the dummy loads that
+# the builder adds to balance its branches.
+set cts_options {}
+if {[info exists ::env(CTS_CLUSTER_SIZE)] && $::env(CTS_CLUSTER_SIZE) ne ""} {
+    lappend cts_options -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+}
+if {[info exists ::env(CTS_CLUSTER_DIAMETER)] && $::env(CTS_CLUSTER_DIAMETER) ne ""} {
+    lappend cts_options -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+}
+if {[info exists ::env(CTS_DUMMY_LOADS)] && $::env(CTS_DUMMY_LOADS) eq "0"} {
+    lappend cts_options -dont_use_dummy_load
+}
+puts "Clock tree options: $cts_options"
 clock_tree_synthesis \
     -root_buf  $::env(CTS_ROOT_BUFFER) \
     -buf_list  $::env(CTS_BUFFERS) \
     -sink_clustering_enable \
-    -apply_ndr none
+    -apply_ndr none \
+    {*}$cts_options
 
 # ===========================================================================
 # Macro-tree sinks on the register tree

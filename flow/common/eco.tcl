@@ -6,6 +6,7 @@ set stage_dir  $::env(STAGE_DIR)
 set report_dir $::env(REPORT_DIR)
 set input_db   $stage_dir/5_route.odb
 set ::clock_tree_built 1
+set ::sdc_after_parasitics 1
 source flow/common/corners.tcl
 source flow/common/slack.tcl
 
@@ -20,6 +21,8 @@ write_spef $stage_dir/5_3_eco_before.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $stage_dir/5_3_eco_before.spef
 }
+read_constraints
+report_port_references
 set summary [open $report_dir/5_3_eco_before.txt w]
 puts $summary [corner_slack extracted]
 close $summary
@@ -64,8 +67,14 @@ foreach inst [$block getInsts] {
     set old [dict get $before $name]
     set new [$inst getMaster]
     if {[$old getName] eq [$new getName]} continue
+    # repair_timing -match_cell_footprint still takes a larger drive of the
+    # same Liberty footprint (BUFx2 to BUFx3 on the first partition of
+    # release 1.2), which would move wires. Such a swap is set back, and the
+    # routed ECO that follows may size that cell with incremental routing.
     if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
-        error "ECO changed the footprint of $name from [$old getName] to [$new getName]"
+        puts "ECO: $name kept as [$old getName], since [$new getName] has another size"
+        $inst swapMaster $old
+        continue
     }
     puts $swaps "$name [$new getName]"
     incr swapped

@@ -6,6 +6,7 @@ set stage_dir  $::env(STAGE_DIR)
 set report_dir $::env(REPORT_DIR)
 set input_db   $stage_dir/$::env(FINISH_DB)
 set ::clock_tree_built 1
+set ::sdc_after_parasitics 1
 source flow/common/corners.tcl
 source flow/common/slack.tcl
 
@@ -55,4 +56,6 @@ write_spef $stage_dir/6_final.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $stage_dir/6_final.spef
 }
+read_constraints
+report_port_references
 stage_reports 6_final

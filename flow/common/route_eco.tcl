@@ -6,6 +6,7 @@ set stage_dir  $::env(STAGE_DIR)
 set report_dir $::env(REPORT_DIR)
 set input_db   $stage_dir/5_3_eco.odb
 set ::clock_tree_built 1
+set ::sdc_after_parasitics 1
 source flow/common/corners.tcl
 source flow/common/slack.tcl
 
@@ -56,6 +57,8 @@ proc routable {net} {
 foreach corner {slow fast} {
     read_spef -corner $corner $stage_dir/5_3_eco_before.spef
 }
+read_constraints
+report_port_references
 slack_summary 5_4_route_eco_before
 
 # ===========================================================================

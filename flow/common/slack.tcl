@@ -13,7 +13,17 @@ proc repair_hold {} {
             $inst setDoNotTouch 0
         }
     }
+    # A level may free delay cells for hold repair alone (HOLD_CELLS), which
+    # stay barred for every other repair.
+    set hold_cells {}
+    if {[info exists ::env(HOLD_CELLS)] && $::env(HOLD_CELLS) ne ""} {
+        set hold_cells [get_lib_cells $::env(HOLD_CELLS)]
+        unset_dont_use $hold_cells
+    }
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
+    if {[llength $hold_cells]} {
+        set_dont_use $hold_cells
+    }
     foreach inst $port_buffers {
         $inst setDoNotTouch 1
     }

@@ -56,7 +56,13 @@ puts $constraints "set_driving_cell $::env(DRIVER_CELL)"
 puts $constraints "set_load $::env(ABC_LOAD_FF)"
 close $constraints
 
-abc {*}$liberty {*}$dont_use -constr $out/abc.constr -D $::env(CLOCK_PERIOD_PS)
+# ABC's delay target is the logic's share of the period (ABC_DELAY_PS); a
+# level that leaves it unset maps against the whole period.
+set abc_delay $::env(CLOCK_PERIOD_PS)
+if {[info exists ::env(ABC_DELAY_PS)] && $::env(ABC_DELAY_PS) ne ""} {
+    set abc_delay $::env(ABC_DELAY_PS)
+}
+abc {*}$liberty {*}$dont_use -constr $out/abc.constr -D $abc_delay
 
 splitnets
 opt_clean -purge

@@ -1,18 +1,0 @@
-# ---------------------------------------------------------------------------
-# adm_quad_eco.power-shift.toml  Shift-mode power and drop of the partition
-# ---------------------------------------------------------------------------
-
-name = "adm_quad_eco-shift"
-
-# The window opens once every chain carries the random stream. The run
-# stops after the return from shift (+no_return_fill), so that its clock
-# is the shift clock.
-[power]
-mode      = "shift"
-workload  = "+test=shift +no_return_fill"
-from_ns   = "shift_window_start_ns"
-to_ns     = "shift_window_end_ns"
-
-[power.macro_mw]
-fakeregfile_32x46 = 0.1
-fakeram_32x46     = 0.1
