@@ -192,7 +192,7 @@ SIGNOFF_JOBS ?= 12
 
 .PHONY: check
 check:
-	$(PYTHON) -m pytest -q model scripts/test_view_margins.py scripts/test_release_manifest.py
+	$(PYTHON) -m pytest -q model scripts/test_view_margins.py scripts/test_release_manifest.py scripts/test_power_breakdown.py
 	$(PYTHON) scripts/four_state_check.py
 	$(PYTHON) scripts/four_state_check.py --plant
 	signoff run signoff/calpe_adm.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
@@ -227,6 +227,8 @@ CTS_ROOT_BUFFER ?= BUFx12_ASAP7_75t_$(PRIMARY_TAG)
 CTS_BUFFERS     ?= BUFx4_ASAP7_75t_$(PRIMARY_TAG) BUFx8_ASAP7_75t_$(PRIMARY_TAG) BUFx12_ASAP7_75t_$(PRIMARY_TAG)
 CTS_GATE_LEVELS ?= 2
 CTS_GATE_CELL   ?= ICGx4_ASAP7_75t_R
+CTS_GATE_FANOUT ?=
+CTS_GATE_BUFFER ?=
 HOLD_MARGIN     ?= 15
 ECO_SETUP_MARGIN ?= 5
 ROUTE_ADJUST    ?= 0.25
@@ -235,7 +237,7 @@ GDS_FILES       := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(
 KLAYOUT_TECH    := $(PLATFORM_COPY)/klayout.lyt
 
 export FAST_CELL_LIBS SCAN_SEGMENTS SCAN_BAND CLOCK_PORT CLOCK_LAYERS CTS_ROOT_BUFFER CTS_BUFFERS CTS_GATE_LEVELS CTS_GATE_CELL
-export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_DUMMY_LOADS
+export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_DUMMY_LOADS CTS_GATE_FANOUT CTS_GATE_BUFFER
 export HOLD_MARGIN HOLD_CELLS ROUTE_ADJUST FILL_CELLS ECO_SETUP_MARGIN
 
 .PHONY: stitch cts global-route route eco route-eco finish gds scandef backend
@@ -253,7 +255,7 @@ $(STAGE_DIR)/4_1_scan.odb: $(STAMP_DIR)/stitch.sha
 
 # Clock tree and repair at both corners
 INPUTS_cts := $(STAGE_DIR)/4_1_scan.odb flow/common/cts.tcl $(BACKEND_INPUTS)
-VARS_cts   := CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_DUMMY_LOADS HOLD_CELLS CTS_ROOT_BUFFER CTS_BUFFERS CTS_GATE_LEVELS CTS_GATE_CELL HOLD_MARGIN CLOCK_LAYERS SIGNAL_LAYERS SDC_FILE DONT_USE
+VARS_cts   := CTS_GATE_FANOUT CTS_GATE_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_DUMMY_LOADS HOLD_CELLS CTS_ROOT_BUFFER CTS_BUFFERS CTS_GATE_LEVELS CTS_GATE_CELL HOLD_MARGIN CLOCK_LAYERS SIGNAL_LAYERS SDC_FILE DONT_USE
 $(STAMP_DIR)/cts.sha: | $(STAGE_DIR)/4_1_scan.odb $(FAST_CELL_LIBS)
 
 $(STAGE_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sha

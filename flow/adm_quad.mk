@@ -34,13 +34,16 @@ SLVT_LIMIT_PCT      := 28
 # flops at their own size and a share for everything that the back end
 # adds: taps and repair buffers at placement, the clock tree and hold
 # buffers after it. Run Q11 measured 22.5% of the synthesized cell area
-# for all of these together (57.0% routed in a core sized with 15%).
+# for all of these together (57.0% routed in a core sized with 15%). The
+# tree of release 1.2 has 190 buffers in place of 1,144 buffers and dummy
+# loads, and its gated registers no feedback multiplexers, so run Q20
+# measured 14.1%: 50.9% routed in a core sized with 22%.
 # At placement the tree and hold buffers are still to come, so the
 # floorplan check allows BACKEND_ROOM_PCT points below the target there.
 CORE_UTILIZATION    := 54
 UTILIZATION_TOL     := 2
 BACKEND_ROOM_PCT    := 3
-PLACE_GROWTH_PCT    := 22
+PLACE_GROWTH_PCT    := 14
 CORE_ASPECT         := 1.275
 CORE_MARGIN         := 1.08
 ROUTING_LAYERS      := M1 M6
@@ -91,13 +94,31 @@ PLACE_DENSITY       := 0.62
 # 7.9 of the 17.4 mW that the partition's standard cells draw at peak load.
 # Clusters of up to 30 sinks within 80 um and no dummy loads left 190
 # buffers, and the estimate of the clock group on the tree's database fell
-# from 8.0 to 3.6 mW (runs in runs/release-1.2.rst).
+# from 8.0 to 3.6 mW, and sign-off's clock group of the routed partition
+# from 7.9 to 3.5 mW (runs Q17 and Q18).
 CTS_CLUSTER_SIZE     := 30
 CTS_CLUSTER_DIAMETER := 80
 CTS_DUMMY_LOADS      := 0
 
-# Four in five hold buffers stand on scan inputs, whose nets toggle with the
-# functional data. Hold repair alone may use HB1xp67, whose internal energy
-# is half that of BUFx2 and whose input capacitance is 0.32 fF against 0.53.
+# Four in five hold buffers stand on scan inputs. Hold repair alone may use
+# HB1xp67, whose internal energy is half that of BUFx2 and whose input
+# capacitance is 0.32 fF against 0.53, and whose area is 0.058 um2 against
+# 0.073. The hold buffers drew little at peak load all the same: 0.083 mW
+# in run Q17 and 0.045 mW in run Q18.
 HOLD_CELLS           := HB1xp67_ASAP7_75t_R
+
+# A clock gate drives its flops with no tree below it and joins the tree
+# CTS_GATE_LEVELS buffers above their leaf. ICGx4 with 23 flops reached
+# 85 ps of clock slew at TT and clocked its flops 43 ps after the flops of
+# the leaves (run Q20), so the gates drive at most 12 flops and are ICGx5.
+# The 83 gates then loaded the four nets two levels above the leaves with
+# up to 36 pins, 125 ps of slew and 310 ps of insertion delay (stopped run
+# Q21), and one of the sixteen nets one level above with 34 pins (stopped
+# run Q22). Each group of up to six gates on a net two levels above the
+# leaves is therefore fed by a buffer of its own, whose delay and the
+# gate's stand for the last two levels of the tree.
+CTS_GATE_CELL        := ICGx5_ASAP7_75t_R
+CTS_GATE_LEVELS      := 2
+CTS_GATE_FANOUT      := 6
+CTS_GATE_BUFFER      := BUFx8_ASAP7_75t_L
 

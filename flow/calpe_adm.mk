@@ -52,7 +52,10 @@ SCAN_NET            := scan_en_core*
 # tracks. All top cells live in the north strip, which also carries every
 # east-west bus on M2 to M6. At 15 um it kept 34,325 overflows in global
 # routing and at 18 um it still needed extra iterations, while at 24 um
-# it routes with none. The west and east margins keep the die at 6:1.
+# it routes with none. The west and east margins keep the die at 6:1:
+# 30.5 and 31 um around the partitions of releases 1.0 and 1.1 (88.56 x
+# 113.13 um), and 23 and 22.5 um around those of release 1.2 (86.832 x
+# 108.27 um), whose outline was derived again at 54% of its measured area.
 MACRO_GRID          := 0.432
 ROW_HEIGHT          := 0.27
 CHANNEL_WIDTH       := 10
@@ -60,9 +63,9 @@ CHANNEL_LIMIT       := 12
 SOUTH_STRIP         := 3
 NORTH_STRIP         := 24
 NORTH_HALO          := 0.27
-WEST_MARGIN         := 30.5
+WEST_MARGIN         := 23
 CORE_MARGIN         := 0.54
-EAST_MARGIN         := 31
+EAST_MARGIN         := 22.5
 PARTITION_HALO      := 0.54
 SPINE_SPAN          := 90
 CLOCK_SPAN          := 40

@@ -38,12 +38,12 @@ signoff-checks:
 	@rm -f $(SIGNOFF_SUMMARY)
 	( $(STEP) signoff-adm_quad signoff run signoff/adm_quad.toml -j $(SIGNOFF_RUN_JOBS) \
 	      --out $(SIGNOFF_DIR)/adm_quad ) & \
-	( $(STEP) signoff-adm_quad-shift signoff run signoff/adm_quad.toml -D variant=shift --only power,ir,goals \
+	( $(STEP) signoff-adm_quad-shift signoff run signoff/adm_quad.toml -D variant=shift --only placement,power,ir,goals \
 	      -j $(SIGNOFF_AUX_JOBS) --out $(SIGNOFF_DIR)/adm_quad-shift ) & \
 	wait
 	( $(STEP) signoff-calpe_adm signoff run signoff/calpe_adm.toml -j $(SIGNOFF_RUN_JOBS) \
 	      --out $(SIGNOFF_DIR)/calpe_adm ) & \
-	( $(STEP) signoff-calpe_adm-shift signoff run signoff/calpe_adm.toml -D variant=shift --only power,ir,goals \
+	( $(STEP) signoff-calpe_adm-shift signoff run signoff/calpe_adm.toml -D variant=shift --only placement,power,ir,goals \
 	      -j $(SIGNOFF_AUX_JOBS) --out $(SIGNOFF_DIR)/calpe_adm-shift ; \
 	  $(STEP) bump-sources cmp build/calpe_adm/bumps/power_sources.toml signoff/calpe_adm.sources.toml ; \
 	  $(STEP) flat-timing $(MAKE) -j4 DESIGN=calpe_adm FLAT_THREADS=1 flat-timing ; \

@@ -228,15 +228,16 @@ def main():
         with open(args.rst, "w") as out:
             for title, keys, sums, counts in (("Kind", KINDS, kind_sums, kind_counts),
                                               ("Unit", UNITS, unit_sums, unit_counts)):
-                out.write(f".. list-table:: {title}, run {args.run} (mW)\n   :header-rows: 1\n\n")
-                out.write(f"   * - {title}\n     - Cells\n     - Internal\n     - Switching\n"
-                          f"     - Leakage\n     - Total\n")
-                for key in keys:
-                    entry = sums[key]
-                    out.write(f"   * - {key}\n     - {counts[key]}\n" +
-                              "".join(f"     - {value * 1e3:.3f}\n" for value in entry))
-                out.write("\n")
-
+                rule = "=" * 28 + " " + " ".join("=" * 9 for _ in range(5))
+                out.write(f"{title} of cell, run {args.run}, mW:\n\n{rule}\n")
+                out.write(f"{title:28s} " + " ".join(f"{name:>9s}" for name in
+                                                     ("Cells", "Internal", "Switching", "Leakage", "Total")) + "\n")
+                out.write(rule + "\n")
+                for key in keys + ["all instances"]:
+                    entry = grand if key == "all instances" else sums[key]
+                    count = len(power) if key == "all instances" else counts[key]
+                    out.write(f"{key:28s} {count:9d} " + " ".join(f"{value * 1e3:9.3f}" for value in entry) + "\n")
+                out.write(rule + "\n\n")
 
 if __name__ == "__main__":
     main()

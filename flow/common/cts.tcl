@@ -94,6 +94,68 @@ foreach inst [$block getInsts] {
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
     dict set leaves [$net getName] [[$driver getInst] getLocation]
 }
+# A memory's clock buffer draws about 36 uW at peak load, twice a leaf
+# buffer, mostly to switch the memory's clock pins. Standing on the leaf
+# buffer beside the macro's halo, at the end of a row whose last strap via
+# was 2.2 um away, it took the static drop on VSS to 0.68% (run Q20), over
+# the partition's 0.6%. It therefore stands under the M5 strap nearest the
+# leaf buffer, where the rails meet the grid.
+# Straps of the memories' own grid, over the macros and their halos, are
+# left out, since a buffer there would be legalized off them.
+set dbu_um [[ord::get_db_block] getDbUnitsPerMicron]
+lassign $::env(MACRO_HALO) halo_x halo_y
+set keep_out {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend keep_out [list [expr {[$box xMin] - round($halo_x * $dbu_um)}] [expr {[$box yMin] - round($halo_y * $dbu_um)}] \
+                              [expr {[$box xMax] + round($halo_x * $dbu_um)}] [expr {[$box yMax] + round($halo_y * $dbu_um)}]]
+    }
+}
+set strap_x {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getDY] <= [$box getDX]} continue
+            set blocked 0
+            foreach area $keep_out {
+                lassign $area x0 y0 x1 y1
+                if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                    set blocked 1
+                }
+            }
+            if {!$blocked} {
+                lappend strap_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+        }
+    }
+}
+set strap_x [lsort -integer -unique $strap_x]
+if {![llength $strap_x]} {
+    error "no M5 straps found for the memories' clock buffers"
+}
+proc nearest_strap {x} {
+    set best [lindex $::strap_x 0]
+    foreach candidate $::strap_x {
+        if {abs($candidate - $x) < abs($best - $x)} {
+            set best $candidate
+        }
+    }
+    return $best
+}
+
+# With CTS_GATE_FANOUT set, the clock gates that share the net
+# CTS_GATE_LEVELS above their leaves are fed in groups of that many, in
+# order along x, each group by a buffer of its own (CTS_GATE_BUFFER) at its
+# centre. Hung straight on the nets one level above the leaves, 83 gates
+# loaded one of them with 34 pins and 99 ps of slew, and clocked their
+# flops 48 ps after the leaves' flops (stopped run Q22).
+set gate_fanout 0
+if {[info exists ::env(CTS_GATE_FANOUT)] && $::env(CTS_GATE_FANOUT) ne ""} {
+    set gate_fanout $::env(CTS_GATE_FANOUT)
+}
+set gate_groups [dict create]
+
 set memory_nets {}
 foreach entry $lifted {
     lassign $entry kind iterm
@@ -110,7 +172,12 @@ foreach entry $lifted {
     }
     set net [$block findNet $best]
     set cell [$iterm getInst]
-    if {$kind eq "gate"} {
+    if {$kind eq "gate" && $gate_fanout > 0} {
+        set source [climb $net $::env(CTS_GATE_LEVELS)]
+        $cell swapMaster [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
+        dict lappend gate_groups [$source getName] [list $iterm $x $y]
+        continue
+    } elseif {$kind eq "gate"} {
         set net [climb $net $::env(CTS_GATE_LEVELS)]
         $cell swapMaster [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
     } elseif {[dict exists $memory_nets [$cell getName]]} {
@@ -122,13 +189,47 @@ foreach entry $lifted {
         set net [odb::dbNet_create $block "clknet_memory_[dict size $memory_nets]"]
         $net setSigType CLOCK
         [$buffer findITerm Y] connect $net
-        $buffer setLocation {*}[$leaf_driver getLocation]
+        lassign [$leaf_driver getLocation] leaf_x leaf_y
+        set width [[$buffer getMaster] getWidth]
+        $buffer setLocation [expr {[nearest_strap [expr {$leaf_x + $width / 2}]] - $width / 2}] $leaf_y
         $buffer setPlacementStatus PLACED
         dict set memory_nets [$cell getName] $net
     }
     $iterm connect $net
     puts [format "%-64s on %s, leaf %.1f um away" "[$cell getName]/[[$iterm getMTerm] getName]" \
         [$net getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+set gate_buffers 0
+dict for {source_name members} $gate_groups {
+    set source [$block findNet $source_name]
+    set members [lsort -real -index 1 $members]
+    for {set first 0} {$first < [llength $members]} {incr first $gate_fanout} {
+        set chunk [lrange $members $first [expr {$first + $gate_fanout - 1}]]
+        set sum_x 0
+        set sum_y 0
+        foreach member $chunk {
+            lassign $member iterm x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set name "clkbuf_gates_$gate_buffers"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_GATE_BUFFER)] $name]
+        [$buffer findITerm A] connect $source
+        set net [odb::dbNet_create $block "clknet_gates_$gate_buffers"]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        set width [[$buffer getMaster] getWidth]
+        set centre_x [expr {round($sum_x / [llength $chunk])}]
+        $buffer setLocation [expr {[nearest_strap $centre_x] - $width / 2}] [expr {round($sum_y / [llength $chunk])}]
+        $buffer setPlacementStatus PLACED
+        foreach member $chunk {
+            lassign $member iterm
+            $iterm connect $net
+        }
+        puts [format "%s on %s drives %d clock gates" $name $source_name [llength $chunk]]
+        incr gate_buffers
+    }
 }
 
 # ===========================================================================

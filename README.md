@@ -150,41 +150,45 @@ PASS at both levels. `make signoff-1.0` runs its build and sign-off alone.
 ## Building and testing
 
 The test command is `make check` (run by `.ci/run`). It runs the model's
-tests and those of the timing views' margin script
-(`scripts/test_view_margins.py`), the four-state check with its planted
-fault on release 1.1's sources, `signoff run --only
-lock,design,bench,coverage,mutants` on both ECO configurations, the
-partition's flow from synthesis to placement with its floorplan and
-constraint checks, and `signoff run --early` on the placed partition and
-the synthesized top. In a clean clone with an empty home folder it took 29
-minutes on this machine (15 cores) with five sign-off jobs and the top's
-sign-off run beside it.
+tests and those of the timing views' margin script, the release manifests
+and the power breakdown (`scripts/test_*.py`), the four-state check with
+its planted fault, `signoff run --only
+lock,design,bench,coverage,mutants` at both levels, the partition's flow
+from synthesis to placement with its floorplan and constraint checks, and
+`signoff run --early` on the placed partition and the synthesized top.
 
 | Command | Result |
 |---|---|
 | `make check` | Landing checks |
 | `make DESIGN=adm_quad summary` | Partition synthesis to placement, `build/adm_quad/` |
 | `make DESIGN=adm_quad backend` | Partition scan stitching, clock tree, routing, routed ECO, GDS and scan definitions |
-| `signoff run signoff/adm_quad.toml -D variant=shift --only power,ir` | Shift-mode power and static drop of the routed partition |
-| `make DESIGN=calpe_adm quad-views` | Partition abstract and timing views |
+| `make DESIGN=adm_quad power-estimate POWER_DB=build/adm_quad/4_cts.odb` | Power estimate of a stage database at the typical corner, for judging a change before routing (not sign-off's figure) |
+| `python3 scripts/power_breakdown.py --instances build/signoff/adm_quad/power/instances.tsv --netlist build/adm_quad/6_final.v --run NAME` | Sign-off's power of the partition by kind of cell and by unit |
+| `signoff run signoff/adm_quad.toml -D variant=shift --only placement,power,ir,goals` | Shift-mode power and static drop of the routed partition, with its goals |
+| `make DESIGN=calpe_adm quad-views` | Partition abstract and timing views, one session a corner |
 | `make DESIGN=calpe_adm top-place` | Top synthesis to placement, `build/calpe_adm/` |
 | `make DESIGN=calpe_adm backend` | Top scan chains, clock trees, routing, routed ECO, GDS and scan definitions |
-| `make DESIGN=calpe_adm handoff` | Hand-off views of release 1.1 in `build/handoff/`: merged GDS, netlists with scan definitions, abstracts, Liberty and SPEF at three corners, SDC by mode |
-| `make eco` | Release 1.1's ECO on release 1.0's databases: patched sources in `build/eco/src/`, the partition's ECO stage in `build/adm_quad_eco/` with its views, the top's copy, GDS and scan definitions in `build/calpe_adm_eco/` |
-| `make signoff` | Release 1.0 from a clean checkout to GDS, the ECO, then `signoff` on both ECO configurations, the project's own checks and their planted faults, and the rebuilt release 1.0 against its manifest, with a summary in `build/signoff/summary.txt` |
-| `make release-manifest-check-1.0`, `make release-manifest-check-1.1` | A build's files of release 1.0 or 1.1 against the committed manifest in `runs/manifests/`, with a planted change of each kind that must be found |
-| `make release-manifest-1.1 MANIFEST_SOURCE=...` | Writes a release's manifest from a release run's build, naming that run |
-| `make signoff-1.0` | Release 1.0 alone: both levels to GDS and its sign-off and own checks, summary in `build/signoff/summary-1.0.txt` |
-| `make eco-census` | Cells and nets that the ECO changed, each checked to lie in the changed cone |
+| `make DESIGN=calpe_adm handoff` | Hand-off views in `build/handoff/`: merged GDS, netlists with scan definitions, abstracts, Liberty and SPEF at three corners, SDC by mode |
+| `make signoff` | Both levels from a clean checkout to GDS, then `signoff` at both levels with their shift variants, the project's own checks and their planted faults, with a summary in `build/signoff/summary.txt` |
+| `make scan-select-proof`, `make scan-select-proof-plant` | Proof on the final netlists that every scan select is constant in functional mode, and its planted faults |
 | `make scan-sim-quad`, `make scan-sim-top` | Scan shift simulation of the routed netlists |
 | `make DESIGN=calpe_adm flat-timing shift-groups check-routed` | Flat timing, shift-group offsets and routed floorplan checks |
 | `make DESIGN=calpe_adm top-ir` | Early static IR analysis of the placed top |
+| `make release-manifest-check-1.2` (or `-1.0`, `-1.1`, with `MANIFEST_ROOT=` a clone) | A build's files against a release's committed manifest in `runs/manifests/`, with a planted change of each kind that must be found |
+| `make release-manifest-1.2 MANIFEST_SOURCE=...` | Writes a release's manifest from a release run's build, naming that run |
 | `python3 -m pytest model` | Reference model tests |
 | `python3 scripts/four_state_check.py` | Four-state check of control outputs after reset (Icarus) |
 | `make slvt-share` | SLVT share of cells at each level and in the whole design, from the placed databases, against the 28% limit |
-| `signoff run signoff/calpe_adm.toml -D variant=shift --only power,ir` | Shift-mode power and static drop of the routed top |
+| `signoff run signoff/calpe_adm.toml -D variant=shift --only placement,power,ir,goals` | Shift-mode power and static drop of the routed top |
 | `make floorplan-picture` | Floorplan picture of the routed top, `doc/images/calpe_adm_layout.png` |
-| `$PYTHON_EXE scripts/render_gds.py build/calpe_adm/6_final.gds doc/images/calpe_adm_routed.png 1800 330` | Picture of the routed top's wires, M2 to M6 |
+
+Releases 1.0 and 1.1 are built from their own commits: clone the
+repository, check out e7d7141 (release 1.0) or eb52160 (release 1.1), run
+`make signoff` there (release 1.1 also `make DESIGN=calpe_adm handoff`),
+and check that build from main with `make release-manifest-check-1.0
+MANIFEST_ROOT=CLONE` (or `-1.1`). Their own sign-off compares today's
+lock, whose bench is release 1.1's, so its lock item fails in such a
+clone; the manifest is what shows the rebuild equal.
 
 The project needs these tools on the machine: the `signoff` command (the
 project's sign-off), OpenROAD, Yosys with `read_slang`, Verilator, Icarus
@@ -199,12 +203,11 @@ which run-time copies are made under `build/`. Build results go to
 |---|---|
 | `doc/` | Specification, plan, microarchitecture, review table |
 | `rtl/` | SystemVerilog RTL, one module per file, and the project's memory models |
-| `tb/` | Self-checking testbench |
-| `eco/` | RTL and bench patches of release 1.1, which make applies to a copy |
+| `tb/` | Self-checking testbench, and `tb/pending`, the list of open items that sign-off reads |
 | `model/` | Python reference model and its tests |
 | `constraints/` | SDC by level and mode |
 | `flow/` | OpenROAD and Yosys stage scripts and settings by level |
 | `scripts/` | Python on OpenDB for floorplan, macros, pins, scan flops and checks |
 | `signoff/` | Sign-off configurations and the specification's limits |
-| `designs/` | Design descriptions of the ECO configurations for sign-off |
+| `designs/` | The partition's design description for sign-off |
 | `runs/` | Table of runs, records of the runs that decided something, sign-off figures and the releases' manifests (`runs/manifests/`) |
