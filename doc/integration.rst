@@ -23,7 +23,11 @@ partition, the ECO of the release-ready bound on the partition of run Q15,
 and the top of run T12, unchanged and signed off again on the new
 partition as run T13 (section 8.4). Both levels are signed off (SIGNOFF
 PASS), and flat timing across both levels passes in both modes at SS and
-FF. Section 9 lists the
+FF. The main line of the repository now builds the implementation of
+release 1.2, with a smaller partition and a lower partition power (record
+of release 1.2); these notes are brought to it when that release is made,
+and until then ``make DESIGN=calpe_adm handoff`` on the main line builds
+views that differ from the figures below. Section 9 lists the
 limits that the chip team must know. The main figures are given below.
 
 ============================= ================================================== ========

@@ -125,14 +125,15 @@ PINS_SOUTH          := rel%_valid rel%_data rel%_ready
 # 2 um wide (the deck's largest) with the 1 um spacing that the deck asks
 # of wide metal, so every pad covers two or three straps of its own net on
 # M9. The pad is taken as 16 um square until the package drawing gives it.
-# The M7 pitch is 1/36 of the 98.928 um partition pitch, so that a pair
-# straddles the middle of every partition.
+# The M7 pitch is 1/36 of the partition pitch, so that a pair straddles
+# the middle of every partition: 2.748 um of 98.928 um in releases 1.0 and
+# 1.1, 2.7 um of 97.2 um in release 1.2.
 TAP_DISTANCE        := 25
 BUMP_PITCH          := 50
 BUMP_PAD            := 16
 STRAP_M5_PITCH      := 2.16
 STRAP_M6_PITCH      := 4.32
-STRAP_M7_PITCH      := 2.748
+STRAP_M7_PITCH      := 2.7
 STRAP_M7_WIDTH      := 0.544
 STRAP_M8_PITCH      := 6
 STRAP_M8_WIDTH      := 2.0

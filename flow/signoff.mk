@@ -8,7 +8,7 @@ SIGNOFF_RUN_JOBS ?= 8
 SIGNOFF_AUX_JOBS ?= 4
 STEP             := scripts/run_step.sh $(SIGNOFF_SUMMARY)
 
-.PHONY: signoff signoff-build signoff-checks
+.PHONY: signoff signoff-build signoff-checks signoff-checks-partition signoff-checks-top
 
 # ===========================================================================
 # Build
@@ -36,11 +36,22 @@ signoff-build:
 signoff-checks:
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_SUMMARY)
+	$(MAKE) signoff-checks-partition
+	$(MAKE) signoff-checks-top
+
+# The partition's sign-off and its shift variant
+signoff-checks-partition:
+	@mkdir -p $(SIGNOFF_DIR)
 	( $(STEP) signoff-adm_quad signoff run signoff/adm_quad.toml -j $(SIGNOFF_RUN_JOBS) \
 	      --out $(SIGNOFF_DIR)/adm_quad ) & \
 	( $(STEP) signoff-adm_quad-shift signoff run signoff/adm_quad.toml -D variant=shift --only placement,power,ir,goals \
 	      -j $(SIGNOFF_AUX_JOBS) --out $(SIGNOFF_DIR)/adm_quad-shift ) & \
 	wait
+
+# The top's sign-off beside its shift variant and the own checks, on the
+# partition's finished sign-off
+signoff-checks-top:
+	@mkdir -p $(SIGNOFF_DIR)
 	( $(STEP) signoff-calpe_adm signoff run signoff/calpe_adm.toml -j $(SIGNOFF_RUN_JOBS) \
 	      --out $(SIGNOFF_DIR)/calpe_adm ) & \
 	( $(STEP) signoff-calpe_adm-shift signoff run signoff/calpe_adm.toml -D variant=shift --only placement,power,ir,goals \

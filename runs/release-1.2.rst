@@ -40,17 +40,53 @@ gave 69.181 mW, the figure of release 1.1's run Q16 to the microwatt.
 
 Sign-off's groups (mW):
 
-=============== ======== ========= ======= ======
-Group           Internal Switching Leakage Total
-=============== ======== ========= ======= ======
-Clock                                      7.903
-Sequential                                 8.341
-Combinational                              1.121
-Macro                                      51.816
-All             53.828   3.841     1.112   69.181
-=============== ======== ========= ======= ======
+=============== ======
+Group           mW
+=============== ======
+Clock           7.903
+Sequential      8.341
+Combinational   1.121
+Macro           51.816
+All             69.181
+=============== ======
 
-@@Q17TABLES@@
+Of the whole, 53.828 mW is internal, 3.841 mW switching and 1.112 mW
+leakage.
+
+``scripts/power_breakdown.py`` on the run's instance table and final netlist
+(the instance table holds the memories' Liberty power, not the 10.4 mW that
+the configuration adds):
+
+Kind of cell, run Q17, mW:
+
+============================ ========= ========= ========= ========= =========
+Kind                             Cells  Internal Switching   Leakage     Total
+============================ ========= ========= ========= ========= =========
+flip-flops                        5332     8.188     0.138     0.014     8.341
+clock buffers and gates           1177     4.764     3.136     0.003     7.903
+hold buffers                      1973     0.058     0.025     0.000     0.083
+repair buffers                    4144     0.141     0.263     0.021     0.425
+logic                            17270     0.322     0.247     0.044     0.613
+macros                               8    40.355     0.031     1.031    41.416
+physical                        148631     0.000     0.000     0.000     0.000
+all instances                   178535    53.828     3.841     1.112    58.781
+============================ ========= ========= ========= ========= =========
+
+Unit of cell, run Q17, mW:
+
+============================ ========= ========= ========= ========= =========
+Unit                             Cells  Internal Switching   Leakage     Total
+============================ ========= ========= ========= ========= =========
+lane stages                      19220     7.041     0.445     0.057     7.544
+release FIFO                       809     0.135     0.038     0.001     0.174
+configuration                     3078     1.062     0.003     0.003     1.067
+partition ports and pool          5344     0.471     0.168     0.016     0.655
+clock tree                        1161     4.757     3.136     0.003     7.895
+macros                             292    40.363     0.052     1.032    41.447
+physical                        148631     0.000     0.000     0.000     0.000
+all instances                   178535    53.828     3.841     1.112    58.781
+============================ ========= ========= ========= ========= =========
+
 
 2.2 What the table shows
 ------------------------
@@ -97,12 +133,191 @@ for their slower clock-to-output.
 3. Attempts
 ===========
 
-@@ATTEMPTS@@
+Each attempt is a routed partition; ``runs/runs.rst`` gives its commit,
+slack, cells and utilization. Power is sign-off's ``power_mw`` with
+``--only power,ir`` on the run's databases, on the workload of release
+1.1.
+
+======= ================================================ ======== ========= =========
+Run     Change                                           Partition Clock    Standard
+                                                         (mW)     group     cells
+                                                                  (mW)      (mW)
+======= ================================================ ======== ========= =========
+Q17     Release 1.1's flow on the folded sources         69.181   7.903     17.365
+Q18     Leaf clusters of 30 within 80 um, no dummy       64.791   3.472     12.974
+        loads, HB1xp67 for hold
+Q20     Q18 with the clock gates and ABC at 600 ps       63.190   3.151     11.376
+Q23     Q20 with gates of 12 flops (ICGx5) fed in groups   63.305   3.305     11.494
+        of six by their own buffers, memory clock
+        buffers under the straps, outline at 54%
+======= ================================================ ======== ========= =========
+
+Run Q19, the first clock gates on Q18 (slices of 24 flops, the release
+data gated by ``rel_valid``), routed with -25.4 ps of setup; its power was
+not run, and the review of the change then gated the release data by
+``rel_valid && rel_ready`` (finding D2). ABC mapped the logic against the
+whole period until run Q19, and the write-back of the counter words became
+a ripple of MAJ cells; against 600 ps the partition of run Q20 routed with
+-5.8 ps in the flow's own reading.
+
+Run Q18 showed the clock tree's share: 668 buffers and 476 dummy loads
+became 190 buffers, and the clock group fell by 4.4 mW. Its static drop
+rose to 0.70% on VDD, at a memory's clock buffer that stood at the end of
+a row beside a macro's halo (section 4). Kind of cell in run Q18:
+
+Kind of cell, run Q18, mW:
+
+============================ ========= ========= ========= ========= =========
+Kind                             Cells  Internal Switching   Leakage     Total
+============================ ========= ========= ========= ========= =========
+flip-flops                        5332     8.255     0.136     0.014     8.404
+clock buffers and gates            214     0.997     2.475     0.000     3.472
+hold buffers                      1936     0.025     0.020     0.000     0.045
+repair buffers                    4193     0.147     0.265     0.022     0.434
+logic                            17267     0.325     0.249     0.046     0.619
+macros                               8    40.355     0.031     1.031    41.417
+physical                        154295     0.000     0.000     0.000     0.000
+all instances                   183245    50.102     3.175     1.114    54.391
+============================ ========= ========= ========= ========= =========
+
+Unit of cell, run Q18, mW:
+
+============================ ========= ========= ========= ========= =========
+Unit                             Cells  Internal Switching   Leakage     Total
+============================ ========= ========= ========= ========= =========
+lane stages                      19176     7.076     0.442     0.059     7.578
+release FIFO                       816     0.135     0.038     0.001     0.174
+configuration                     3074     1.070     0.003     0.003     1.076
+partition ports and pool          5420     0.468     0.168     0.017     0.654
+clock tree                         198     0.989     2.474     0.000     3.464
+macros                             266    40.364     0.050     1.033    41.446
+physical                        154295     0.000     0.000     0.000     0.000
+all instances                   183245    50.102     3.175     1.114    54.391
+============================ ========= ========= ========= ========= =========
+
+Run Q20 put the configuration unit's registers behind clock gates: that
+unit fell from 1.067 to 0.068 mW. Sign-off of run Q20 failed its setup by
+5.7 ps (``scan_in[1]`` to ``pool_delta[3]/SI``, behind a reference
+register clocked late by its gate), its clock slew with 85 ps at TT on 133
+flops behind gates of 23 flops, and its static drop with 0.68% on VSS, and
+its routed utilization was 50.9%, outside 53 to 55%. By kind and unit:
+
+Kind of cell, run Q20, mW:
+
+============================ ========= ========= ========= ========= =========
+Kind                             Cells  Internal Switching   Leakage     Total
+============================ ========= ========= ========= ========= =========
+flip-flops                        5342     7.122     0.139     0.014     7.275
+clock buffers and gates            225     0.909     2.242     0.000     3.151
+hold buffers                      2855     0.025     0.024     0.000     0.049
+repair buffers                    2555     0.079     0.194     0.011     0.284
+logic                            16816     0.318     0.258     0.040     0.617
+macros                               8    40.355     0.028     1.031    41.414
+physical                        157189     0.000     0.000     0.000     0.000
+all instances                   184990    48.808     2.885     1.097    52.790
+============================ ========= ========= ========= ========= =========
+
+Unit of cell, run Q20, mW:
+
+============================ ========= ========= ========= ========= =========
+Unit                             Cells  Internal Switching   Leakage     Total
+============================ ========= ========= ========= ========= =========
+lane stages                      18626     7.034     0.437     0.047     7.518
+release FIFO                       937     0.056     0.004     0.001     0.061
+configuration                     2892     0.062     0.002     0.004     0.068
+partition ports and pool          4868     0.409     0.155     0.013     0.577
+clock tree                         175     0.885     2.240     0.000     3.125
+macros                             303    40.361     0.048     1.032    41.441
+physical                        157189     0.000     0.000     0.000     0.000
+all instances                   184990    48.808     2.885     1.097    52.790
+============================ ========= ========= ========= ========= =========
+
+Runs Q21 and Q22 stopped at the clock tree: gates of 12 flops hung on the
+nets two levels above the leaves loaded one net with 36 pins (125 ps of
+slew), and hung one level above, one net with 34 pins (99 ps), which
+clocked the gated flops at the north pins 48 ps after the leaves' flops.
+Run Q23 feeds each group of up to six gates by a buffer of its own.
+
 
 4. Implementation
 =================
 
-@@IMPL@@
+4.1 The partition, run Q23
+--------------------------
+
+Run Q23 is commit 2c01c18. Its outline, derived again at 54% from the
+growth that run Q20 measured (14.1% of the synthesized cell area in place
+of the 22% planned), is 86.832 x 108.27 um (9,401 um2), and it routes at
+53.1% utilization. The flow's final stage reads +6.8 ps of setup at SS and
++6.3 ps of hold at FF, and ``signoff run signoff/adm_quad.toml`` passes
+every check but ``goals`` (power 63.305 mW against 63.3) and ``record``
+(the figures moved; run again with ``--record``): setup +6.8 ps, hold
++6.3 ps, every clock pin within 60 ps at TT, the static drop within the
+partition's share, and the shift variant at 8.48 mW (goal 9.0 mW). The
+tree has 167 buffers, 15 buffers for the 83 gates, and 8 for the
+memories; the memories' clock buffers stand under the nearest M5 strap,
+and the worst drop is back at the memories.
+
+Sign-off's groups in run Q23: clock 3.305, sequential 7.276, combinational
+0.913, macro 51.812, all 63.305 mW. By kind and unit:
+
+Kind of cell, run Q23, mW:
+
+============================ ========= ========= ========= ========= =========
+Kind                             Cells  Internal Switching   Leakage     Total
+============================ ========= ========= ========= ========= =========
+flip-flops                        5342     7.124     0.138     0.014     7.276
+clock buffers and gates            273     0.984     2.320     0.001     3.305
+hold buffers                      1990     0.020     0.018     0.000     0.038
+repair buffers                    2225     0.066     0.186     0.008     0.260
+logic                            16729     0.314     0.263     0.038     0.615
+macros                               8    40.355     0.026     1.031    41.412
+physical                        141386     0.000     0.000     0.000     0.000
+all instances                   167953    48.863     2.951     1.091    52.905
+============================ ========= ========= ========= ========= =========
+
+Unit of cell, run Q23, mW:
+
+============================ ========= ========= ========= ========= =========
+Unit                             Cells  Internal Switching   Leakage     Total
+============================ ========= ========= ========= ========= =========
+lane stages                      17807     7.017     0.428     0.042     7.487
+release FIFO                       806     0.055     0.004     0.001     0.060
+configuration                     2799     0.076     0.002     0.003     0.082
+partition ports and pool          4707     0.405     0.151     0.013     0.569
+clock tree                         190     0.948     2.318     0.000     3.266
+macros                             258    40.362     0.048     1.032    41.441
+physical                        141386     0.000     0.000     0.000     0.000
+all instances                   167953    48.863     2.951     1.091    52.905
+============================ ========= ========= ========= ========= =========
+
+4.2 The top, run T14
+--------------------
+
+@@T14@@
+
+4.3 Mutants
+-----------
+
+The landing checks of commit 2c01c18 caught 28 of 30 mutants and 16 of
+20 in control logic at the top, and 28 of 30 and 17 of 20 in the
+partition's draw, above the bars of 85% and 70%. Of the survivors, these
+stand in the new logic:
+
+* top 9: one bit of a profile-write bound's register stuck at 0
+  (``u_minimum_bounds``); top 27: a constant bit of the bounds' compare.
+  The bench's profile writes do not reach the values that these bits
+  decide.
+* top 96: ``config_load`` stuck at 0 in the bounds' enable, and partition
+  100: ``cfg_load_q`` stuck at 1. Every profile write loads the kept
+  profile after its request arrives, which reloads the bounds too, so the
+  enable from the request is covered by the other one in every sequence
+  that the interface allows; and an enable stuck at 1 only clocks the
+  register on every edge, as before the gates. Neither is seen at the
+  ports.
+
+They stand as the bench's known weaknesses; the bench is locked for this
+release, and their better tests follow it.
 
 5. Items left open in release 1.1
 =================================
@@ -119,7 +334,15 @@ and then the SDC (``read_constraints`` in ``flow/common/corners.tcl``),
 and print the registers that they picked (``port budget reference`` in
 their logs).
 
-@@SDC@@
+In run Q23 the threshold-voltage ECO, the routed ECO and the final stage
+all picked ``g_lane[1].u_lane.stage_kind[3][1]``. Sign-off, which loads
+one corner at a time, picked ``g_lane[0].u_lane.cells_carry[1][11]`` at
+SS and ``g_lane[3].u_lane.stage_word[0][163]`` at FF. A flow session
+loads both corners, and one port delay serves both, so the register that
+it picks is the one nearest the mean at both corners together; the two
+readings still differ by the spread of those registers' arrivals, a few
+ps. This part stays open: a session for each corner, as sign-off runs,
+would be needed to read the budgets exactly as it does.
 
 5.2 Proof of the scan selects
 -----------------------------
@@ -137,7 +360,9 @@ output in the partition, and feeds one partition's ``scan_en`` from the
 top; each proof must fail at its planted pin. Both run in ``make
 signoff``.
 
-@@PROOF@@
+On the partition of run Q23: 5,425 select pins (5,342 scan flops' SE and
+83 clock gates' SE) on 351 nets held with ``scan_en`` at 0, in 19 s; the
+planted copy fails at ``bc_bitmap_q[0]$_DFF_P_/SE`` alone. @@TOPPROOF@@
 
 6. Open
 =======

@@ -373,3 +373,74 @@ partitions fill most of the core.
      - Release run of release 1.1, after Q16, 1.1; equal figures to run
        T13; SIGNOFF PASS, and with ``--release``, see the record of
        release 1.1
+   * - Q17
+     - 9caa5d4
+     - GDS
+     - -25.4
+     - -361.0
+     - +9.6
+     - 29,896
+     - 53.7
+     - Release 1.2 baseline: release 1.1's sources folded, release 1.1's
+       flow with the SDC read after the parasitics (commit 9c50d06's stage
+       scripts); sign-off's power 69.181 mW, as run Q16; setup missed on
+       the counter words' write-back (ripple of MAJ cells)
+   * - Q18
+     - 9caa5d4
+     - GDS
+     - -39.0
+     - -890.3
+     - +6.9
+     - 28,942
+     - 51.9
+     - Q17 with leaf clusters of 30 sinks within 80 um, no dummy loads and
+       HB1xp67 for hold (commit 9c50d06's settings): clock group 7.9 to
+       3.5 mW, partition 64.79 mW; static drop 0.70% on VDD at a memory's
+       clock buffer, over 0.6%
+   * - Q19
+     - 9caa5d4
+     - GDS
+     - -25.4
+     - -1,027.2
+     - +5.1
+     - 29,333
+     - 52.1
+     - Q18 with the first clock gates (slices of 24 flops, release data
+       gated by ``rel_valid``); power not run
+   * - Q20
+     - 9c50d06
+     - GDS
+     - -5.8
+     - -13.2
+     - +5.6
+     - 27,793
+     - 50.9
+     - Q19 with ABC mapped against 600 ps and the release data gated by
+       ``rel_valid && rel_ready``: partition 63.19 mW, standard cells
+       11.38 mW; sign-off failed setup by 5.7 ps (``scan_in[1]``), clock
+       slew 85 ps at TT behind gates of 23 flops, static drop 0.68% on VSS
+       at a memory's clock buffer, and utilization 50.9%
+   * - Q21
+     - 2c01c18, in part
+     - CTS (stopped)
+     - -33.6
+     - -133.1
+     - -7.4
+     - n/a
+     - 53.8
+     - Outline derived again at 54% (PLACE_GROWTH_PCT 14), gates of 12
+       flops (ICGx5) and memory buffers under the straps; the 83 gates on
+       the four nets two levels above the leaves gave 125 ps of slew there;
+       the scripts of commit 2c01c18 without its gate buffers
+   * - Q22
+     - 2c01c18, in part
+     - CTS (stopped)
+     - -15.2
+     - n/a
+     - -6.4
+     - n/a
+     - 53.3
+     - Q21 with the gates one level above the leaves: one such net took 34
+       pins (99 ps of slew), and the gated flops at the north pins were
+       clocked 48 ps after the leaves' flops (``scan_out`` -15.2 ps); the
+       scripts of commit 2c01c18 without its gate buffers

@@ -1,20 +1,26 @@
 name,figure,value
+adm_quad,bench_core_reset_fill_entries,4
 adm_quad,bench_decision_latency_cycles,8
 adm_quad,bench_descriptors_per_kcycle,1000
 adm_quad,bench_power_window_end_ns,8285
 adm_quad,bench_power_window_start_ns,6285
-adm_quad,cell_area_um2,4419.56
-adm_quad,core_area_um2,9587.81
-adm_quad,die_area_um2,10018.8
+adm_quad,bench_release_fill_entries,4
+adm_quad,bench_release_fill_gapped_entries,3
+adm_quad,bench_release_rate_in_turn_per_100_cycles,100
+adm_quad,bench_release_rate_per_100_cycles,100
+adm_quad,bench_release_rate_taken_per_800_cycles,600
+adm_quad,cell_area_um2,4039.02
+adm_quad,core_area_um2,8984.55
+adm_quad,die_area_um2,9401.3
 adm_quad,excepted_endpoints,0
 adm_quad,exceptions,1
-adm_quad,hold_slack_ns,0.006891
+adm_quad,hold_slack_ns,0.006267
 adm_quad,period_ns,0.8
-adm_quad,power_mw,69.1768
-adm_quad,setup_slack_ns,-0.007816
-adm_quad,synth_cells,24193
-adm_quad,timed_endpoints,27760
-adm_quad,wire_length_um,151914
+adm_quad,power_mw,63.3054
+adm_quad,setup_slack_ns,0.006782
+adm_quad,synth_cells,23622
+adm_quad,timed_endpoints,28011
+adm_quad,wire_length_um,145822
 adm_quad_eco,bench_core_reset_fill_entries,4
 adm_quad_eco,bench_decision_latency_cycles,8
 adm_quad_eco,bench_descriptors_per_kcycle,1000

@@ -22,94 +22,84 @@ ten cells leave it equal to release 1.0's picture.
 
 ## Status
 
-Release 1.1 (commit eb52160) is the current release: release 1.0 with the
-bound of the release ready corrected by a functional ECO, so that a port's
-release FIFO fills to its four entries and a quad takes a release at every
-edge while its ports' slots are free (Interface Specification, section
-5.2). The released RTL, bench, constraints and flow stay as they were, and
-`eco/` holds the RTL and bench patches that make applies to a copy. The
-ECO is a scripted stage on release 1.0's routed partition (run Q16), and
-the top keeps its netlist and layout and is signed off again on the new
-partition (run T13). Its release run (`make signoff` in a clean clone of
-commit eb52160 with an empty build folder) passed every step, and `signoff
-run --release` on that run's databases gives SIGNOFF PASS on both ECO
-configurations (section Release 1.1 below). `signoff/pending` is empty.
-`runs/release-1.1.rst` is the record of the release and
-`runs/release-1.1-eco.rst` that of the ECO.
+Release 1.1 (commit eb52160) is the current release. Main holds the work
+towards release 1.2, which recovers power in the partition at peak load
+(`runs/release-1.2.rst`): release 1.1's RTL and bench patches are folded
+into `rtl/` and `tb/` (the bench equals the locked one), the ECO stage and
+its configurations have left main, and the flow implements both levels
+from synthesis and signs off `signoff/adm_quad.toml` and
+`signoff/calpe_adm.toml`. The partition's registers that hold their value
+at peak load run on gated clocks (`rtl/adm_gated_reg.sv`), its clock tree
+has leaf clusters of up to 30 flops and no dummy loads, ABC maps its logic
+against 600 ps, and its outline is derived again at 54% of its measured
+area, with the top following. @@STATUS@@
 
-The table gives each target of the specification against runs Q16 and
-T13, made from commit 3937db4, and the own checks on them; the release run
-of commit eb52160 gave every figure again (`runs/release-1.1.rst`,
-section 6);
-`runs/runs.rst` lists the runs with their commits. Bench figures come from
-the ECO's testbench. The memories have a typical timing view only,
-derated by 10%, and a fixed power, so the figures marked (estimate) rest
-on them: timing on paths through the memories, power and the static drop
-that follows from it.
+The table gives each target of the specification against runs @@RUNS@@,
+made from commit @@COMMIT@@, and the own checks on them; `runs/runs.rst`
+lists the runs with their commits. The memories have a typical timing view
+only, derated by 10%, and a fixed power, so the figures marked (estimate)
+rest on them: timing on paths through the memories, power and the static
+drop that follows from it. Release 1.1's figures are in
+`runs/release-1.1.rst`, section 6.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Throughput | 1000 descriptors per 1000 cycles | 1000 | bench `test=workload` | met |
 | Decision latency | 12 cycles | 8 | bench `test=workload` | met |
 | Release acceptance | a starved port takes `REL_DEPTH` releases; one release per cycle with free slots | 4 of 4 (3 with an idle edge between offers); 100 per 100 cycles | bench `test=release`, `test=release_rate` | met |
-| Setup and hold, `func` and `shift`, routed partition, all corners | no negative slack | setup +2.3 ps (SS), hold +5.8 ps (FF, `pool_free[12]`) (estimate on paths through the memories) | partition sign-off, run Q16 | met |
-| Partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass | partition ECO sign-off, run Q16, figures in `runs/signoff.csv` | met |
-| ECO of the partition | start cells, clock tree, ports and pins of release 1.0 kept; cells and nets within the derived goals | frozen 7 of 7; 10 cells added, 5 removed, 0 resized, 0 moved, 37 nets rerouted (goals 10, 5, 0, 0, 42); every change in the changed cone | partition ECO sign-off, `eco_census.py`, run Q16 | met |
-| Partition utilization | 54% | 53.8% routed | `check_routed.py`, run Q16 | met |
-| Static IR drop, partition share | 0.6% | 0.51% VDD, 0.45% VSS (func); 0.065% VDD (shift, 9.0 mW) (estimate) | partition sign-off, run Q16, func and shift | met |
-| Partition layout rules | no violations | no marker in the default draw of the deck | partition sign-off, run Q16 | met |
-| Setup and hold, top, `func` and `shift`, all corners | no negative slack | func setup +6.1 ps (SS), hold +25.0 ps (SS) and +6.5 ps (FF); shift setup +413.3 ps, hold +43.6 ps (SS) and +10.9 ps (FF); every item passes, the reset into each partition +87.0 ps or more at SS (estimate, on the partition's timing views) | top sign-off, run T13 | met |
-| Flat timing across the hierarchy | no negative slack, no pin over its slew limit | func setup +2.4 ps, hold +35.0 ps (SS) and +10.5 ps (FF); shift setup +413.3 ps, hold +35.0 ps (SS) and +10.9 ps (FF); no pin over its slew limit at either corner (estimate on paths through the memories) | `flat_timing.py`, runs Q16 and T13 (extracted) | met |
-| Shift-group shares and offsets | 30% of scan flops; 1.6 ns within 100 ps | shares 25.0%, 24.8%, 25.7%, 24.5%; offsets SS 1,535.1 to 1,673.5 ps, FF 1,556.2 to 1,650.0 ps | `shift_groups.py`, runs Q16 and T13 | met |
-| Static IR drop, top share | 1.8% | 1.45% VDD, 1.60% VSS (func, worst over `u_quad2` and `u_quad6`); 0.19% VDD, 0.37% VSS (shift) (estimate) | top sign-off, run T13, func and shift | met |
-| Top layout rules | no violations | no marker in the 255 of 1,275 windows of the default draw (19 rules that stock blocks also break are not judged) | top sign-off, run T13 | met |
-| Top electrical and clock slews | Liberty's and the SDC's limits; clock pins 60 ps at TT | no pin over its limit; worst data slew 300.8 ps at SS on `u_quad7/cfg_queue[0]` (limit 320 ps); worst clock pin 43.7 ps at TT; port-register skew at most 21.7 ps (core_clk, limit 40 ps) | top sign-off, run T13 | met |
-| Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass (the partition's levels check among them) | top ECO sign-off, run T13, figures in `runs/signoff.csv` | met |
-| Power, functional peak | reported | 561.0 mW, of it 553.4 mW for the partitions at the 69.18 mW of their own run (estimate) | top sign-off, run T13 | reported |
-| Power, shift | reported | 73.7 mW, the partitions at the 9.0 mW of their own shift run (estimate) | top sign-off, run T13, variant shift | reported |
-| SLVT share of cells | at most 28% of cells at each level and in the whole design | 10.2% partition, 3.3% top, 9.9% whole design | `slvt_share.py`, runs Q16 and T13 | met |
-| Channels between partitions | 12 um | 10.368 um, every one of the seven | `check_routed.py`, run T13 | met |
-| Outline | 6:1, at most 10,030 um2 (partition) and 118,400 um2 (top) | 88.56 x 113.13 um (10,019 um2); 842.83 x 140.4 um (118,334 um2), 6.00:1 | runs Q16 and T13 | met |
-| Instances | 26,600 per partition, 8,300 top (corrected plan) | 26,676 and 8,400 placed (release 1.0; the ECO adds 5 cells net to a partition) | release 1.0, placement | met |
+| Partition power at peak load (release 1.2 goal) | at most 63.3 mW | 63.305 mW: standard cells 11.49 mW (17.37 mW in release 1.1), the memories 51.81 mW (41.41 mW of their Liberty views and the 10.4 mW of the specification) (estimate) | partition sign-off, run Q23 | missed by 0.005 mW, listed in `tb/pending` |
+| Partition shift power (release 1.2 goal) | at most 9.0 mW | 8.48 mW (estimate) | partition sign-off, shift variant, run Q23 | met |
+| Setup and hold, `func` and `shift`, routed partition, all corners | no negative slack | setup +6.8 ps, hold +6.3 ps (estimate on paths through the memories) | partition sign-off, run Q23 | met |
+| Partition sign-off, every check | SIGNOFF PASS | every check passes but the power goal (`tb/pending`): @@QVERDICT@@ | partition sign-off, run Q23 | open |
+| Partition utilization | 54% | 53.1% routed, in a core derived again at 54% | `check_routed.py`, run Q23 | @@QUTIL@@ |
+| Static IR drop, partition share | 0.6% | @@QIR@@ (estimate) | partition sign-off, run Q23, func and shift | met |
+@@TOPROWS@@
+| Outline | 6:1, at most 10,030 um2 (partition) and 118,400 um2 (top) | 86.832 x 108.27 um (9,401 um2); @@TOPOUTLINE@@ | runs Q23 and T14 | @@OUTSTATE@@ |
+| Instances | 26,600 per partition, 8,300 top (corrected plan) | 24,126 placed in the partition (run Q23), fewer since its tree and gated registers need 2,500 fewer buffers and multiplexers; @@TOPINST@@ | placement, runs Q23 and T14 | reported |
 
 ## What is closed and what is open
 
 Closed:
 - Specification (`doc/interface.rst`, `doc/microarchitecture.rst`,
-  `doc/plan.rst`) and the review table (`doc/design_review.rst`), both
-  describing release 1.1, with the change's own review (rows C1 to C9).
-- Reference model (`model/`) with its tests, for both ready rules.
-- RTL of every unit, at full size with 64 macros (`rtl/`), frozen at commit
-  3ee3599 with the outline derived from the measured area
-  (`runs/rtl-freeze.rst`), and release 1.1's patch (`eco/rtl.patch`).
-- Self-checking testbench (`tb/`, with `eco/bench.patch` for release 1.1)
-  with twelve runs. Sign-off's design, bench, coverage and mutation checks
-  pass at both levels on release 1.1: 29 of 30 mutants and 18 of 20 in
-  control logic caught at the top, 28 of 30 and 17 of 20 in the
-  partition's own draw. Top mutant 94 and partition mutant 92 of release
-  1.0, which the defect hid, are caught now.
+  `doc/plan.rst`) and the review table (`doc/design_review.rst`), with
+  release 1.1's change (rows C1 to C9) and release 1.2's clock gates (rows
+  D1 to D4).
+- Reference model (`model/`) with its tests.
+- RTL of every unit, at full size with 64 macros (`rtl/`): release 1.1's
+  RTL, with release 1.2's gated registers (`rtl/adm_gated_reg.sv`).
+- Self-checking testbench (`tb/`, release 1.1's bench, locked) with twelve
+  runs. Sign-off's design, bench, coverage and mutation checks pass at both
+  levels on main (the landing checks of commit 2c01c18): 28 of 30 mutants
+  and 16 of 20 in control logic caught at the top, 28 of 30 and 17 of 20
+  in the partition's draw. Four survivors stand in the new gating logic, a
+  stuck-at on a gate's enable that only lets more edges through being
+  invisible at the ports (`runs/release-1.2.rst`, section 4).
 - Constraints for `func` and `shift` at both levels (`constraints/`).
-- Both levels from synthesis to GDS (runs Q15 and T12, release 1.0), and
-  the partition's ECO stage with the top's new GDS (runs Q16 and T13),
-  signed off with SIGNOFF PASS at both levels.
-- Timing views, flat timing, hand-off views under `make DESIGN=calpe_adm
-  handoff` (release 1.1 by default) and the integration notes
-  (`doc/integration.rst`, section 8.4 for what release 1.1 changes).
-- Release 1.0 (commit e7d7141): release run, `--release` at both levels,
-  and its record (`runs/release-1.0.rst`).
-- Release 1.1 (commit eb52160): release run, `--release` at both levels,
-  hand-off views from the release run's build, manifests of releases 1.0
-  and 1.1 (`runs/manifests/`), and its record (`runs/release-1.1.rst`).
+- The partition of release 1.2 from synthesis to GDS (run Q23), every
+  sign-off check passing but its power goal.
+- Formal proof that every scan select is constant in functional mode, on
+  the final netlists, with its planted faults (`make scan-select-proof`).
+- Release 1.0 (commit e7d7141) and release 1.1 (commit eb52160): release
+  runs, `--release` at both levels, manifests (`runs/manifests/`), records
+  (`runs/release-1.0.rst`, `runs/release-1.1.rst`).
 
 Open:
-- Nothing in the specification's targets is open. Not done: a formal
-  proof of the functional false paths to the scan inputs (they rest on
-  case analysis and the scan simulation), layout rules outside sign-off's
-  default draw of windows, and LVS, for which the kit has no deck.
+- Release 1.2: the partition's peak power is 63.305 mW against the goal of
+  63.3 (`tb/pending`). @@TOPOPEN@@ The release run, `--release` at both
+  levels, the manifest of release 1.2, hand-off views and the integration
+  notes on release 1.2 are still to be made.
+- The stages of the flow read the SDC after their final parasitics, but
+  with both corners loaded, so the register that a port budget counts from
+  can differ from the one that sign-off picks at each corner alone
+  (`runs/release-1.2.rst`, section 5.1).
+- The plan's cell counts are release 1.0's; the partition now places
+  24,126 cells against 26,600 planned.
+- Layout rules outside sign-off's default draw of windows, and LVS, for
+  which the kit has no deck.
 
 ## Release 1.1
 
-Release 1.1 is commit eb52160. Its release run, a clean clone of that
+Release 1.1 is commit eb52160, the current release. Its release run, a clean clone of that
 commit with an empty build folder, ran `make signoff` in 1 h 33 min 40 s
 on 15 cores (2026-12-22, 14:09 to 15:43 UTC): release 1.0 rebuilt, `make
 eco`, the partition's sign-off with its shift variant, then the top's
@@ -131,9 +121,7 @@ made it. `runs/manifests/release-1.0.manifest` and
 `runs/manifests/release-1.1.manifest` list both releases' files with
 their digests, written from the release run; `make
 release-manifest-check-1.0` (or `-1.1`) checks a build against them with
-a planted change of each kind. Since the release, `make signoff` also
-checks its rebuilt release 1.0 that way, as a step that has not yet run
-within a whole `make signoff`. The hand-off views (`make DESIGN=calpe_adm
+a planted change of each kind. The hand-off views (`make DESIGN=calpe_adm
 handoff`) were built from the release run's build. Release 1.1 has no
 listed miss. Two earlier attempts stopped in their checks, the second
 because the top's shift variant read the partition's report while the
@@ -144,8 +132,7 @@ partition's sign-off had emptied its folder; commit eb52160 orders the two
 
 Release 1.0 is commit e7d7141: its release run rebuilt runs Q15 and T12
 file for file in 5 h 17 min, and `signoff run --release` gave SIGNOFF
-PASS at both levels. `make signoff-1.0` runs its build and sign-off alone.
-`runs/release-1.0.rst` is its record.
+PASS at both levels. `runs/release-1.0.rst` is its record.
 
 ## Building and testing
 
