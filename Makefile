@@ -13,6 +13,20 @@ ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME must name the OpenROAD flow tree that holds the ASAP7 platform)
 endif
 
+# Settings that only some levels give. They are exported to the stage
+# scripts, so a make for one level would hand them to a sub-make for the
+# other through the environment: each starts from its default here, and
+# the level's file sets its own.
+ABC_DELAY_PS         :=
+HOLD_CELLS           :=
+CTS_CLUSTER_SIZE     :=
+CTS_CLUSTER_DIAMETER :=
+CTS_DUMMY_LOADS      :=
+CTS_GATE_FANOUT      :=
+CTS_GATE_BUFFER      :=
+CTS_GATE_LEVELS      := 2
+CTS_GATE_CELL        := ICGx4_ASAP7_75t_R
+
 include flow/$(DESIGN).mk
 include flow/common/platform.mk
 
@@ -225,10 +239,6 @@ CLOCK_PORT      ?= clk
 CLOCK_LAYERS    ?= M4 M6
 CTS_ROOT_BUFFER ?= BUFx12_ASAP7_75t_$(PRIMARY_TAG)
 CTS_BUFFERS     ?= BUFx4_ASAP7_75t_$(PRIMARY_TAG) BUFx8_ASAP7_75t_$(PRIMARY_TAG) BUFx12_ASAP7_75t_$(PRIMARY_TAG)
-CTS_GATE_LEVELS ?= 2
-CTS_GATE_CELL   ?= ICGx4_ASAP7_75t_R
-CTS_GATE_FANOUT ?=
-CTS_GATE_BUFFER ?=
 HOLD_MARGIN     ?= 15
 ECO_SETUP_MARGIN ?= 5
 ROUTE_ADJUST    ?= 0.25

@@ -32,7 +32,11 @@ signoff-build:
 # sign-off ends before either top run starts; its shift variant runs beside
 # it. The top's sign-off then runs in one stream, and the rest in a second
 # stream beside it. The shift variants judge power and static drop at the
-# shift workload; the full runs already time both modes.
+# shift workload; the full runs already time both modes. The partition's
+# shift variant also judges its goals (shift power, and the outline, which
+# the placement check measures); the top's has no goal of its own, and its
+# locked goals of throughput and latency need the bench, which the shift
+# variant does not run.
 signoff-checks:
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_SUMMARY)
@@ -54,7 +58,7 @@ signoff-checks-top:
 	@mkdir -p $(SIGNOFF_DIR)
 	( $(STEP) signoff-calpe_adm signoff run signoff/calpe_adm.toml -j $(SIGNOFF_RUN_JOBS) \
 	      --out $(SIGNOFF_DIR)/calpe_adm ) & \
-	( $(STEP) signoff-calpe_adm-shift signoff run signoff/calpe_adm.toml -D variant=shift --only placement,power,ir,goals \
+	( $(STEP) signoff-calpe_adm-shift signoff run signoff/calpe_adm.toml -D variant=shift --only power,ir \
 	      -j $(SIGNOFF_AUX_JOBS) --out $(SIGNOFF_DIR)/calpe_adm-shift ; \
 	  $(STEP) bump-sources cmp build/calpe_adm/bumps/power_sources.toml signoff/calpe_adm.sources.toml ; \
 	  $(STEP) flat-timing $(MAKE) -j4 DESIGN=calpe_adm FLAT_THREADS=1 flat-timing ; \

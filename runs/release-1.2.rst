@@ -23,7 +23,13 @@ the locked one, and the flow implements both levels from synthesis
 ``signoff/calpe_adm.toml``). Releases 1.0 and 1.1 are rebuilt from their own
 commits and checked against their manifests (README, section Releases).
 
-@@STATE@@
+State at this record's last commit: release 1.2 is not made. The
+partition of run Q23 passes every sign-off check but its power goal,
+63.305 mW against 63.3 (``tb/pending``), and meets its shift goal at
+8.48 mW. The top on its views (run T14) misses setup by 3.4 ps and the
+slew limit on one release input, and its gate simulation trips an
+assertion before reset from two random starts (section 4.2). Release 1.1
+stays the current release.
 
 2. Breakdown of release 1.1's power
 ===================================
@@ -127,7 +133,8 @@ Each change was judged on the clock tree's database with
 ``make power-estimate`` (OpenSTA at the typical corner, placement
 parasitics) before routing, and then by sign-off's power on the routed
 partition. Flip-flops of RVT in place of LVT were weighed and left, since
-their clock pins draw 3% less (0.511 against 0.525 pJ), which does not pay
+their clock pins draw 3% less (0.511 against 0.525 in the first entry of
+the clock pin's energy table), which does not pay
 for their slower clock-to-output.
 
 3. Attempts
@@ -294,7 +301,51 @@ all instances                   167953    48.863     2.951     1.091    52.905
 4.2 The top, run T14
 --------------------
 
-@@T14@@
+Run T14 is the top on run Q23's views, from commit 2ad8bbf's flow: die
+813.456 x 135.54 um (110,256 um2, 6.00:1), with the west and east margins
+narrowed to hold 6:1 around the smaller partitions and the M7 strap pitch
+set to 1/36 of the new partition pitch (2.7 um of 97.2 um). Its first
+attempt stopped in the grid stage, whose own check found the M7 pairs
+1.02 um off the partitions' middles at the old pitch. The flow's final
+stage reads -2.5 ps of setup at SS.
+
+``make signoff-checks-top`` on it, in this session, gave:
+
+* ``signoff run signoff/calpe_adm.toml`` did not finish (see below).
+  Of its checks, lock, size, structure, design, equiv, placement,
+  parasitics, corners, grid, crossings, rtl, macros, bench, power, clocks,
+  constrained, exceptions, sdc, coverage, routing, lvs, ir and mutants
+  passed; slack, electrical and gatesim failed; drc, levels, goals and
+  record had not ended. Setup fails by
+  3.4 ps on ``rel0_data[1]`` to ``u_quad0/rel_data[1]``, and that pin's
+  slew is 331 ps at SS against 320 (electrical). Global placement put the
+  port's buffer ``input134`` 165 um east of its port, under ``u_quad2``:
+  only one row of the south strip runs under the partitions, the others
+  are cut by the partitions' blockage down to 0.81 um, and the placer
+  spread the south strip's buffers along it. The top's placement needs to
+  take its port buffers back to their ports, as the partition's does.
+* ``gatesim`` fails on the synthesized top from random starts 1 and 2 (all
+  ones and start 3 pass), in every run, at 1 ns: the release FIFO's
+  overflow assertion in ``u_quad1``, lane 2. The assertion is guarded by
+  the lane's reset, which is the partition's registered reset and is
+  itself random before the first edge, so it judges random state before
+  the reset reaches the FIFO. The logic is release 1.1's; the new
+  registers changed the random draw. The assertion needs a guard that
+  holds until reset has been seen.
+* The shift variant: power 69.48 mW and static drop 0.35% pass; its goals
+  item erred, since the flow then ran the top's shift variant with
+  ``goals``, and the top's locked goals of throughput and latency need the
+  bench. The step now runs ``--only power,ir``, as before.
+The second stream's flat timing then started a make of the top whose
+environment carried the partition's settings (ABC at 600 ps and the rest),
+exported by the make that had read the partition's settings file, so it
+began to build the top again from synthesis under the running sign-off.
+The run was stopped; the own checks after ``bump-sources`` (which passed)
+did not run, and the top's databases of run T14 are partly overwritten.
+The Makefile now gives every setting that only some levels set its
+default before it reads the level's file (commit of this record), so a
+sub-make for one level no longer inherits the other's. The top's sign-off
+and own checks are to be run again on a top built anew.
 
 4.3 Mutants
 -----------
@@ -362,9 +413,25 @@ signoff``.
 
 On the partition of run Q23: 5,425 select pins (5,342 scan flops' SE and
 83 clock gates' SE) on 351 nets held with ``scan_en`` at 0, in 19 s; the
-planted copy fails at ``bc_bitmap_q[0]$_DFF_P_/SE`` alone. @@TOPPROOF@@
+planted copy fails at ``bc_bitmap_q[0]$_DFF_P_/SE`` alone. The top's proof did not run on run T14's
+netlist, since the own checks were stopped (section 4.2).
 
 6. Open
 =======
 
-@@OPEN@@
+* The partition's power goal: 0.005 mW over. The clock tree's buffers
+  are LVT (the first Vt of the flow), and RVT buffers draw about 10% less
+  internal energy (0.350 against 0.394 in the first entry of BUFx4's
+  table); with the gate buffers
+  at BUFx4, the estimate is about 0.1 mW less. Gating ``forward_word``
+  (184 flops, loaded on every edge but read only after a write to the same
+  queue) would save about 0.2 mW more, as an RTL change with its review.
+* The top's release input buffers: the top's placement should take each
+  port buffer back to its port before legalization, as the partition's
+  does, since only one row of the south strip runs under the partitions.
+* The release FIFO's assertions need a guard that holds until the FIFO's
+  reset has been seen; before it, they judge random state in the gate
+  simulation's random starts.
+* The stages read the SDC with both corners loaded (section 5.1).
+* The release run, ``--release`` at both levels, the manifest of release
+  1.2, its hand-off views and the integration notes on release 1.2.

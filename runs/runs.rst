@@ -444,3 +444,29 @@ partitions fill most of the core.
        pins (99 ps of slew), and the gated flops at the north pins were
        clocked 48 ps after the leaves' flops (``scan_out`` -15.2 ps); the
        scripts of commit 2c01c18 without its gate buffers
+   * - Q23
+     - 2c01c18
+     - GDS, sign-off
+     - +6.8
+     - 0
+     - +6.3
+     - 26,559
+     - 53.1
+     - Release 1.2's partition: gates of 12 flops fed in groups of six by
+       their own buffers, memory clock buffers under the straps, outline at
+       54% (86.832 x 108.27 um); SIGNOFF OPEN, every check passing but the
+       power goal: 63.305 mW against 63.3 (``tb/pending``); shift 8.48 mW
+   * - T14
+     - 2ad8bbf
+     - GDS
+     - -2.5
+     - -2.5
+     - +9.3
+     - 12,089
+     - n/a
+     - Top on the views of run Q23, die 813.456 x 135.54 um (6.00:1);
+       sign-off stopped unfinished: setup -3.4 ps and 331 ps of slew on
+       ``rel0_data[1]`` (its port buffer placed 165 um away), gate
+       simulation tripping the release FIFO's assertion before reset from
+       two random starts; its databases then partly overwritten by a
+       make that inherited the partition's settings

@@ -32,10 +32,16 @@ from synthesis and signs off `signoff/adm_quad.toml` and
 at peak load run on gated clocks (`rtl/adm_gated_reg.sv`), its clock tree
 has leaf clusters of up to 30 flops and no dummy loads, ABC maps its logic
 against 600 ps, and its outline is derived again at 54% of its measured
-area, with the top following. @@STATUS@@
+area, with the top following. The partition (run Q23) passes
+every sign-off check but its power goal, 63.305 mW against 63.3
+(`tb/pending`). The top on its views (run T14) is not signed off: one
+release input's buffer stands far from its port, which costs 3.4 ps of
+setup and 11 ps of slew limit on that pin, and the gate simulation of the
+synthesized top trips the release FIFO's assertion before reset from two
+of its random starts (`runs/release-1.2.rst`, section 4.2).
 
-The table gives each target of the specification against runs @@RUNS@@,
-made from commit @@COMMIT@@, and the own checks on them; `runs/runs.rst`
+The table gives each target of the specification against runs Q23 (commit
+2c01c18) and T14 (commit 2ad8bbf), and the own checks on them; `runs/runs.rst`
 lists the runs with their commits. The memories have a typical timing view
 only, derated by 10%, and a fixed power, so the figures marked (estimate)
 rest on them: timing on paths through the memories, power and the static
@@ -50,12 +56,19 @@ drop that follows from it. Release 1.1's figures are in
 | Partition power at peak load (release 1.2 goal) | at most 63.3 mW | 63.305 mW: standard cells 11.49 mW (17.37 mW in release 1.1), the memories 51.81 mW (41.41 mW of their Liberty views and the 10.4 mW of the specification) (estimate) | partition sign-off, run Q23 | missed by 0.005 mW, listed in `tb/pending` |
 | Partition shift power (release 1.2 goal) | at most 9.0 mW | 8.48 mW (estimate) | partition sign-off, shift variant, run Q23 | met |
 | Setup and hold, `func` and `shift`, routed partition, all corners | no negative slack | setup +6.8 ps, hold +6.3 ps (estimate on paths through the memories) | partition sign-off, run Q23 | met |
-| Partition sign-off, every check | SIGNOFF PASS | every check passes but the power goal (`tb/pending`): @@QVERDICT@@ | partition sign-off, run Q23 | open |
-| Partition utilization | 54% | 53.1% routed, in a core derived again at 54% | `check_routed.py`, run Q23 | @@QUTIL@@ |
-| Static IR drop, partition share | 0.6% | @@QIR@@ (estimate) | partition sign-off, run Q23, func and shift | met |
-@@TOPROWS@@
-| Outline | 6:1, at most 10,030 um2 (partition) and 118,400 um2 (top) | 86.832 x 108.27 um (9,401 um2); @@TOPOUTLINE@@ | runs Q23 and T14 | @@OUTSTATE@@ |
-| Instances | 26,600 per partition, 8,300 top (corrected plan) | 24,126 placed in the partition (run Q23), fewer since its tree and gated registers need 2,500 fewer buffers and multiplexers; @@TOPINST@@ | placement, runs Q23 and T14 | reported |
+| Partition sign-off, every check | SIGNOFF PASS | every check passes but the power goal (`tb/pending`): SIGNOFF OPEN, 27 checks pass, open: goals | partition sign-off, run Q23 | open |
+| Partition utilization | 54% | 53.1% routed, in a core derived again at 54% | `check_routed.py`, run Q23 | met |
+| Static IR drop, partition share | 0.6% | 0.55% (func, 63.3 mW); 0.069% (shift, 8.48 mW) (estimate) | partition sign-off, run Q23, func and shift | met |
+| Setup and hold, top, `func` and `shift`, all corners | no negative slack | setup -3.4 ps at SS on `rel0_data[1]` to `u_quad0/rel_data[1]`, every other endpoint met (estimate, on the partition's timing views) | top sign-off, run T14 | not met |
+| Top electrical | Liberty's and the SDC's limits | `u_quad0/rel_data[1]` at 331 ps (limit 320) at SS, every other pin within its limit | top sign-off, run T14 | not met |
+| Top gate simulation | the bench passes on the synthesized and final netlists | fails from random starts 1 and 2 (the release FIFO's assertion before reset), passes from all ones and start 3 | top sign-off, run T14 | not met |
+| Top sign-off, every check | SIGNOFF PASS | not finished: slack, electrical and gate simulation failed, drc, levels, goals and record had not ended when the run was stopped (`runs/release-1.2.rst`, section 4.2) | top sign-off, run T14 | not met |
+| Static IR drop, top share | 1.8% | func passed (figure not written, the run was stopped); shift 0.35% (estimate) | top sign-off, run T14, func and shift | met |
+| Power, functional peak | reported | the check passed; its figure was not written, since the run was stopped | top sign-off, run T14 | open |
+| Power, shift | reported | 69.48 mW, the partitions at the 8.48 mW of their own shift run (estimate) | top sign-off, run T14, variant shift | reported |
+| Flat timing, shift groups, channels, SLVT share, scan simulation and proof at the top | as in release 1.1 | not run on run T14: the own checks were stopped with its sign-off | own checks, runs Q23 and T14 | open |
+| Outline | 6:1, at most 10,030 um2 (partition) and 118,400 um2 (top) | 86.832 x 108.27 um (9,401 um2); 813.456 x 135.54 um (110,256 um2), 6.00:1 | runs Q23 and T14 | met |
+| Instances | 26,600 per partition, 8,300 top (corrected plan) | 24,126 placed in the partition (run Q23), fewer since its tree and gated registers need 2,500 fewer buffers and multiplexers; 8,343 placed in the top (run T14) | placement, runs Q23 and T14 | reported |
 
 ## What is closed and what is open
 
@@ -85,7 +98,13 @@ Closed:
 
 Open:
 - Release 1.2: the partition's peak power is 63.305 mW against the goal of
-  63.3 (`tb/pending`). @@TOPOPEN@@ The release run, `--release` at both
+  63.3 (`tb/pending`). The top of run T14 misses setup and the slew limit on
+  one release input, whose buffer global placement left far from its port,
+  and its gate simulation trips the release FIFO's assertion before reset
+  from two random starts. Its sign-off and own checks were stopped
+  unfinished, when a sub-make of the flat timing inherited the
+  partition's settings and began to rebuild the top (fixed in the
+  Makefile). The release run, `--release` at both
   levels, the manifest of release 1.2, hand-off views and the integration
   notes on release 1.2 are still to be made.
 - The stages of the flow read the SDC after their final parasitics, but
@@ -166,7 +185,7 @@ from synthesis to placement with its floorplan and constraint checks, and
 | `python3 -m pytest model` | Reference model tests |
 | `python3 scripts/four_state_check.py` | Four-state check of control outputs after reset (Icarus) |
 | `make slvt-share` | SLVT share of cells at each level and in the whole design, from the placed databases, against the 28% limit |
-| `signoff run signoff/calpe_adm.toml -D variant=shift --only placement,power,ir,goals` | Shift-mode power and static drop of the routed top |
+| `signoff run signoff/calpe_adm.toml -D variant=shift --only power,ir` | Shift-mode power and static drop of the routed top |
 | `make floorplan-picture` | Floorplan picture of the routed top, `doc/images/calpe_adm_layout.png` |
 
 Releases 1.0 and 1.1 are built from their own commits: clone the
