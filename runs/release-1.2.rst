@@ -21,7 +21,7 @@ bench patches are folded into ``rtl/`` and ``tb/``, the folded bench equals
 the locked one, and the flow implements both levels from synthesis
 (``make signoff`` on ``signoff/adm_quad.toml`` and
 ``signoff/calpe_adm.toml``). Releases 1.0 and 1.1 are rebuilt from their own
-commits and checked against their manifests (README, section Releases).
+commits and checked against their manifests (README, section Building and testing).
 
 State at this record's last commit: release 1.2 is not made. The
 partition of run Q23 passes every sign-off check but its power goal,
@@ -116,18 +116,15 @@ glitches. So the power is in the clock network and the clocked flops.
 2.3 Plan
 --------
 
-=================================================== ============ ==============
-Change                                              Group cut    Expected
-=================================================== ============ ==============
-Leaf clusters of up to 30 sinks within 80 um, no    Clock        about 4 mW
-dummy loads (668 buffers and 476 dummy loads of
-release 1.1)
-Clock gates on the registers that hold at peak      Sequential,  about 1 mW
-load: the lanes' kept profile, profile-write bounds Clock
-and response, the partition's request, release
-data and response (757 flops, 1.07 mW in Q17)
-Hold repair with HB1xp67                            Combinational under 0.05 mW
-=================================================== ============ ==============
+* Leaf clusters of up to 30 sinks within 80 um and no dummy loads, in
+  place of release 1.1's 668 buffers and 476 dummy loads: cuts the clock
+  group, about 4 mW expected.
+* Clock gates on the registers that hold their value at peak load (the
+  lanes' kept profile, profile-write bounds and response, the partition's
+  request, release data and response; 757 flops, 1.07 mW in run Q17):
+  cuts the sequential and clock groups, about 1 mW expected.
+* Hold repair with HB1xp67: cuts the combinational group, under 0.05 mW
+  expected.
 
 Each change was judged on the clock tree's database with
 ``make power-estimate`` (OpenSTA at the typical corner, placement
@@ -145,19 +142,19 @@ slack, cells and utilization. Power is sign-off's ``power_mw`` with
 ``--only power,ir`` on the run's databases, on the workload of release
 1.1.
 
-======= ================================================ ======== ========= =========
-Run     Change                                           Partition Clock    Standard
-                                                         (mW)     group     cells
-                                                                  (mW)      (mW)
-======= ================================================ ======== ========= =========
-Q17     Release 1.1's flow on the folded sources         69.181   7.903     17.365
-Q18     Leaf clusters of 30 within 80 um, no dummy       64.791   3.472     12.974
-        loads, HB1xp67 for hold
-Q20     Q18 with the clock gates and ABC at 600 ps       63.190   3.151     11.376
-Q23     Q20 with gates of 12 flops (ICGx5) fed in groups   63.305   3.305     11.494
-        of six by their own buffers, memory clock
-        buffers under the straps, outline at 54%
-======= ================================================ ======== ========= =========
+===== ================================================== ========== ========== ==========
+Run   Change                                             Partition  Clock      Cells
+                                                         (mW)       group      (mW)
+                                                                    (mW)
+===== ================================================== ========== ========== ==========
+Q17   Release 1.1's flow on the folded sources           69.181     7.903      17.365
+Q18   Leaf clusters of 30 within 80 um, no dummy loads,  64.791     3.472      12.974
+      HB1xp67 for hold
+Q20   Q18 with the clock gates and ABC at 600 ps         63.190     3.151      11.376
+Q23   Q20 with gates of 12 flops (ICGx5) fed in groups   63.305     3.305      11.494
+      of six by their own buffers, memory clock buffers
+      under the straps, outline at 54%
+===== ================================================== ========== ========== ==========
 
 Run Q19, the first clock gates on Q18 (slices of 24 flops, the release
 data gated by ``rel_valid``), routed with -25.4 ps of setup; its power was
@@ -328,14 +325,17 @@ stage reads -2.5 ps of setup at SS.
   ones and start 3 pass), in every run, at 1 ns: the release FIFO's
   overflow assertion in ``u_quad1``, lane 2. The assertion is guarded by
   the lane's reset, which is the partition's registered reset and is
-  itself random before the first edge, so it judges random state before
-  the reset reaches the FIFO. The logic is release 1.1's; the new
-  registers changed the random draw. The assertion needs a guard that
-  holds until reset has been seen.
+  itself random before the first edge, so the likely cause is that it
+  judges random state before the reset reaches the FIFO; the FIFO and its
+  assertion are release 1.1's, which passed this check, and the new
+  registers change the random draw. This diagnosis is from the log and
+  the code, not from a run that shows it; a guard that holds until reset
+  has been seen is the likely fix.
 * The shift variant: power 69.48 mW and static drop 0.35% pass; its goals
   item erred, since the flow then ran the top's shift variant with
   ``goals``, and the top's locked goals of throughput and latency need the
   bench. The step now runs ``--only power,ir``, as before.
+
 The second stream's flat timing then started a make of the top whose
 environment carried the partition's settings (ABC at 600 ps and the rest),
 exported by the make that had read the partition's settings file, so it

@@ -37,7 +37,8 @@ every sign-off check but its power goal, 63.305 mW against 63.3
 (`tb/pending`). The top on its views (run T14) is not signed off: one
 release input's buffer stands far from its port, which costs 3.4 ps of
 setup and 11 ps of slew limit on that pin, and the gate simulation of the
-synthesized top trips the release FIFO's assertion before reset from two
+synthesized top trips the release FIFO's overflow assertion at 1 ns (most likely
+before reset reaches it) from two
 of its random starts (`runs/release-1.2.rst`, section 4.2).
 
 The table gives each target of the specification against runs Q23 (commit
@@ -57,11 +58,11 @@ drop that follows from it. Release 1.1's figures are in
 | Partition shift power (release 1.2 goal) | at most 9.0 mW | 8.48 mW (estimate) | partition sign-off, shift variant, run Q23 | met |
 | Setup and hold, `func` and `shift`, routed partition, all corners | no negative slack | setup +6.8 ps, hold +6.3 ps (estimate on paths through the memories) | partition sign-off, run Q23 | met |
 | Partition sign-off, every check | SIGNOFF PASS | every check passes but the power goal (`tb/pending`): SIGNOFF OPEN, 27 checks pass, open: goals | partition sign-off, run Q23 | open |
-| Partition utilization | 54% | 53.1% routed, in a core derived again at 54% | `check_routed.py`, run Q23 | met |
+| Partition utilization | 54% | 53.14% routed, in a core derived again at 54% (cells, taps and macros over the core, as `check_routed.py` counts them, by a query of the database; `check_routed.py` itself did not run) | run Q23 | met |
 | Static IR drop, partition share | 0.6% | 0.55% (func, 63.3 mW); 0.069% (shift, 8.48 mW) (estimate) | partition sign-off, run Q23, func and shift | met |
 | Setup and hold, top, `func` and `shift`, all corners | no negative slack | setup -3.4 ps at SS on `rel0_data[1]` to `u_quad0/rel_data[1]`, every other endpoint met (estimate, on the partition's timing views) | top sign-off, run T14 | not met |
 | Top electrical | Liberty's and the SDC's limits | `u_quad0/rel_data[1]` at 331 ps (limit 320) at SS, every other pin within its limit | top sign-off, run T14 | not met |
-| Top gate simulation | the bench passes on the synthesized and final netlists | fails from random starts 1 and 2 (the release FIFO's assertion before reset), passes from all ones and start 3 | top sign-off, run T14 | not met |
+| Top gate simulation | the bench passes on the synthesized and final netlists | fails from random starts 1 and 2 (the release FIFO's overflow assertion at 1 ns, most likely before reset), passes from all ones and start 3 | top sign-off, run T14 | not met |
 | Top sign-off, every check | SIGNOFF PASS | not finished: slack, electrical and gate simulation failed, drc, levels, goals and record had not ended when the run was stopped (`runs/release-1.2.rst`, section 4.2) | top sign-off, run T14 | not met |
 | Static IR drop, top share | 1.8% | func passed (figure not written, the run was stopped); shift 0.35% (estimate) | top sign-off, run T14, func and shift | met |
 | Power, functional peak | reported | the check passed; its figure was not written, since the run was stopped | top sign-off, run T14 | open |
@@ -100,7 +101,7 @@ Open:
 - Release 1.2: the partition's peak power is 63.305 mW against the goal of
   63.3 (`tb/pending`). The top of run T14 misses setup and the slew limit on
   one release input, whose buffer global placement left far from its port,
-  and its gate simulation trips the release FIFO's assertion before reset
+  and its gate simulation trips the release FIFO's overflow assertion at 1 ns
   from two random starts. Its sign-off and own checks were stopped
   unfinished, when a sub-make of the flat timing inherited the
   partition's settings and began to rebuild the top (fixed in the
