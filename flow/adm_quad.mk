@@ -41,6 +41,9 @@ SLVT_LIMIT_PCT      := 28
 # At placement the tree and hold buffers are still to come, so the
 # floorplan check allows BACKEND_ROOM_PCT points below the target there.
 CORE_UTILIZATION    := 54
+# The outline of run Q23 (die 86.832 x 108.27 um) stays while the routed
+# utilization stays within 53 to 55%, so the top's floorplan holds.
+CORE_SIZE           := 84.672 106.11
 UTILIZATION_TOL     := 2
 BACKEND_ROOM_PCT    := 3
 PLACE_GROWTH_PCT    := 14
@@ -121,4 +124,11 @@ CTS_GATE_CELL        := ICGx5_ASAP7_75t_R
 CTS_GATE_LEVELS      := 2
 CTS_GATE_FANOUT      := 6
 CTS_GATE_BUFFER      := BUFx8_ASAP7_75t_L
+
+# ECO stage
+# The routed ECO puts a scan flop into RVT where every path into and out
+# of it keeps this slack at both corners. An RVT flop's clock pin draws
+# about 3% less than an LVT one at peak load (4,874 flops on run Q23's
+# routed database, with 5.1 ps of setup left after the set-backs).
+FLOP_RVT_MARGIN      := 25
 

@@ -261,6 +261,7 @@ module adm_lane
   // Stage 0
   // -------------------------------------------------------------------------
 
+  logic                  forward_load;
   logic                  forward_hit;
   logic [WORD_W-1:0]     forward_word;
 
@@ -287,9 +288,23 @@ module adm_lane
     cells_carry[1][0] <= tree_carry[6];
     cells_sum[1][1]   <= newer_sum[1];
     cells_carry[1][1] <= newer_carry[1];
-    forward_hit      <= write_enable && write_address == slot_queue;
-    forward_word     <= write_word;
+    forward_hit      <= forward_load;
   end
+
+  // The kept write is read only on the edge after a hit, so it loads on
+  // hits alone and runs on a gated clock: at peak load the write and the
+  // read meet one queue on about a quarter of the edges.
+  assign forward_load = write_enable && write_address == slot_queue;
+
+  adm_gated_reg #(
+    .WIDTH (WORD_W)
+  ) u_forward_word (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (forward_load),
+    .d       (write_word),
+    .q       (forward_word)
+  );
 
   // -------------------------------------------------------------------------
   // Read, stage 0 to stage 1

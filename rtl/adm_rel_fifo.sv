@@ -71,12 +71,21 @@ module adm_rel_fifo #(
     end
   end
 
-  // Overflow and underflow
+  // Overflow and underflow, judged on every edge after the first at which
+  // this FIFO's reset was high. Before that edge the count and the reset
+  // itself hold the simulator's random start, which the assertions must
+  // not judge. The guard is simulation-only: synthesis never reads it.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(push && count == COUNT_W'(DEPTH)));
       assert (!(pop && count == '0));
     end
   end
+`endif
 
 endmodule

@@ -7,6 +7,17 @@ set report_dir $::env(REPORT_DIR)
 set input_db   $stage_dir/3_2_scan.odb
 source flow/common/load.tcl
 source flow/common/timing.tcl
+source flow/calpe_adm/port_buffers.tcl
+
+# ===========================================================================
+# Port buffers
+# ===========================================================================
+
+move_port_buffers $::env(DRIVER_CELL)
+set port_report $report_dir/3_port_paths.txt
+file delete -force $port_report
+estimate_parasitics -placement
+report_port_groups $port_report "global placement, port buffers beside their ports"
 
 # ===========================================================================
 # Repair and legalisation
@@ -61,5 +72,6 @@ report_worst_slack -max > $report_dir/3_placed_slack.txt
 report_worst_slack -min >> $report_dir/3_placed_slack.txt
 report_tns >> $report_dir/3_placed_slack.txt
 report_checks -path_delay max -group_path_count 5 -format end >> $report_dir/3_placed_slack.txt
+report_port_groups $port_report "legalized and repaired"
 
 write_db $stage_dir/3_placed.odb

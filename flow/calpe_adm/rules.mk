@@ -133,7 +133,7 @@ $(STAMP_DIR)/top_scan.sha: | $(STAGE_DIR)/3_1_global.odb
 $(STAGE_DIR)/3_2_scan.odb: $(STAMP_DIR)/top_scan.sha
 	SCAN_NET=$(SCAN_NET) $(ODB_PYTHON) scripts/swap_scan_flops.py $(STAGE_DIR)/3_1_global.odb $@ 2>&1 | tee $(LOG_DIR)/3_2_scan.log
 
-INPUTS_top_place := $(STAGE_DIR)/3_2_scan.odb flow/calpe_adm/place.tcl flow/common/fanout_tree.tcl $(SDC_FILES) $(TOP_LOAD_INPUTS)
+INPUTS_top_place := $(STAGE_DIR)/3_2_scan.odb flow/calpe_adm/place.tcl flow/calpe_adm/port_buffers.tcl flow/common/fanout_tree.tcl $(SDC_FILES) $(TOP_LOAD_INPUTS)
 VARS_top_place   := PLACE_DENSITY
 $(STAMP_DIR)/top_place.sha: | $(STAGE_DIR)/3_2_scan.odb
 

@@ -53,6 +53,75 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -match_cell_footprint \
     -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
 
+# ===========================================================================
+# Flip-flops to RVT where the slack allows
+# ===========================================================================
+
+# An RVT scan flop draws about 3% less on its clock pin than the LVT one
+# that synthesis maps, and is slower from clock to output. Where every
+# path into and out of a flop keeps FLOP_RVT_MARGIN at both corners, it
+# takes the RVT cell of the same footprint. Swaps that leave any path under
+# the setup ECO margin, or hold under zero, are set back on both ends of
+# that path until none is left.
+if {[info exists ::env(FLOP_RVT_MARGIN)] && $::env(FLOP_RVT_MARGIN) ne ""} {
+    set margin $::env(FLOP_RVT_MARGIN)
+    set setup_floor [expr {min($::env(ECO_SETUP_MARGIN), [sta::worst_slack -max])}]
+    set hold_floor  [expr {min(0.0, [sta::worst_slack -min])}]
+    set flop_swaps  {}
+    foreach cell [get_cells *] {
+        set lvt [get_property $cell ref_name]
+        if {![string match SDFH*_ASAP7_75t_L $lvt]} continue
+        set worst_setup 1e9
+        set worst_hold  1e9
+        foreach pin [get_pins -of_objects $cell] {
+            set port [get_property $pin lib_pin_name]
+            if {$port in {CLK SE}} continue
+            set setup [get_property $pin slack_max]
+            if {[string is double -strict $setup] && $setup < $worst_setup} {
+                set worst_setup $setup
+            }
+            if {$port eq "D"} {
+                set hold [get_property $pin slack_min]
+                if {[string is double -strict $hold] && $hold < $worst_hold} {
+                    set worst_hold $hold
+                }
+            }
+        }
+        if {$worst_setup < $margin || $worst_hold < 0.0} continue
+        set rvt [string replace $lvt end end R]
+        dict set flop_swaps [get_full_name $cell] [list $lvt $rvt]
+    }
+    dict for {name masters} $flop_swaps {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex $masters 1]] 0]
+    }
+    puts "ECO: [dict size $flop_swaps] flops to RVT with $margin ps or more"
+
+    for {set round 1} {$round <= 30} {incr round} {
+        set undo {}
+        foreach {kind floor} [list max $setup_floor min $hold_floor] {
+            foreach path [find_timing_paths -path_delay $kind -slack_max [expr {$floor - 0.01}] \
+                              -group_path_count 5000 -endpoint_path_count 1] {
+                foreach point [list [get_property $path startpoint] [get_property $path endpoint]] {
+                    if {[catch {get_cells -quiet -of_objects $point} cell] || $cell eq ""} continue
+                    set name [get_full_name $cell]
+                    if {[dict exists $flop_swaps $name]} {
+                        dict set undo $name 1
+                    }
+                }
+            }
+        }
+        if {[dict size $undo] == 0} break
+        foreach name [dict keys $undo] {
+            set lvt [lindex [dict get $flop_swaps $name] 0]
+            replace_cell [get_cells $name] [lindex [get_lib_cells */$lvt] 0]
+            dict unset flop_swaps $name
+        }
+        puts "ECO: round $round set back [dict size $undo] flops"
+    }
+    puts "ECO: [dict size $flop_swaps] flops kept in RVT"
+    puts [corner_slack flop_rvt]
+}
+
 # The swaps are written out and applied to the routed database by odb
 # alone, because any swap in this session, with the global router set up
 # or not, took the wires off the swapped cells' nets (20 nets) or stopped

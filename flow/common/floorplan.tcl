@@ -54,6 +54,15 @@ set core_area   [expr {($cell_area * $growth + $macro_area) / $utilization}]
 set lane_step   [expr {0.432 * $::env(LANES)}]
 set core_width  [expr {$lane_step * round(sqrt($core_area / $::env(CORE_ASPECT)) / $lane_step)}]
 set core_height [expr {0.27 * ceil($core_area / $core_width / 0.27)}]
+puts [format "Derived core %10.3f x %.3f um" $core_width $core_height]
+
+# A level whose outline is already fixed at the top keeps it (CORE_SIZE),
+# so its views and pins stay where the top placed them.
+if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
+    lassign $::env(CORE_SIZE) core_width core_height
+    puts [format "Held core    %10.3f x %.3f um, %.1f%% of it for the grown cells and macros" \
+        $core_width $core_height [expr {100.0 * ($cell_area * $growth + $macro_area) / ($core_width * $core_height)}]]
+}
 set margin      $::env(CORE_MARGIN)
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
