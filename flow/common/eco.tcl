@@ -62,11 +62,12 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -match_cell_footprin
 # path into and out of a flop keeps FLOP_RVT_MARGIN at both corners, it
 # takes the RVT cell of the same footprint. Swaps that leave any path under
 # the setup ECO margin, or hold under zero, are set back on both ends of
-# that path until none is left.
+# that path until none is left. Paths that missed before the swaps hold
+# no swapped flop, since those had less than the margin.
 if {[info exists ::env(FLOP_RVT_MARGIN)] && $::env(FLOP_RVT_MARGIN) ne ""} {
     set margin $::env(FLOP_RVT_MARGIN)
-    set setup_floor [expr {min($::env(ECO_SETUP_MARGIN), [sta::worst_slack -max])}]
-    set hold_floor  [expr {min(0.0, [sta::worst_slack -min])}]
+    set setup_floor $::env(ECO_SETUP_MARGIN)
+    set hold_floor  0.0
     set flop_swaps  {}
     foreach cell [get_cells *] {
         set lvt [get_property $cell ref_name]
