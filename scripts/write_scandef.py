@@ -14,7 +14,10 @@ odb.read_db(db, source)
 block = db.getChip().getBlock()
 
 segments = int(os.environ["SCAN_SEGMENTS"])
-scan_master = os.environ["SCAN_TO"]
+# The routed ECO may put a scan flop into another threshold voltage, so a
+# scan flop is any flavor of SCAN_TO.
+flavor = re.compile(r"_ASAP7_75t_(L|R|SL)$")
+scan_master = flavor.sub("", os.environ["SCAN_TO"])
 
 # Hold and repair buffers may stand between one flop's QN and the next SI,
 # so the trace passes through buffers and inverters.
@@ -31,7 +34,7 @@ def successors(net, seen):
             continue
         inst = iterm.getInst()
         master = inst.getMaster().getName()
-        if master == scan_master and iterm.getMTerm().getName() == "SI":
+        if flavor.sub("", master) == scan_master and iterm.getMTerm().getName() == "SI":
             found.append((inst.getName(), inst))
         elif passing.match(master) and inst.getName() not in seen:
             seen.add(inst.getName())
@@ -75,7 +78,7 @@ for k in range(segments):
     chains.append((order, stop))
 
 stitched = sum(len(order) for order, _ in chains)
-total = sum(1 for inst in block.getInsts() if inst.getMaster().getName() == scan_master)
+total = sum(1 for inst in block.getInsts() if flavor.sub("", inst.getMaster().getName()) == scan_master)
 if stitched != total:
     errors.append(f"{stitched} of {total} scan flops are on a segment")
 lengths = [len(order) for order, _ in chains]
