@@ -21,8 +21,11 @@ ABC_LOAD_FF         := 3.9
 # 5% derate and the wires take about 200 ps of the 800. Mapped against
 # the whole period, the release subtraction's compare became a ripple of
 # MAJ cells, and the routed partition of the folded release 1.1 sources
-# missed setup by 25 ps on the counter words' write-back.
-ABC_DELAY_PS        := 600
+# missed setup by 25 ps on the counter words' write-back. Against 600 ps
+# that write-back still ran through eleven MAJ cells, and run Q24 missed
+# setup by 18.5 ps on it in one lane, whose launch clock came 25 ps after
+# its capture clock, so ABC maps against 560 ps.
+ABC_DELAY_PS        := 560
 SLVT_LIMIT_PCT      := 28
 
 # ===========================================================================

@@ -262,6 +262,7 @@ module adm_lane
   // -------------------------------------------------------------------------
 
   logic                  forward_load;
+  logic                  forward_keep;
   logic                  forward_hit;
   logic [WORD_W-1:0]     forward_word;
 
@@ -291,17 +292,19 @@ module adm_lane
     forward_hit      <= forward_load;
   end
 
-  // The kept write is read only on the edge after a hit, so it loads on
-  // hits alone and runs on a gated clock: at peak load the write and the
-  // read meet one queue on about a quarter of the edges.
+  // The kept write is read only after a hit. Its gates load on a superset
+  // of the hits that comes from registers alone, since the slot's queue
+  // reaches them too late through the slot choice: on a copy slot the
+  // queue is the copy's, and on any other slot every write loads.
   assign forward_load = write_enable && write_address == slot_queue;
+  assign forward_keep = write_enable && (!(slot_enable && copy_valid) || write_address == copy_queue);
 
   adm_gated_reg #(
     .WIDTH (WORD_W)
   ) u_forward_word (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (forward_load),
+    .enable  (forward_keep),
     .d       (write_word),
     .q       (forward_word)
   );

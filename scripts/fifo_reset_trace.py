@@ -13,9 +13,9 @@
 #   trace  the FIFO as it is, with trace lines (a diagnosis, no verdict)
 #   check  the FIFO as it is: passes when the run ends BENCH PASS with no
 #          failed assertion
-#   plant  the count no longer falls on a pop, so pushes after reset
-#          overflow it: passes when an assertion fails after the FIFO's
-#          reset was first high
+#   plant  a full FIFO takes a push of its own on every edge (a planted
+#          overflow): passes when an assertion fails after the FIFO's reset
+#          was first high
 import argparse
 import pathlib
 import re
@@ -44,17 +44,19 @@ TRACE = """
   end
 """
 
-COUNT_LINE = "count <= count + COUNT_W'(push) - COUNT_W'(pop);"
-PLANTED    = "count <= count + COUNT_W'(push);"
+COUNT_DECL = "localparam int COUNT_W   = $clog2(DEPTH + 1);"
+PLANTED    = "\n  logic push_planted;\n  assign push_planted = push || count == COUNT_W'(DEPTH);\n"
 
 
 def traced_copy(text, mode):
     if text.count("endmodule") != 1:
         sys.exit("fifo_reset_trace: expected one module in the FIFO's RTL")
     if mode == "plant":
-        if text.count(COUNT_LINE) != 1:
-            sys.exit("fifo_reset_trace: the count's update is not where the plant expects it")
-        text = text.replace(COUNT_LINE, PLANTED)
+        ports, _, body = text.partition("\n);\n")
+        if not body or body.count(COUNT_DECL) != 1:
+            sys.exit("fifo_reset_trace: the port list or the count's width is not where the plant expects it")
+        body = re.sub(r"\bpush\b", "push_planted", body)
+        text = ports + "\n);\n" + body.replace(COUNT_DECL, COUNT_DECL + PLANTED)
     return text.replace("endmodule", TRACE + "\nendmodule")
 
 

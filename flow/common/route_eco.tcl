@@ -115,11 +115,12 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
-# Setup repair runs only on a real miss and with no margin. Pin swaps for
-# a margin on run Q14, whose setup was met, rerouted 18 nets and left
-# -5.5 ps once extracted.
+# Setup repair runs only on a real miss, with no margin and without pin
+# swaps. Pin swaps for a margin on run Q14 rerouted 18 nets and left
+# -5.5 ps once extracted, and on run Q24 24 swaps that read -10.6 to
+# -5.5 ps rerouted 121 nets and left -18.5 ps.
 if {[sta::worst_slack -max] < 0} {
-    repair_timing -setup -setup_margin 0 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+    repair_timing -setup -setup_margin 0 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 }
 foreach inst $held {
     $inst setDoNotTouch 0
