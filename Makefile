@@ -372,6 +372,7 @@ include flow/handoff.mk
 include flow/scan_proof.mk
 include flow/picture.mk
 include flow/release.mk
+include flow/power_vcd.mk
 
 # A Tcl script of one's own in the flow's environment, for inspection
 # ===========================================================================
@@ -379,13 +380,14 @@ include flow/release.mk
 # ===========================================================================
 
 # flow/common/power_estimate.tcl: typical corner, estimated or extracted
-# wires, activity from a VCD where given. For comparing attempts before
-# detailed routing; sign-off's power check gives the figures.
+# wires, activity from the workload VCD of make power-vcd where it exists.
+# For comparing attempts before detailed routing; sign-off's power check
+# gives the figures.
 TYPICAL_CELL_LIBS := $(subst _$(CORNER)_,_TT_,$(CELL_LIBS))
 POWER_DB    ?= $(STAGE_DIR)/4_cts.odb
 POWER_SPEF  ?=
-POWER_VCD   ?=
-POWER_SCOPE ?= dut/u_quad0
+POWER_VCD   ?= $(wildcard $(STAGE_DIR)/workload.vcd)
+POWER_SCOPE ?= calpe_tb/dut/u_quad0
 POWER_OUT   ?= $(basename $(POWER_DB))_power.txt
 export TYPICAL_CELL_LIBS POWER_DB POWER_SPEF POWER_VCD POWER_SCOPE POWER_OUT
 

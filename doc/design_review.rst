@@ -12,9 +12,10 @@ Calpe-ADM Design Review
 The table gives each finding of the Calpe-ADM design review of the
 architecture plan (rows A1 to A12, in its order), of the second review of
 the later changes (rows B1 to B5), and of the release-ready change of
-release 1.1 and its review (rows C1 to C9), and of the clock gating of
-release 1.2 and its review (rows D1 to D4), with its fix and the run that
-covers it.
+release 1.1 and its review (rows C1 to C9), of the clock gating of
+release 1.2 and its review (rows D1 to D4), and of the gated forwarding
+register and the release FIFO's assertion guard of release 1.2 and their
+review (rows D5 to D8), with its fix and the run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -275,6 +276,50 @@ covers it.
      - None needed: both minima are declared ``DEPTH_W`` bits wide, and the
        packing is sized from ``DEPTH_W``
      - ``test=minimum``, ``test=random`` (profile writes)
+   * - D5
+     - The gates of ``forward_word`` took their enable from the hit itself,
+       which comes through the slot choice (``rst_q``, ``slot_enable``,
+       ``take_copy``, the ``slot_queue`` multiplexer and the compare); a
+       gate's enable must arrive about 100 ps before the flops' data, so
+       the enable path was expected to miss setup
+     - Serious
+     - The gates load on a superset of the hits that comes from registers
+       alone: on a copy slot the compare with the copy's queue, on any other
+       slot every write. ``forward_hit`` keeps the exact compare. Run Q24,
+       with the first enable, met it by 7.5 ps after repair
+     - Partition sign-off (slack, gating checks); the forwarding paths'
+       report (``flow/common/forward_paths.tcl``) on runs Q23 to Q25
+   * - D6
+     - The saving rests on the workload's class order: the bench takes the
+       class as the cycle count modulo four and a write lands ten slots
+       after its read, so the write and the read meet on about 1.6% of the
+       lanes' edges. With one class in use every edge would load, and the
+       16 new gates would draw more than before
+     - Warning
+     - The record states that the figure holds for the workload's class
+       order, not for every traffic at peak load; the comment in
+       ``adm_lane.sv`` no longer gives a rate
+     - ``test=workload`` (sign-off power)
+   * - D7
+     - Could ``forward_word`` be read on an edge at which it was not loaded
+       (reset, the sweep, configuration and profile-write slots, the return
+       from shift)?
+     - Note
+     - None needed: ``forward_hit`` is set only on an edge at which the
+       gates also load, it is clear after reset, and both shift together
+     - ``test=queue``, ``test=starve`` (copies read the forwarded word on
+       40% of the edges), ``test=workload``, ``test=shift``,
+       ``test=core_reset``
+   * - D8
+     - The release FIFO's guard of its assertions could hide a real
+       overflow after reset, or reach synthesis
+     - Note
+     - None needed: the guard is set by the first edge with ``rst`` high
+       and every later edge with ``rst`` low is judged; it sits under
+       ``ifndef SYNTHESIS``, and the declared start of 0 holds in Verilator
+       and Icarus
+     - Top sign-off gate simulation; ``scripts/fifo_reset_trace.py``
+       (check, and the planted overflow caught after reset)
 
 "Interface", "Microarchitecture" and "Design Plan" give sections of the
 Calpe-ADM Interface Specification, the Calpe-ADM Microarchitecture and the

@@ -111,6 +111,9 @@ Three hazards set the design of the lane.
    queue in slots ``T - 9`` to ``T - 1``. The write of slot ``T - 10`` lands
    on edge ``T``, the edge at which slot ``T`` reads, and the macro then
    returns the old word, so that write is taken from the forwarding path.
+   The forwarded word is held on a gated clock. Its gates load on every
+   write of a slot that is not a copy, and on a copy slot only when the
+   write's queue is the copy's, so their enable comes from registers.
 2. The write-back of slot ``T`` at ``T + 10`` must start from the newest value
    of the queue, not from the value read at ``T``. Each stage of the lane's
    slot pipeline takes the word being written whenever its queue matches, so

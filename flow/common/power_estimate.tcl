@@ -39,6 +39,24 @@ if {$::env(POWER_VCD) ne ""} {
 sta::redirect_string_begin
 report_power -digits 4
 set text [sta::redirect_string_end]
+
+# Where each pin's activity came from. The macros' read data pins, and
+# pins fed by them alone, keep no activity although the VCD names them,
+# because this OpenSTA does not start its propagation at a macro output.
+if {$::env(POWER_VCD) ne ""} {
+    sta::redirect_string_begin
+    report_activity_annotation
+    append text "\nPins annotated from the VCD, of all pins\n[sta::redirect_string_end]"
+    set origins [dict create]
+    foreach pin [get_pins -hierarchical *] {
+        dict incr origins [lindex [get_property $pin activity] 2]
+    }
+    append text "\nInstance pins by the origin of their activity after propagation\n"
+    dict for {origin count} $origins {
+        append text [format "%-12s %6d\n" $origin $count]
+    }
+}
+
 set out [open $::env(POWER_OUT) w]
 puts $out $text
 close $out
