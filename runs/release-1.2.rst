@@ -154,6 +154,10 @@ Q20   Q18 with the clock gates and ABC at 600 ps         63.190     3.151      1
 Q23   Q20 with gates of 12 flops (ICGx5) fed in groups   63.305     3.305      11.494
       of six by their own buffers, memory clock buffers
       under the straps, outline at 54%
+Q24   Q23 with ``forward_word`` gated by the hit, flops    62.713     3.238      10.900
+      in RVT where the slack allows (setup -18.5 ps)
+Q25   Q24 with the gates' enable from registers, ABC at    Q25_P      Q25_C      Q25_S
+      560 ps, no pin swaps in the routed ECO
 ===== ================================================== ========== ========== ==========
 
 Run Q19, the first clock gates on Q18 (slices of 24 flops, the release
@@ -241,6 +245,93 @@ nets two levels above the leaves loaded one net with 36 pins (125 ps of
 slew), and hung one level above, one net with 34 pins (99 ps), which
 clocked the gated flops at the north pins 48 ps after the leaves' flops.
 Run Q23 feeds each group of up to six gates by a buffer of its own.
+
+
+3.1 The last cut (runs Q24 and Q25)
+-----------------------------------
+
+Run Q23 left the goal 5 uW away, and a figure that close rests on noise,
+so the last attempt aims at 63.1 mW and takes every cut that the tables
+justify in one run. Each was judged before routing.
+
+* RVT clock-tree buffers, with the gates' buffers at BUFx4 RVT, rebuilt
+  from run Q23's placement to the clock tree. The estimate on default
+  activity (the clock network's share is exact there) gave 3.590 mW for
+  the clock group against 3.702, but 17.595 mW for the flops against
+  17.559, since their clock pins see slower edges, and 25.309 mW for the
+  logic against 25.178, since repair had more to mend: 87.970 mW in all
+  against 87.916. The insertion delay rose from 245.5 to 302.0 ps, setup
+  after the tree from -2.2 to -8.6 ps and hold from +7.9 to -14.0 ps at
+  FF. The tree stays LVT and the gates' buffers BUFx8. The trial's
+  database was overwritten before the workload's activity existed, so it
+  was not estimated again on it.
+* Flip-flops into RVT in the routed ECO, where every path into and out of
+  a flop keeps 25 ps at both corners (``FLOP_RVT_MARGIN``). On run Q23's
+  routed database 4,874 of 5,342 flops stayed in RVT after the set-backs,
+  with setup at +5.1 ps and hold unchanged, and the estimate on the
+  extracted parasitics fell from 87.825 to 86.958 mW, 0.78 mW of it in the
+  flops (default activity).
+* ``forward_word`` on gated clocks (the RTL change of rows D5 to D8 in the
+  review table).
+
+``make power-vcd`` gives the estimate the workload's activity: the bench's
+workload with ``u_quad0`` as the partition's synthesized netlist, dumped
+over the power window. On the clock-tree databases it annotates 77,037 of
+96,493 pins in run Q25 (the rest are the back end's own cells, whose
+activity is propagated). Estimate at the typical corner, mW:
+
+========== ============ ============ ============ ============
+Run        Sequential   Logic        Clock        All
+========== ============ ============ ============ ============
+Q23        8.617        2.909        3.395        56.301
+Q25        8.280        2.921        3.369        55.950
+========== ============ ============ ============ ============
+
+The 0.35 mW come from the forwarded word before the ECO's RVT flops. The
+figure holds for the workload's class order: the bench takes the class as
+the cycle count modulo four and a write lands ten slots after its read, so
+a lane loads the word on about 1.6% of its edges. With a single class in
+use it would load on every edge.
+
+Run Q24 (commit d4d7950) took the first form of the gating, whose enable
+was the hit itself, through the slot choice. It routed at 53.83%
+utilization (``scripts/check_routed.py``) and sign-off's power gave
+62.713 mW (clock 3.238, sequential 6.688, combinational 0.974, macro
+51.813), but its setup failed: -8.8 ps after routing and -18.5 ps at the
+end, on lane 0's counter write-back, eleven MAJ cells whose launch clock
+came 25.6 ps after their capture clock:
+
+::
+
+   Startpoint: g_lane[0].u_lane.stage_word[0][414]$_DFF_P_
+   Endpoint: g_lane[0].u_lane.stage_word[0][66]$_DFF_P_
+   ...
+                             976.9   data arrival time
+                             958.5   data required time
+                             -18.5   slack (VIOLATED)
+
+The routed ECO swapped the pins of 24 cells for -5.5 ps on its own
+estimate; the 121 nets that it routed again left -18.5 ps. Its first RVT
+set-back also let paths between the worst slack and the ECO margin get
+worse (TNS -46 to -428 ps), which commit 2f5ab7e corrected, and its scan
+definition counted only the LVT scan flops (commit d4d7950). The gates'
+enables met setup by 7.5 ps after repair.
+
+Run Q25 (commit d2a4c79) takes the review's fix of row D5, ABC mapping
+against 560 ps and no pin swaps in the routed ECO. Its synthesized cell
+area is 3,659.9 um2 (3,654.8 in run Q23), held in run Q23's core of
+84.672 x 106.11 um. Setup read +4.3 ps after the tree, -11.1 ps at global
+route on the same write-back, +6.4 ps once routed and extracted, and +4.3
+ps at the end, with 4,846 flops in RVT. The forwarding paths' setup at SS
+(``flow/common/forward_paths.tcl`` on the final databases):
+
+============================ ========== ========== ==========
+Worst setup slack (ps)       Q23        Q24        Q25
+============================ ========== ========== ==========
+Into ``forward_hit``         +28.3      +81.2      +22.1
+Into ``forward_word``        +20.3      +7.5       +20.6
+From ``forward_word``        +448.2     +416.3     +405.5
+============================ ========== ========== ==========
 
 
 4. Implementation

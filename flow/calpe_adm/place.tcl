@@ -34,13 +34,6 @@ foreach tie [list $::env(TIE_HI) $::env(TIE_LO)] {
     repair_tie_fanout -separation 1 $library/$cell/$port
 }
 
-# The partition's view gives its reset pin a scalar setup constraint,
-# which holds for a sharp edge at the pin (the view's BUFx2 driver). In
-# run T15 an INVx1 drove seven loads and brought u_quad7/rst 147 ps of
-# slew, and flat timing missed setup by 7.6 ps on a path that the views
-# timed as met, so the reset pins keep a tighter transition.
-set_max_transition 60 [get_pins u_quad*/rst]
-
 estimate_parasitics -placement
 repair_design
 

@@ -18,6 +18,8 @@ corner_libs     = $(foreach vt,$(VT_LIST),$(foreach group,AO_$(vt)_$(1)_nldm_211
                   $(PLATFORM_COPY)/lib/asap7sc7p5t_$(group).lib))
 QUAD_MEMORIES  := fakeregfile_32x46 fakeram_32x46
 QUAD_VIEW_DIR  := build/adm_quad/views
+# Pins whose own paths are long keep a tighter slew limit in the views
+VIEW_PIN_SLEW  := rst 60
 
 # The top's back end reads views of the routed partition with its
 # extracted parasitics and clock tree. The landing checks, which take the
@@ -41,7 +43,7 @@ $(QUAD_VIEW_DIR)/adm_quad_%.lib: $(QUAD_SOURCE) flow/calpe_adm/quad_views.tcl fl
                                  constraints/adm_quad_ports.sdc | $$(call corner_libs,$$(corner_tag_$$*)) \
                                  $(foreach memory,$(QUAD_MEMORIES),$(PLATFORM_COPY)/lib/$(memory).lib)
 	@mkdir -p $(@D) build/adm_quad/logs
-	QUAD_SOURCE=$(QUAD_SOURCE) QUAD_SPEF=$(QUAD_SPEF) QUAD_VIEW_DIR=$(@D) QUAD_CORNER=$* \
+	QUAD_SOURCE=$(QUAD_SOURCE) QUAD_SPEF=$(QUAD_SPEF) QUAD_VIEW_DIR=$(@D) QUAD_CORNER=$* VIEW_PIN_SLEW="$(VIEW_PIN_SLEW)" \
 	CELL_LIBS="$(call corner_libs,$(corner_tag_$*))" \
 	MACRO_LEFS="$(foreach memory,$(QUAD_MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)" \
 	MACRO_LIBS="$(foreach memory,$(QUAD_MEMORIES),$(PLATFORM_COPY)/lib/$(memory).lib)" \

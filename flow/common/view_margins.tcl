@@ -41,6 +41,18 @@ proc view_margins_slacks {inputs} {
     return $slacks
 }
 
+# A view's setup and hold constraints are scalars, taken with the view's
+# driving cell at the pin. Where a pin's own paths are long, a slower edge
+# at the top adds to them unseen, so VIEW_PIN_SLEW (name and limit in ps,
+# in pairs) gives such pins a tighter slew limit, which the top's repair
+# meets and its sign-off judges. In run T15 the partitions' reset pin came
+# with 147 ps of slew, and flat timing missed setup by 7.6 ps on a path
+# that the views timed as met.
+set ::view_pin_slew [dict create]
+if {[info exists ::env(VIEW_PIN_SLEW)]} {
+    set ::view_pin_slew [dict create {*}$::env(VIEW_PIN_SLEW)]
+}
+
 proc view_margins {raw_lib table_file out_lib supplies} {
     set library [open [lindex $::env(CELL_LIBS) 0]]
     if {![regexp {default_max_transition\s*:\s*([0-9.]+)} [read $library] -> library_limit]} {
@@ -86,7 +98,11 @@ proc view_margins {raw_lib table_file out_lib supplies} {
             if {$load eq $port_pin} continue
             set added [expr {max($added, [get_property $load slew_max] - $pin_slew)}]
         }
-        puts $table [format "%s\t%.2f\t%.2f\t%.1f" $name $setup_delta $hold_delta [expr {$library_limit - $added}]]
+        set limit [expr {$library_limit - $added}]
+        if {[dict exists $::view_pin_slew $name]} {
+            set limit [expr {min($limit, [dict get $::view_pin_slew $name])}]
+        }
+        puts $table [format "%s\t%.2f\t%.2f\t%.1f" $name $setup_delta $hold_delta $limit]
     }
     close $table
     puts "view margins: $timed of [llength $inputs] inputs timed to a register"

@@ -169,7 +169,9 @@ from synthesis to placement with its floorplan and constraint checks, and
 | `make check` | Landing checks |
 | `make DESIGN=adm_quad summary` | Partition synthesis to placement, `build/adm_quad/` |
 | `make DESIGN=adm_quad backend` | Partition scan stitching, clock tree, routing, routed ECO, GDS and scan definitions |
-| `make DESIGN=adm_quad power-estimate POWER_DB=build/adm_quad/4_cts.odb` | Power estimate of a stage database at the typical corner, for judging a change before routing (not sign-off's figure) |
+| `make DESIGN=adm_quad power-vcd` | Workload activity of the partition: the bench's workload with `u_quad0` as the synthesized netlist, dumped over the power window to `build/adm_quad/workload.vcd` |
+| `make DESIGN=adm_quad power-estimate POWER_DB=build/adm_quad/4_cts.odb` | Power estimate of a stage database at the typical corner on that activity (where the VCD exists), for judging a change before routing (not sign-off's figure) |
+| `python3 scripts/fifo_reset_trace.py trace\|check\|plant --gatesim DIR` | The release FIFO's assertions in sign-off's gate simulation of the top: the time at which each FIFO's reset first rises against its assertions, the guarded FIFO, and a planted overflow that must fail after reset |
 | `python3 scripts/power_breakdown.py --instances build/signoff/adm_quad/power/instances.tsv --netlist build/adm_quad/6_final.v --run NAME` | Sign-off's power of the partition by kind of cell and by unit |
 | `signoff run signoff/adm_quad.toml -D variant=shift --only placement,power,ir,goals` | Shift-mode power and static drop of the routed partition, with its goals |
 | `make DESIGN=calpe_adm quad-views` | Partition abstract and timing views, one session a corner |
