@@ -28,7 +28,6 @@ CTS_GATE_LEVELS      := 2
 CTS_GATE_CELL        := ICGx4_ASAP7_75t_R
 FLOP_RVT_MARGIN      :=
 CORE_SIZE            :=
-MEMORY_BUFFER_CLEARANCE :=
 
 include flow/$(DESIGN).mk
 include flow/common/platform.mk
@@ -311,10 +310,10 @@ $(STAGE_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.sha
 ECO_HOLD_MARGIN  ?= 5
 export ECO_HOLD_MARGIN
 ECO_CLOCK_TCL    ?=
-export ECO_CLOCK_TCL MEMORY_BUFFER_CLEARANCE
+export ECO_CLOCK_TCL
 INPUTS_route_eco := $(STAGE_DIR)/5_3_eco.odb $(STAGE_DIR)/5_3_eco_before.spef flow/common/route_eco.tcl \
                     $(ECO_CLOCK_TCL) $(BACKEND_INPUTS)
-VARS_route_eco   := HOLD_CELLS ECO_HOLD_MARGIN SIGNAL_LAYERS MEMORY_BUFFER_CLEARANCE
+VARS_route_eco   := HOLD_CELLS ECO_HOLD_MARGIN SIGNAL_LAYERS
 $(STAMP_DIR)/route_eco.sha: | $(STAGE_DIR)/5_3_eco.odb
 
 $(STAGE_DIR)/5_4_route_eco.odb: $(STAMP_DIR)/route_eco.sha

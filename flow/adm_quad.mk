@@ -134,8 +134,3 @@ CTS_GATE_BUFFER      := BUFx8_ASAP7_75t_L
 # about 3% less than an LVT one at peak load (4,874 flops on run Q23's
 # routed database, with 5.1 ps of setup left after the set-backs).
 FLOP_RVT_MARGIN      := 25
-# The routed ECO keeps each memory's clock buffer this far from every other
-# clock cell (static drop of 0.707% on VSS in run Q25, where two clock
-# buffers stood within 1.5 um of clkbuf_memory_4).
-MEMORY_BUFFER_CLEARANCE := 4
-

@@ -300,114 +300,6 @@ if {$padded > 0} {
 }
 
 # ===========================================================================
-# Memory clock buffers apart from the tree
-# ===========================================================================
-
-# A memory's clock buffer draws about 36 uW at peak load. In run Q25
-# clkbuf_memory_4 stood in one row with a BUFx12 of the tree and under a
-# leaf buffer, at the upper edge of a counter memory's halo, and the static
-# drop there reached 0.707% on VSS against the partition's 0.6%. Each
-# memory clock buffer with another clock cell closer than
-# MEMORY_BUFFER_CLEARANCE um goes to the nearest M5 strap position, outside
-# the macros' halos, that keeps that distance from every other clock cell.
-set moved_cells {}
-if {[info exists ::env(MEMORY_BUFFER_CLEARANCE)] && $::env(MEMORY_BUFFER_CLEARANCE) ne ""} {
-    set dbu   [$block getDbUnitsPerMicron]
-    set clear [expr {round($::env(MEMORY_BUFFER_CLEARANCE) * $dbu)}]
-    lassign $::env(MACRO_HALO) halo_x halo_y
-    set keep_out {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            set box [$inst getBBox]
-            lappend keep_out [list [expr {[$box xMin] - round($halo_x * $dbu)}] [expr {[$box yMin] - round($halo_y * $dbu)}] \
-                                   [expr {[$box xMax] + round($halo_x * $dbu)}] [expr {[$box yMax] + round($halo_y * $dbu)}]]
-        }
-    }
-    proc in_keep_out {x0 y0 x1 y1} {
-        foreach area $::keep_out {
-            lassign $area a0 b0 a1 b1
-            if {$x1 > $a0 && $x0 < $a1 && $y1 > $b0 && $y0 < $b1} {
-                return 1
-            }
-        }
-        return 0
-    }
-    set strap_x {}
-    foreach net_name {VDD VSS} {
-        foreach swire [[$block findNet $net_name] getSWires] {
-            foreach box [$swire getWires] {
-                if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getDY] <= [$box getDX]} continue
-                lappend strap_x [expr {([$box xMin] + [$box xMax]) / 2}]
-            }
-        }
-    }
-    set strap_x [lsort -integer -unique $strap_x]
-    set row_y {}
-    foreach row [$block getRows] {
-        lappend row_y [lindex [$row getOrigin] 1]
-    }
-    set row_y [lsort -integer -unique $row_y]
-    set core [$block getCoreArea]
-
-    # Clock cells: every cell that drives a clock net
-    set clock_cells {}
-    foreach inst [$block getInsts] {
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-                lappend clock_cells $inst
-                break
-            }
-        }
-    }
-    proc centre {inst} {
-        set box [$inst getBBox]
-        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-    proc crowded {inst x y} {
-        foreach other $::clock_cells {
-            if {$other eq $inst} continue
-            lassign [centre $other] ox oy
-            if {hypot($ox - $x, $oy - $y) < $::clear} {
-                return 1
-            }
-        }
-        return 0
-    }
-    foreach inst $clock_cells {
-        if {![string match clkbuf_memory_* [$inst getName]]} continue
-        lassign [centre $inst] x y
-        if {![crowded $inst $x $y]} continue
-        set width  [[$inst getMaster] getWidth]
-        set height [[$inst getMaster] getHeight]
-        set best {}
-        set best_distance 0
-        foreach sx $strap_x {
-            if {abs($sx - $x) > 5 * $clear} continue
-            foreach ry $row_y {
-                if {abs($ry - $y) > 5 * $clear} continue
-                set x0 [expr {$sx - $width / 2}]
-                if {$x0 < [$core xMin] || $x0 + $width > [$core xMax] || $ry + $height > [$core yMax]} continue
-                if {[in_keep_out $x0 $ry [expr {$x0 + $width}] [expr {$ry + $height}]]} continue
-                if {[crowded $inst $sx [expr {$ry + $height / 2}]]} continue
-                set distance [expr {abs($sx - $x) + abs($ry + $height / 2 - $y)}]
-                if {$best eq {} || $distance < $best_distance} {
-                    set best [list $x0 $ry]
-                    set best_distance $distance
-                }
-            }
-        }
-        if {$best eq {}} {
-            puts "memory buffer: no free strap position for [$inst getName]"
-            continue
-        }
-        puts [format "memory buffer: %s moved %.2f um to (%.3f, %.3f)" [$inst getName] \
-            [expr {double($best_distance) / $dbu}] [expr {double([lindex $best 0]) / $dbu}] [expr {double([lindex $best 1]) / $dbu}]]
-        $inst setLocation {*}$best
-        dict set moved_cells [$inst getName] 1
-    }
-}
-
-# ===========================================================================
 # Placement of new and resized cells
 # ===========================================================================
 
@@ -422,13 +314,13 @@ foreach inst [$block getInsts] {
         incr added
     } elseif {[lindex [dict get $routed_cells $name] 0] ne [[$inst getMaster] getName]} {
         incr resized
-    } elseif {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved_cells $name]} {
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
 }
 set removed [expr {[dict size $routed_cells] + $added - [llength [$block getInsts]]}]
-puts "ECO cells: $added added, $resized resized, $removed removed, [dict size $moved_cells] moved"
+puts "ECO cells: $added added, $resized resized, $removed removed"
 detailed_placement -max_displacement {400 200}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
