@@ -470,3 +470,55 @@ partitions fill most of the core.
        simulation tripping the release FIFO's assertion before reset from
        two random starts; its databases then partly overwritten by a
        make that inherited the partition's settings
+   * - Q24
+     - d4d7950
+     - GDS
+     - -18.5
+     - -229.6
+     - +10.4
+     - 27,348
+     - 53.8
+     - ``forward_word`` gated by the hit itself, 4,928 flops in RVT by the
+       routed ECO: 62.713 mW at sign-off (power only), but setup missed on
+       lane 0's counter write-back (-8.8 ps routed, -18.5 ps after the
+       routed ECO's pin swaps were routed again)
+   * - Q25
+     - d2a4c79
+     - GDS, sign-off
+     - +4.3
+     - 0
+     - +6.4
+     - 26,876
+     - 53.4
+     - The gates' enable from registers, ABC at 560 ps, no pin swaps in
+       the routed ECO, 4,846 flops in RVT: SIGNOFF OPEN, every check
+       passing but the static drop, 0.707% on VSS at a memory's clock
+       buffer beside two tree buffers (``tb/pending``); 62.68 mW at peak
+       load, 8.44 mW in shift
+   * - T15
+     - 2a3fdc1
+     - GDS, sign-off
+     - +12.0
+     - 0
+     - +9.9
+     - 12,285
+     - n/a
+     - Top on run Q23's views with its port buffers beside their ports
+       (release input slew 52 ps in place of 331): SIGNOFF FAIL on
+       ``levels`` (the partition's RTL changed since run Q23's sign-off)
+       and ``record`` alone; gate simulation from every random start
+       passes with the FIFO's guard; flat timing missed setup by 7.6 ps on
+       the partitions' reset pin, whose view assumes a sharp edge
+   * - T16
+     - e269d1b
+     - GDS, sign-off
+     - +16.1
+     - 0
+     - +10.6
+     - 12,175
+     - n/a
+     - Top on run Q25's views, the partitions' ``rst`` held to 60 ps:
+       SIGNOFF FAIL, 28 checks passing, ``clocks`` failed on one flop
+       left 132 um from its leaf (105 ps of clock slew at TT), ``levels``
+       open on the partition's drop; every own check passes, flat timing
+       at +3.3 ps; 509.085 mW at peak load

@@ -43,25 +43,32 @@ adm_quad_eco,setup_slack_ns,0.002325
 adm_quad_eco,synth_cells,24143
 adm_quad_eco,timed_endpoints,27760
 adm_quad_eco,wire_length_um,151984
+calpe_adm,bench_core_reset_fill_entries,4
 calpe_adm,bench_decision_latency_cycles,8
 calpe_adm,bench_descriptors_per_kcycle,1000
 calpe_adm,bench_power_window_end_ns,8285
 calpe_adm,bench_power_window_start_ns,6285
+calpe_adm,bench_release_fill_entries,4
+calpe_adm,bench_release_fill_gapped_entries,3
+calpe_adm,bench_release_rate_in_turn_per_100_cycles,100
+calpe_adm,bench_release_rate_per_100_cycles,100
+calpe_adm,bench_release_rate_taken_per_800_cycles,600
+calpe_adm,bench_shift_fill_entries,4
 calpe_adm,bench_shift_window_end_ns,21164
 calpe_adm,bench_shift_window_start_ns,17964
-calpe_adm,cell_area_um2,1546.08
-calpe_adm,core_area_um2,117273
-calpe_adm,die_area_um2,118334
-calpe_adm,excepted_endpoints,1701
+calpe_adm,cell_area_um2,1544.71
+calpe_adm,core_area_um2,109232
+calpe_adm,die_area_um2,110256
+calpe_adm,excepted_endpoints,1713
 calpe_adm,exceptions,14
 calpe_adm,hold_slack_ns,0.006481
 calpe_adm,max_delays_ns,0.8
 calpe_adm,period_ns,0.8
-calpe_adm,power_mw,560.958
+calpe_adm,power_mw,509.085
 calpe_adm,setup_slack_ns,0.006097
 calpe_adm,synth_cells,6641
-calpe_adm,timed_endpoints,8281
-calpe_adm,wire_length_um,339094
+calpe_adm,timed_endpoints,8301
+calpe_adm,wire_length_um,327885
 calpe_adm_eco,bench_core_reset_fill_entries,4
 calpe_adm_eco,bench_decision_latency_cycles,8
 calpe_adm_eco,bench_descriptors_per_kcycle,1000

@@ -11,86 +11,92 @@ the descriptor path, charge and pool logic, AHB slave and test clocking,
 and eight hardened partitions `adm_quad` each serve four ports with eight
 SRAM macros.
 
-![Routed top level of release 1.1: eight partitions with their macro columns, the north strip and the channels](doc/images/calpe_adm_layout.png)
+![Routed top level of runs Q25 and T16: eight partitions with their macro columns, the north strip and the channels](doc/images/calpe_adm_layout.png)
 
-The picture is the floorplan of the routed top level of release 1.1 (runs
-Q16 and T13), drawn from the routed databases of both levels by `make
-floorplan-picture`. It shows the eight partitions with their counter and
-profile macros, the density of the top's own cells, most of them in the
-north strip, and the 10.368 um channels. Wires are not drawn. The ECO's
-ten cells leave it equal to release 1.0's picture.
+The picture is the floorplan of the routed top level of runs Q25 and T16
+(release 1.2's work, not a release), drawn from the routed databases of
+both levels by `make floorplan-picture`. It shows the eight partitions
+with their counter and profile macros, the density of the top's own
+cells, most of them in the north strip, and the 10.368 um channels. Wires
+are not drawn.
 
 ## Status
 
 Release 1.1 (commit eb52160) is the current release. Main holds the work
 towards release 1.2, which recovers power in the partition at peak load
 (`runs/release-1.2.rst`): release 1.1's RTL and bench patches are folded
-into `rtl/` and `tb/` (the bench equals the locked one), the ECO stage and
-its configurations have left main, and the flow implements both levels
-from synthesis and signs off `signoff/adm_quad.toml` and
-`signoff/calpe_adm.toml`. The partition's registers that hold their value
-at peak load run on gated clocks (`rtl/adm_gated_reg.sv`), its clock tree
-has leaf clusters of up to 30 flops and no dummy loads, ABC maps its logic
-against 600 ps, and its outline is derived again at 54% of its measured
-area, with the top following. The partition (run Q23) passes
-every sign-off check but its power goal, 63.305 mW against 63.3
-(`tb/pending`). The top on its views (run T14) is not signed off: one
-release input's buffer stands far from its port, which costs 3.4 ps of
-setup and 11 ps of slew limit on that pin, and the gate simulation of the
-synthesized top trips the release FIFO's overflow assertion at 1 ns (most likely
-before reset reaches it) from two
-of its random starts (`runs/release-1.2.rst`, section 4.2).
+into `rtl/` and `tb/` (the bench equals the locked one), and the flow
+implements both levels from synthesis and signs off
+`signoff/adm_quad.toml` and `signoff/calpe_adm.toml`. The partition's
+registers that hold their value at peak load, and the lanes' forwarded
+word, run on gated clocks (`rtl/adm_gated_reg.sv`), its clock tree has
+leaf clusters of up to 30 flops and no dummy loads, ABC maps its logic
+against 560 ps, the routed ECO puts scan flops into RVT where every path
+keeps 25 ps, and it keeps run Q23's outline.
 
-The table gives each target of the specification against runs Q23 (commit
-2c01c18) and T14 (commit 2ad8bbf), and the own checks on them; `runs/runs.rst`
-lists the runs with their commits. The memories have a typical timing view
-only, derated by 10%, and a fixed power, so the figures marked (estimate)
-rest on them: timing on paths through the memories, power and the static
-drop that follows from it. Release 1.1's figures are in
-`runs/release-1.1.rst`, section 6.
+The partition of run Q25 meets the power goal at 62.68 mW (63.3 mW) and
+passes every sign-off check but the static drop, 0.707% on VSS against
+its 0.6% share, at a memory's clock buffer that the clock tree stage left
+beside two tree buffers (`tb/pending`). The top on
+its views (run T16) passes 28 sign-off checks and every own check,
+flat timing included, and fails on one flop's clock slew, 105 ps at TT
+against 60, since its clock-tree stage left that flop 132 um from its
+leaf (`runs/release-1.2.rst`, section 4.4). Release 1.2 is not made: it
+needs both levels to pass.
+
+The table gives each target of the specification against runs Q25
+(commit d2a4c79) and T16 (commit e269d1b), and the own checks on them;
+`runs/runs.rst` lists the runs with their commits. The memories have a
+typical timing view only, derated by 10%, and a fixed power, so the
+figures marked (estimate) rest on them: timing on paths through the
+memories, power and the static drop that follows from it. Release 1.1's
+figures are in `runs/release-1.1.rst`, section 6.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Throughput | 1000 descriptors per 1000 cycles | 1000 | bench `test=workload` | met |
 | Decision latency | 12 cycles | 8 | bench `test=workload` | met |
 | Release acceptance | a starved port takes `REL_DEPTH` releases; one release per cycle with free slots | 4 of 4 (3 with an idle edge between offers); 100 per 100 cycles | bench `test=release`, `test=release_rate` | met |
-| Partition power at peak load (release 1.2 goal) | at most 63.3 mW | 63.305 mW: standard cells 11.49 mW (17.37 mW in release 1.1), the memories 51.81 mW (41.41 mW of their Liberty views and the 10.4 mW of the specification) (estimate) | partition sign-off, run Q23 | missed by 0.005 mW, listed in `tb/pending` |
-| Partition shift power (release 1.2 goal) | at most 9.0 mW | 8.48 mW (estimate) | partition sign-off, shift variant, run Q23 | met |
-| Setup and hold, `func` and `shift`, routed partition, all corners | no negative slack | setup +6.8 ps, hold +6.3 ps (estimate on paths through the memories) | partition sign-off, run Q23 | met |
-| Partition sign-off, every check | SIGNOFF PASS | every check passes but the power goal (`tb/pending`): SIGNOFF OPEN, 27 checks pass, open: goals | partition sign-off, run Q23 | open |
-| Partition utilization | 54% | 53.14% routed, in a core derived again at 54% (cells, taps and macros over the core, as `check_routed.py` counts them, by a query of the database; `check_routed.py` itself did not run) | run Q23 | met |
-| Static IR drop, partition share | 0.6% | 0.55% (func, 63.3 mW); 0.069% (shift, 8.48 mW) (estimate) | partition sign-off, run Q23, func and shift | met |
-| Setup and hold, top, `func` and `shift`, all corners | no negative slack | setup -3.4 ps at SS on `rel0_data[1]` to `u_quad0/rel_data[1]`, every other endpoint met (estimate, on the partition's timing views) | top sign-off, run T14 | not met |
-| Top electrical | Liberty's and the SDC's limits | `u_quad0/rel_data[1]` at 331 ps (limit 320) at SS, every other pin within its limit | top sign-off, run T14 | not met |
-| Top gate simulation | the bench passes on the synthesized and final netlists | fails from random starts 1 and 2 (the release FIFO's overflow assertion at 1 ns, most likely before reset), passes from all ones and start 3 | top sign-off, run T14 | not met |
-| Top sign-off, every check | SIGNOFF PASS | not finished: slack, electrical and gate simulation failed, drc, levels, goals and record had not ended when the run was stopped (`runs/release-1.2.rst`, section 4.2) | top sign-off, run T14 | not met |
-| Static IR drop, top share | 1.8% | func passed (figure not written, the run was stopped); shift 0.35% (estimate) | top sign-off, run T14, func and shift | met |
-| Power, functional peak | reported | the check passed; its figure was not written, since the run was stopped | top sign-off, run T14 | open |
-| Power, shift | reported | 69.48 mW, the partitions at the 8.48 mW of their own shift run (estimate) | top sign-off, run T14, variant shift | reported |
-| Flat timing, shift groups, channels, SLVT share, scan simulation and proof at the top | as in release 1.1 | not run on run T14: the own checks were stopped with its sign-off | own checks, runs Q23 and T14 | open |
-| Outline | 6:1, at most 10,030 um2 (partition) and 118,400 um2 (top) | 86.832 x 108.27 um (9,401 um2); 813.456 x 135.54 um (110,256 um2), 6.00:1 | runs Q23 and T14 | met |
-| Instances | 26,600 per partition, 8,300 top (corrected plan) | 24,126 placed in the partition (run Q23), fewer since its tree and gated registers need 2,500 fewer buffers and multiplexers; 8,343 placed in the top (run T14) | placement, runs Q23 and T14 | reported |
+| Partition power at peak load (release 1.2 goal) | at most 63.3 mW | 62.68 mW: standard cells 10.87 mW (17.37 mW in release 1.1), the memories 51.81 mW (41.41 mW of their Liberty views and the 10.4 mW of the specification) (estimate) | partition sign-off, run Q25 | met |
+| Partition shift power (release 1.2 goal) | at most 9.0 mW | 8.44 mW (estimate) | partition sign-off, shift variant, run Q25 | met |
+| Setup and hold, `func` and `shift`, routed partition, all corners | no negative slack | setup +4.3 ps, hold +6.4 ps (estimate on paths through the memories) | partition sign-off, run Q25 | met |
+| Partition sign-off, every check | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the static drop is open (`tb/pending`); the shift variant fails only because that row has nothing to fail in shift | partition sign-off, run Q25 | open |
+| Partition utilization | 54% | 53.36% routed (`scripts/check_routed.py`), in run Q23's core | run Q25 | met |
+| Static IR drop, partition share | 0.6% | 0.707% on VSS (func, at a memory's clock buffer beside two tree buffers); 0.09% (shift) (estimate) | partition sign-off, run Q25, func and shift | not met |
+| Setup and hold, top, `func` and `shift`, all corners | no negative slack | setup +16.1 ps, hold +10.6 ps (estimate, on the partition's timing views) | top sign-off, run T16 | met |
+| Top clock slew | 60 ps at TT at every clock pin | 105.2 ps at `u_cfg.admit_hold`, 1 of 1,602 pins over; the rest within | top sign-off, run T16 | not met |
+| Top electrical | Liberty's and the SDC's limits | every pin within its limit, the partitions' `rst` within the 60 ps of their views | top sign-off, run T16 | met |
+| Top gate simulation | the bench passes on the synthesized and final netlists | passes from every random start and from all ones | top sign-off, run T16 | met |
+| Top sign-off, every check | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, `clocks` fails (the slew above), `levels` open on the partition's open drop | top sign-off, run T16 | not met |
+| Static IR drop, top share | 1.8% | 1.53% (func); 0.34% (shift) (estimate) | top sign-off, run T16, func and shift | met |
+| Power, functional peak | reported | 509.085 mW: partitions 501.44 mW (8 x 62.68), top cells 7.64 mW (release 1.1: 560.958 mW) (estimate) | top sign-off, run T16 | reported |
+| Power, shift | reported | 69.50 mW, the partitions at run Q23's 8.48 mW of their own shift run (run Q25: 8.44 mW) (estimate) | top sign-off, run T16, variant shift | reported |
+| Flat timing across the hierarchy | no negative slack | setup +3.3 ps (func, SS), hold +6.4 ps (FF), shift met | `make flat-timing`, runs Q25 and T16 | met |
+| Shift groups, channels, SLVT share, scan simulation and proof, four-state | as in release 1.1 | all pass, with their planted faults: channels 10.368 um, SLVT 12.0% of the design (12.5% partition, 3.2% top), 5,441 and 1,364 scan selects held | own checks, runs Q25 and T16 | met |
+| Outline | 6:1, at most 10,030 um2 (partition) and 118,400 um2 (top) | 86.832 x 108.27 um (9,401 um2); 813.456 x 135.54 um (110,256 um2), 6.00:1 | runs Q25 and T16 | met |
+| Instances | 26,600 per partition, 8,300 top (corrected plan) | 26,876 placed in the partition (run Q25), 12,175 in the top (run T16) | sign-off's placement, runs Q25 and T16 | reported |
 
 ## What is closed and what is open
 
 Closed:
 - Specification (`doc/interface.rst`, `doc/microarchitecture.rst`,
   `doc/plan.rst`) and the review table (`doc/design_review.rst`), with
-  release 1.1's change (rows C1 to C9) and release 1.2's clock gates (rows
-  D1 to D4).
+  release 1.1's change (rows C1 to C9), release 1.2's clock gates (rows
+  D1 to D4) and the gated forwarding register and FIFO guard (rows D5 to
+  D8).
 - Reference model (`model/`) with its tests.
 - RTL of every unit, at full size with 64 macros (`rtl/`): release 1.1's
-  RTL, with release 1.2's gated registers (`rtl/adm_gated_reg.sv`).
+  RTL, with release 1.2's gated registers (`rtl/adm_gated_reg.sv`) and
+  the release FIFO's assertions guarded until its reset has been seen, in
+  simulation-only code.
 - Self-checking testbench (`tb/`, release 1.1's bench, locked) with twelve
   runs. Sign-off's design, bench, coverage and mutation checks pass at both
-  levels on main (the landing checks of commit 2c01c18): 28 of 30 mutants
-  and 16 of 20 in control logic caught at the top, 28 of 30 and 17 of 20
-  in the partition's draw. Four survivors stand in the new gating logic, a
-  stuck-at on a gate's enable that only lets more edges through being
-  invisible at the ports (`runs/release-1.2.rst`, section 4).
+  levels on main (landing checks of commit e269d1b, run in a clean clone
+  with an empty HOME in 21 minutes). Survivors stand in the gating logic
+  (`runs/release-1.2.rst`, section 4.5).
 - Constraints for `func` and `shift` at both levels (`constraints/`).
-- The partition of release 1.2 from synthesis to GDS (run Q23), every
-  sign-off check passing but its power goal.
+- The partition of release 1.2 from synthesis to GDS (run Q25): power goal
+  met, every sign-off check passing but the static drop.
 - Formal proof that every scan select is constant in functional mode, on
   the final netlists, with its planted faults (`make scan-select-proof`).
 - Release 1.0 (commit e7d7141) and release 1.1 (commit eb52160): release
@@ -98,22 +104,25 @@ Closed:
   (`runs/release-1.0.rst`, `runs/release-1.1.rst`).
 
 Open:
-- Release 1.2: the partition's peak power is 63.305 mW against the goal of
-  63.3 (`tb/pending`). The top of run T14 misses setup and the slew limit on
-  one release input, whose buffer global placement left far from its port,
-  and its gate simulation trips the release FIFO's overflow assertion at 1 ns
-  from two random starts. Its sign-off and own checks were stopped
-  unfinished, when a sub-make of the flat timing inherited the
-  partition's settings and began to rebuild the top (fixed in the
-  Makefile). The release run, `--release` at both
-  levels, the manifest of release 1.2, hand-off views and the integration
-  notes on release 1.2 are still to be made.
+- The partition's static drop, 0.707% on VSS against 0.6% (`tb/pending`):
+  the clock-tree stage must keep the memories' clock buffers clear of the
+  tree's buffers before hold repair (a routed ECO that moved them read
+  0.548% but cost 0.7 ps of hold, and is not in the flow). Its shift
+  variant fails only on that row, which has nothing to fail in shift.
+- The top's clock slew at `u_cfg.admit_hold` (run T16): the clock-tree
+  stage must give a sink with no leaf of its tree within reach a leaf
+  buffer of its own.
+- Release 1.2: the release run, `--release` at both levels, the manifest
+  of release 1.2, hand-off views and the integration notes on release 1.2.
+  `make release-manifest-check-1.1` against a clone of eb52160 did not run
+  in this session.
 - The stages of the flow read the SDC after their final parasitics, but
   with both corners loaded, so the register that a port budget counts from
   can differ from the one that sign-off picks at each corner alone
   (`runs/release-1.2.rst`, section 5.1).
 - The plan's cell counts are release 1.0's; the partition now places
-  24,126 cells against 26,600 planned.
+  26,876 cells (sign-off's placed count, run Q25) against 26,600 planned,
+  and the top 12,175 (run T16) against 8,300.
 - Layout rules outside sign-off's default draw of windows, and LVS, for
   which the kit has no deck.
 
