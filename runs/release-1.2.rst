@@ -507,6 +507,35 @@ legalization it read +12.3 ps, with 211.5 ps of slew. The release input
 of run T14 now has 52 ps of slew in place of 331. The flow's final stage
 read +12.0 ps of setup and +9.9 ps of hold.
 
+The gate simulation's failure of run T14 was shown by a run before the
+fix. ``scripts/fifo_reset_trace.py trace`` rebuilds sign-off's gate
+simulation of run T14's top (its ``build.log.cmd`` and ``flat.sv``) with a
+traced copy of the release FIFO from commit 1a2386a, and runs
+``test=release`` from random start 1, once as sign-off does and once with
+the assertions off to see past the first:
+
+::
+
+   TRACE 0.000 ns start in calpe_tb.dut.u_u_quad1.g_lane[2].u_lane.u_rel_fifo: rst=0 count=4
+   [1000] %Error: adm_rel_fifo.sv:77: Assertion failed in calpe_tb.dut.u_u_quad1.g_lane[2].u_lane.u_rel_fifo
+   TRACE 0.500 ns condition holds at a clock edge in ...u_rel_fifo: rst=0 push=1 pop=0 count=4 reset_seen=0
+   TRACE ...u_rel_fifo: rst first high at 0.500 ns
+
+At the first clock edge, 0.5 ns (Verilator prints the failure's time
+rounded to whole nanoseconds), the FIFO's ``rst`` is still the random 0 of
+its registered reset and the count a random 4, so the overflow assertion
+judges a push into a full FIFO; ``rst`` first rises on that same edge.
+The assertions now sit in ``ifndef SYNTHESIS`` code that holds them off
+until the first edge with ``rst`` high and judges every edge after it.
+``scripts/fifo_reset_trace.py check`` on the same netlist, with the
+guarded FIFO, ends BENCH PASS from random start 1; ``plant`` gives a full
+FIFO a push of its own on every edge in the traced copy alone, and its
+overflow assertion fails at 3,033 ns in ``u_u_quad0`` lane 0, after that
+FIFO's reset rose at 0.5 ns (``FIFO PLANT CAUGHT after reset``). A first
+plant, a count that never falls, was caught by nothing: the ready logic
+then stops every push, so no overflow happens, and it was replaced by
+the push into a full FIFO.
+
 ``make signoff-checks-top`` on run T15, in this session:
 
 * ``signoff run signoff/calpe_adm.toml``: SIGNOFF FAIL, 28 checks
@@ -594,7 +623,9 @@ cells.
   (53.36% in the partition, channels of 10.368 um), SLVT share (12.5% in
   the partition, 3.2% in the top, 12.0% overall), four-state, both
   scan-select proofs, both scan simulations, the top's scan definition
-  and the own checks' self-test passed; PLANTS_RESULT
+  and the own checks' self-test passed, and each planted fault (scan
+  selects, scan simulation, four-state, scan definition, SLVT share) made
+  its check fail as it must.
 * The shift variant: 69.50 mW and 0.34% of drop. It counts each
   partition at 8.48 mW, run Q23's shift figure in
   ``signoff/calpe_adm.power-shift.toml``; run Q25's is 8.44 mW.
