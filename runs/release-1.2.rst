@@ -290,11 +290,15 @@ Q23        8.617        2.909        3.395        56.301
 Q25        8.280        2.921        3.369        55.950
 ========== ============ ============ ============ ============
 
-The 0.35 mW come from the forwarded word before the ECO's RVT flops. The
-figure holds for the workload's class order: the bench takes the class as
-the cycle count modulo four and a write lands ten slots after its read, so
-a lane loads the word on about 1.6% of its edges. With a single class in
-use it would load on every edge.
+The 0.35 mW come from the forwarded word, before the ECO's RVT flops,
+and from run Q25's own synthesis at 560 ps, which the estimate does not
+separate. The figure holds for the workload's class order: the bench
+takes the class as the cycle count modulo four and a write lands ten
+slots after its read, so with the exact hit as enable a lane loaded the
+word on about 1.6% of its edges (a probe in the review, row D6). Run Q25's
+enable also loads on every write of a slot that is not a copy, which is
+rare at peak load. With a single class in use it would load on every
+edge.
 
 Run Q24 (commit d4d7950) took the first form of the gating, whose enable
 was the hit itself, through the slot choice. It routed at 53.83%
