@@ -128,6 +128,14 @@ CTS_GATE_LEVELS      := 2
 CTS_GATE_FANOUT      := 6
 CTS_GATE_BUFFER      := BUFx8_ASAP7_75t_L
 
+# A memory's clock buffer draws about 36 uW at peak load. Run Q25 put
+# clkbuf_memory_4 0.3 um from a leaf buffer and 1.5 um from a BUFx12 of the
+# tree, and its static drop reached 0.707% on VSS against 0.6%; a trial
+# that moved the eight buffers 4 um clear read 0.548%. The clock-tree stage
+# keeps each one this far (centre to centre) from every other clock cell,
+# with half a micron for the legalization of the tree's buffers.
+MEMORY_BUFFER_CLEARANCE := 4.5
+
 # ECO stage
 # The routed ECO puts a scan flop into RVT where every path into and out
 # of it keeps this slack at both corners. An RVT flop's clock pin draws

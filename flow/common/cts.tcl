@@ -233,6 +233,133 @@ dict for {source_name members} $gate_groups {
 }
 
 # ===========================================================================
+# Memory clock buffers clear of the other clock cells
+# ===========================================================================
+
+# Standing beside its leaf buffer, clkbuf_memory_4 was 0.3 um from a leaf
+# buffer and 1.5 um from a BUFx12 of the tree in run Q25, and the static
+# drop there reached 0.707% on VSS against the partition's 0.6%. Moved 4 um
+# clear after hold repair, in a routed ECO, the drop fell to 0.548% but hold
+# missed by 0.7 ps at FF. Here, before the tree's buffers are legalized and
+# before any repair, each memory clock buffer goes to the nearest position
+# under an M5 strap, outside the macros' halos, whose centre stands at least
+# MEMORY_BUFFER_CLEARANCE um from every other clock cell (tree buffers,
+# clock gates, their buffers and the other memory buffers). It is held
+# FIRM through this stage's legalizations, so the cells around it make way,
+# and repair sees its final position.
+set clearance 0
+if {[info exists ::env(MEMORY_BUFFER_CLEARANCE)] && $::env(MEMORY_BUFFER_CLEARANCE) ne ""} {
+    set clearance [expr {round($::env(MEMORY_BUFFER_CLEARANCE) * $dbu_um)}]
+}
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+proc clock_cells {block} {
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend cells $inst
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                lappend cells $inst
+                break
+            }
+        }
+    }
+    return $cells
+}
+proc nearest_clock_cell {inst x y cells} {
+    set best 1e18
+    set best_name ""
+    foreach other $cells {
+        if {$other eq $inst} continue
+        lassign [inst_centre $other] ox oy
+        set distance [expr {hypot($ox - $x, $oy - $y)}]
+        if {$distance < $best} {
+            set best $distance
+            set best_name [$other getName]
+        }
+    }
+    return [list $best $best_name]
+}
+set memory_buffers {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_memory_* [$inst getName]]} {
+        lappend memory_buffers $inst
+    }
+}
+if {$clearance > 0} {
+    set cells [clock_cells $block]
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] in {FIXED LOCKED FIRM COVER}} {
+            lappend fixed [$inst getBBox]
+        }
+    }
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend rows [list [$box xMin] [$box xMax] [$box yMin] [$row getOrient] [[$row getSite] getWidth]]
+    }
+    foreach inst [lsort -dictionary $memory_buffers] {
+        lassign [inst_centre $inst] x y
+        set width  [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        set best {}
+        set best_distance 0
+        foreach sx $strap_x {
+            if {abs($sx - $x) > 6 * $clearance} continue
+            foreach row $rows {
+                lassign $row rx0 rx1 ry orient site
+                if {abs($ry + $height / 2.0 - $y) > 6 * $clearance} continue
+                set x0 [expr {$rx0 + round(($sx - $width / 2.0 - $rx0) / double($site)) * $site}]
+                set x1 [expr {$x0 + $width}]
+                set y1 [expr {$ry + $height}]
+                if {$x0 < $rx0 || $x1 > $rx1} continue
+                set blocked 0
+                foreach area $keep_out {
+                    lassign $area a0 b0 a1 b1
+                    if {$x1 > $a0 && $x0 < $a1 && $y1 > $b0 && $ry < $b1} {
+                        set blocked 1
+                        break
+                    }
+                }
+                if {$blocked} continue
+                foreach box $fixed {
+                    if {$x1 > [$box xMin] && $x0 < [$box xMax] && $y1 > [$box yMin] && $ry < [$box yMax]} {
+                        set blocked 1
+                        break
+                    }
+                }
+                if {$blocked} continue
+                set cx [expr {$x0 + $width / 2.0}]
+                set cy [expr {$ry + $height / 2.0}]
+                if {[lindex [nearest_clock_cell $inst $cx $cy $cells] 0] < $clearance} continue
+                set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+                if {$best eq {} || $distance < $best_distance} {
+                    set best [list $x0 $ry $orient]
+                    set best_distance $distance
+                }
+            }
+        }
+        if {$best eq {}} {
+            error "no position under a strap [expr {double($clearance) / $dbu_um}] um clear of other clock cells for [$inst getName]"
+        }
+        lassign $best x0 y0 orient
+        $inst setOrient $orient
+        $inst setLocation $x0 $y0
+        $inst setPlacementStatus FIRM
+        lappend fixed [$inst getBBox]
+        puts [format "%s moved %.2f um to (%.3f, %.3f), clear of other clock cells" [$inst getName] \
+            [expr {$best_distance / $dbu_um}] [expr {double($x0) / $dbu_um}] [expr {double($y0) / $dbu_um}]]
+    }
+}
+
+# ===========================================================================
 # Repair after the tree
 # ===========================================================================
 
@@ -263,6 +390,20 @@ check_placement -verbose
 # ===========================================================================
 # Reports
 # ===========================================================================
+
+# Each memory clock buffer's nearest other clock cell once all is legal
+set cells [clock_cells $block]
+set spacing [open $report_dir/4_cts_memory_buffers.txt w]
+puts $spacing "# memory clock buffer, centre (um), nearest other clock cell, distance (um)"
+foreach inst [lsort -dictionary $memory_buffers] {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+    }
+    lassign [inst_centre $inst] x y
+    lassign [nearest_clock_cell $inst $x $y $cells] distance name
+    puts $spacing [format "%s %.3f %.3f %s %.2f" [$inst getName] [expr {$x / $dbu_um}] [expr {$y / $dbu_um}] $name [expr {$distance / $dbu_um}]]
+}
+close $spacing
 
 estimate_parasitics -placement
 stage_reports 4_cts
