@@ -421,46 +421,98 @@ puts "Clones of trunk buffers: $clones"
 # buffer, and the farthest clock pin saw 173 ps of slew at TT against 60.
 # Each sink farther than LEAF_REACH from its leaf buffer moves to the
 # nearest leaf buffer of the same tree, which stands at the same level.
+# A sink that no leaf of its tree reaches gets a leaf of its own beside it,
+# fed from the net that feeds the nearest leaf, with a repeater every
+# CTS_TRUNK_STEP on the way, as the trunks have. In run T16 the tree of
+# shift group 0 gave u_cfg.admit_hold a leaf 132 um away and none nearer:
+# the flop's one load stands in u_charge, at the middle of the die, and
+# the placer put it there, while the rest of the configuration registers
+# of group 0 lie around x = 200 um. Its clock pin saw 105 ps of slew at TT.
 proc leaf_reach {reach} {
+    global trunk_step
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
     set leaves {}
-    foreach inst [[ord::get_db_block] getInsts] {
+    foreach inst [$block getInsts] {
         if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> tree]} {
             dict lappend leaves $tree $inst
         }
     }
     set moved 0
+    set own_leaves {}
+    set own_count 0
     dict for {tree buffers} $leaves {
+        set far {}
         foreach buffer $buffers {
             lassign [$buffer getLocation] buffer_x buffer_y
-            set far {}
             foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
                 if {![$iterm isInputSignal]} continue
                 lassign [[$iterm getInst] getLocation] x y
                 set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
                 if {$distance > $reach} {
-                    lappend far [list $iterm $x $y $distance]
+                    lappend far [list $iterm $x $y $distance $buffer]
                 }
             }
-            foreach sink $far {
-                lassign $sink iterm x y distance
-                set nearest NULL
-                set nearest_distance $distance
-                foreach other $buffers {
-                    lassign [$other getLocation] other_x other_y
-                    set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
-                    if {$other_distance < $nearest_distance} {
-                        set nearest $other
-                        set nearest_distance $other_distance
-                    }
+        }
+        foreach sink $far {
+            lassign $sink iterm x y distance buffer
+            set nearest $buffer
+            set nearest_distance $distance
+            foreach other $buffers {
+                lassign [$other getLocation] other_x other_y
+                set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+                if {$other_distance < $nearest_distance} {
+                    set nearest $other
+                    set nearest_distance $other_distance
                 }
-                if {$nearest eq "NULL"} continue
+            }
+            if {$nearest_distance <= $reach} {
                 $iterm disconnect
                 $iterm connect [[$nearest findITerm Y] getNet]
                 incr moved
                 puts [format "leaf reach: %s/%s from %s (%.1f um) to %s (%.1f um)" \
                     [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$buffer getName] \
-                    [expr {double($distance) / [[ord::get_db_block] getDbUnitsPerMicron]}] [$nearest getName] [expr {double($nearest_distance) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+                    [expr {double($distance) / $dbu}] [$nearest getName] [expr {double($nearest_distance) / $dbu}]]
+                continue
             }
+
+            # No leaf of the tree within reach: a leaf of this tree's own
+            # made for an earlier far sink, or a new one.
+            set target NULL
+            foreach entry [dict get [dict merge [dict create $tree {}] $own_leaves] $tree] {
+                lassign $entry own_buffer own_x own_y
+                if {abs($x - $own_x) + abs($y - $own_y) <= $reach} {
+                    set target $own_buffer
+                    break
+                }
+            }
+            if {$target eq "NULL"} {
+                set feed [[$nearest findITerm A] getNet]
+                lassign [[[$feed getFirstOutput] getInst] getLocation] from_x from_y
+                set span [expr {abs($x - $from_x) + abs($y - $from_y)}]
+                set stages [expr {max(1, int(ceil(double($span) / $trunk_step)))}]
+                for {set stage 1} {$stage < $stages} {incr stage} {
+                    set fraction [expr {double($stage) / $stages}]
+                    set feed [repeater clktrunk_reach_${own_count}_$stage $feed \
+                        [expr {$from_x + ($x - $from_x) * $fraction}] [expr {$from_y + ($y - $from_y) * $fraction}]]
+                }
+                set target [odb::dbInst_create $block [$nearest getMaster] clkbuf_reach_${own_count}_$tree]
+                set output [odb::dbNet_create $block clknet_reach_${own_count}_$tree]
+                $output setSigType CLOCK
+                [$target findITerm A] connect $feed
+                [$target findITerm Y] connect $output
+                move_inst $target $x [expr {$y + [[$target getMaster] getHeight]}]
+                dict lappend own_leaves $tree [list $target $x $y]
+                puts [format "leaf reach: %s gets a leaf of its own, %s, fed from %s over %.1f um with %d repeaters" \
+                    [[$iterm getInst] getName] [$target getName] [$feed getName] [expr {double($span) / $dbu}] [expr {$stages - 1}]]
+                incr own_count
+            }
+            $iterm disconnect
+            $iterm connect [[$target findITerm Y] getNet]
+            incr moved
+            puts [format "leaf reach: %s/%s from %s (%.1f um) to %s" \
+                [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$buffer getName] \
+                [expr {double($distance) / $dbu}] [$target getName]]
         }
     }
     return $moved
@@ -469,7 +521,7 @@ proc leaf_reach {reach} {
 # The tree builder places some buffers over the partitions, so the tree is
 # legalized before it is measured.
 detailed_placement -max_displacement {400 200}
-puts "Sinks moved to a nearer leaf: [leaf_reach [expr {round($::env(LEAF_REACH) * $dbu)}]]"
+puts "Sinks moved to a nearer leaf or a leaf of their own: [leaf_reach [expr {round($::env(LEAF_REACH) * $dbu)}]]"
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
