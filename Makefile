@@ -395,6 +395,17 @@ export TYPICAL_CELL_LIBS POWER_DB POWER_SPEF POWER_VCD POWER_SCOPE POWER_OUT
 power-estimate: $(TYPICAL_CELL_LIBS) $(MACRO_LIBS)
 	$(OPENROAD) flow/common/power_estimate.tcl 2>&1 | tail -60
 
+# flow/common/memory_buffer_spacing.tcl: each memory clock buffer's nearest
+# other clock cell and the clock cells' power within SPACING_RADIUS um, on
+# the final database and its SPEF unless POWER_DB and POWER_SPEF are given.
+SPACING_RADIUS ?= 5
+SPACING_OUT    ?= $(REPORT_DIR)/memory_buffer_spacing.txt
+export SPACING_RADIUS SPACING_OUT
+
+.PHONY: memory-buffer-spacing
+memory-buffer-spacing: $(TYPICAL_CELL_LIBS) $(MACRO_LIBS)
+	@test -f "$(POWER_DB)" || (echo "memory-buffer-spacing: $(POWER_DB) is missing"; exit 1)
+	$(OPENROAD) flow/common/memory_buffer_spacing.tcl 2>&1 | tail -20
 
 .PHONY: run-tcl
 run-tcl:

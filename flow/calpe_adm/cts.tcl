@@ -422,8 +422,9 @@ puts "Clones of trunk buffers: $clones"
 # Each sink farther than LEAF_REACH from its leaf buffer moves to the
 # nearest leaf buffer of the same tree, which stands at the same level.
 # A sink that no leaf of its tree reaches gets a leaf of its own beside it,
-# fed from the net that feeds the nearest leaf, with a repeater every
-# CTS_TRUNK_STEP on the way, as the trunks have. In run T16 the tree of
+# fed with a repeater every CTS_TRUNK_STEP, as the trunks have, from the
+# net of the tree above the nearest leaf where that gives the sink as many
+# buffers as the tree's other sinks have below the net. In run T16 the tree of
 # shift group 0 gave u_cfg.admit_hold a leaf 132 um away and none nearer:
 # the flop's one load stands in u_charge, at the middle of the die, and
 # the placer put it there, while the rest of the configuration registers
@@ -487,10 +488,38 @@ proc leaf_reach {reach} {
                 }
             }
             if {$target eq "NULL"} {
-                set feed [[$nearest findITerm A] getNet]
+                # The feed is the net, at or above the nearest leaf's input
+                # up to the tree's root, whose driver the sink reaches with
+                # as many stages of repeaters and own leaf as the tree has
+                # buffers from that net down to its other sinks, so that
+                # the sink stays near its tree's arrival.
+                set candidates {}
+                set net [[$nearest findITerm A] getNet]
+                for {set level 1} {$level <= 16 && $net ne "NULL"} {incr level} {
+                    set driver [$net getFirstOutput]
+                    if {$driver eq "NULL"} break
+                    lappend candidates [list $net $level]
+                    if {[$net getName] eq $tree} break
+                    set net [[[$driver getInst] findITerm A] getNet]
+                }
+                set feed ""
+                set best_cost 0
+                foreach candidate $candidates {
+                    lassign $candidate net level
+                    lassign [[[$net getFirstOutput] getInst] getLocation] net_x net_y
+                    set net_span [expr {abs($x - $net_x) + abs($y - $net_y)}]
+                    set net_stages [expr {max(1, int(ceil(double($net_span) / $trunk_step)))}]
+                    set cost [expr {abs($net_stages - $level)}]
+                    if {$feed eq "" || $cost < $best_cost} {
+                        set feed $net
+                        set best_cost $cost
+                        set span $net_span
+                        set stages $net_stages
+                        set depth $level
+                    }
+                }
+                set source [$feed getName]
                 lassign [[[$feed getFirstOutput] getInst] getLocation] from_x from_y
-                set span [expr {abs($x - $from_x) + abs($y - $from_y)}]
-                set stages [expr {max(1, int(ceil(double($span) / $trunk_step)))}]
                 for {set stage 1} {$stage < $stages} {incr stage} {
                     set fraction [expr {double($stage) / $stages}]
                     set feed [repeater clktrunk_reach_${own_count}_$stage $feed \
@@ -503,8 +532,8 @@ proc leaf_reach {reach} {
                 [$target findITerm Y] connect $output
                 move_inst $target $x [expr {$y + [[$target getMaster] getHeight]}]
                 dict lappend own_leaves $tree [list $target $x $y]
-                puts [format "leaf reach: %s gets a leaf of its own, %s, fed from %s over %.1f um with %d repeaters" \
-                    [[$iterm getInst] getName] [$target getName] [$feed getName] [expr {double($span) / $dbu}] [expr {$stages - 1}]]
+                puts [format "leaf reach: %s gets a leaf of its own, %s, fed from %s (%d buffers above its sinks) over %.1f um with %d repeaters" \
+                    [[$iterm getInst] getName] [$target getName] $source $depth [expr {double($span) / $dbu}] [expr {$stages - 1}]]
                 incr own_count
             }
             $iterm disconnect

@@ -158,4 +158,22 @@ top-ir: $(STAGE_DIR)/3_placed.odb flow/calpe_adm/ir.tcl scripts/top_bumps.py
 top-check: $(STAGE_DIR)/3_placed.odb
 	$(ODB_PYTHON) scripts/top_check_floorplan.py $<
 
+# ===========================================================================
+# Reach and clock slew of the trees (flow/calpe_adm/tree_reach.tcl)
+# ===========================================================================
+
+# Each tree's worst clock slew at TT and its sink farthest from the cell
+# that drives it, on the routed top with its SPEF, or on TREE_DB and
+# TREE_SPEF where given.
+TREE_DB   ?= $(STAGE_DIR)/6_final.odb
+TREE_SPEF ?= $(STAGE_DIR)/6_final.spef
+TREE_OUT  ?= $(REPORT_DIR)/6_tree_reach.txt
+
+.PHONY: tree-reach
+tree-reach: $(QUAD_VIEW_DIR)/adm_quad_typical.lib | $$(call corner_libs,TT) $(foreach memory,$(QUAD_MEMORIES),$(PLATFORM_COPY)/lib/$(memory).lib)
+	@test -f "$(TREE_DB)" && test -f "$(TREE_SPEF)" || (echo "tree-reach: $(TREE_DB) or $(TREE_SPEF) is missing"; exit 1)
+	TREE_DB=$(TREE_DB) TREE_SPEF=$(TREE_SPEF) TREE_OUT=$(TREE_OUT) PARTITION=$(PARTITION) \
+	TREE_LIBS="$(call corner_libs,TT) $(foreach memory,$(QUAD_MEMORIES),$(PLATFORM_COPY)/lib/$(memory).lib) $(QUAD_VIEW_DIR)/adm_quad_typical.lib" \
+	    openroad -no_init -no_splash -exit -threads 1 flow/calpe_adm/tree_reach.tcl 2>&1 | tail -10
+
 endif
