@@ -15,7 +15,7 @@ to_ns     = "shift_window_end_ns"
 
 # A partition would otherwise count with its functional run's power. Its
 # own shift variant (-D variant=shift in signoff/adm_quad.toml), on the
-# same workload with 0.1 mW for each of its eight macros, gives 8.48 mW
-# (run Q23; 9.0 mW in release 1.1's run Q16).
+# same workload with 0.1 mW for each of its eight macros, gives 8.44 mW
+# (run Q26, 8.4396 mW; 8.48 in run Q23, 9.0 in release 1.1's run Q16).
 [power.macro_mw]
-adm_quad = 8.48
+adm_quad = 8.44
