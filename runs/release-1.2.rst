@@ -634,24 +634,6 @@ cells.
   partition at 8.48 mW, run Q23's shift figure in
   ``signoff/calpe_adm.power-shift.toml``; run Q25's is 8.44 mW.
 
-4.6 Power and drop before and after
------------------------------------
-
-Sign-off's figures of release 1.1 (runs Q16 and T13) and of this
-session's runs Q25 and T16:
-
-================================== ============================== ==============================
-Figure                             Runs Q16 and T13               Runs Q25 and T16
-================================== ============================== ==============================
-Partition power, func and shift    69.18 mW, 9.0 mW               62.68 mW, 8.44 mW
-Partition drop, func               0.51% VDD, 0.45% VSS           0.55% VDD, 0.71% VSS
-Partition drop, shift              0.065% VDD, 0.057% VSS         0.069% VDD, 0.090% VSS
-Top power, func                    560.958 mW                     509.085 mW
-Top power, shift                   73.7 mW                        69.50 mW
-Top drop, func                     1.45% VDD, 1.60% VSS           1.46% VDD, 1.53% VSS
-Top drop, shift                    0.19% VDD, 0.37% VSS           0.20% VDD, 0.34% VSS
-================================== ============================== ==============================
-
 4.5 Mutants
 -----------
 
@@ -674,6 +656,113 @@ stand in the new logic:
 
 They stand as the bench's known weaknesses; the bench is locked for this
 release, and their better tests follow it.
+
+4.6 Power and drop before and after
+-----------------------------------
+
+Sign-off's figures of release 1.1 (runs Q16 and T13) and of this
+session's runs Q25 and T16:
+
+================================== ============================== ==============================
+Figure                             Runs Q16 and T13               Runs Q25 and T16
+================================== ============================== ==============================
+Partition power, func and shift    69.18 mW, 9.0 mW               62.68 mW, 8.44 mW
+Partition drop, func               0.51% VDD, 0.45% VSS           0.55% VDD, 0.71% VSS
+Partition drop, shift              0.065% VDD, 0.057% VSS         0.069% VDD, 0.090% VSS
+Top power, func                    560.958 mW                     509.085 mW
+Top power, shift                   73.7 mW                        69.50 mW
+Top drop, func                     1.45% VDD, 1.60% VSS           1.46% VDD, 1.53% VSS
+Top drop, shift                    0.19% VDD, 0.37% VSS           0.20% VDD, 0.34% VSS
+================================== ============================== ==============================
+
+4.7 The partition with its memory clock buffers clear, run Q26
+--------------------------------------------------------------
+
+Run Q25's static drop stood at ``clkbuf_memory_4``, a memory's clock
+buffer, which the clock-tree stage had put at the M5 strap nearest its
+leaf buffer, 0.3 um from ``clkbuf_leaf_83_clk`` and 1.5 um from a BUFx12
+of the tree. A routed ECO that moved the buffers afterwards passed the
+drop but cost hold, since it ran after hold repair (section 3.1). Run Q26
+(commit 705c564) moves them in the clock-tree stage itself
+(``flow/common/cts.tcl``), after the tree is built and the memory
+buffers are made, before anything is legalized or repaired. Each memory
+clock buffer, found by its name as the stage makes it, goes to the
+nearest position under an M5 strap, outside the macros' halos and clear
+of fixed cells, whose centre stands at least
+``MEMORY_BUFFER_CLEARANCE`` = 4.5 um from the centre of every other clock
+cell (a cell that drives a clock net, or a clock gate, the other memory
+buffers included). It is held FIRM through the stage's legalizations, so
+the cells around it make way, and repair and hold repair see its final
+position; at the end of the stage it is PLACED again. The half micron
+over the trial's 4 um allows for the legalization of the tree's buffers.
+Everything else is run Q25's: RTL, ABC at 560 ps, outline, pins and the
+rest of the flow, so the synthesis, floorplan and placement databases
+were reused unchanged and the run started at the clock tree (45 minutes
+to GDS).
+
+The stage moved the buffers 4.4 to 22.9 um (``4_cts.log``), and after
+its legalization the nearest other clock cell stood 4.36 to 5.14 um away
+(``4_cts_memory_buffers.txt``). ``make memory-buffer-spacing``
+(``flow/common/memory_buffer_spacing.tcl``) reads each buffer's nearest
+other clock cell, centre to centre, and the typical-corner power of the
+clock cells whose centres lie within 5 um, the buffer itself included,
+on the final database and its SPEF:
+
+================= ============================ ======== ======== ============================ ======== ========
+Buffer            Run Q25: nearest clock cell  um       uW       Run Q26: nearest clock cell  um       uW
+================= ============================ ======== ======== ============================ ======== ========
+clkbuf_memory_0   clkbuf_4_8_0_clk             1.16     108.30   clkbuf_leaf_31_clk           4.36     71.96
+clkbuf_memory_1   clkbuf_leaf_24_clk           1.40     40.03    clkbuf_leaf_27_clk           4.50     56.03
+clkbuf_memory_2   clkbuf_leaf_50_clk           0.56     69.15    clkbuf_leaf_50_clk           4.88     52.47
+clkbuf_memory_3   clkbuf_leaf_19_clk           0.65     86.33    a forwarded word's gate      4.98     26.76
+clkbuf_memory_4   clkbuf_leaf_83_clk           0.28     86.27    clkbuf_leaf_57_clk           4.60     69.65
+clkbuf_memory_5   clkbuf_memory_7              0.54     65.33    a configuration gate         5.14     22.72
+clkbuf_memory_6   clkbuf_leaf_78_clk           1.57     67.20    a forwarded word's gate      4.70     42.32
+clkbuf_memory_7   clkbuf_memory_5              0.54     65.33    clkbuf_leaf_88_clk           4.52     55.53
+================= ============================ ======== ======== ============================ ======== ========
+
+The gates are ``g_lane[1].u_lane.u_forward_word.g_slice[2].u_gate.u_icg``
+(buffer 3), ``g_lane[3].u_lane.u_config_rdata.g_slice[3].u_gate.u_icg``
+(buffer 5) and ``g_lane[3].u_lane.u_forward_word.g_slice[1].u_gate.u_icg``
+(buffer 6). Run Q25 had buffers 5 and 7 side by side. Each buffer
+itself draws 20.6 to 36.6 uW. Buffer 1 now has three clock cells within
+5 um against two, the one row whose figure rose.
+
+The drop's worst point on each rail, from sign-off's ``ir`` items and
+the analysis logs (``ir/VSS.log``, ``ir/VDD.log``):
+
+::
+
+   Run Q25  drop/VSS fail 0.70714 % (at most 0.6), 4.95 mV at clkbuf_memory_4 (59.454, 73.98)
+            drop/VDD pass 0.54757 % (at most 0.6), 3.83 mV at g_lane[3].u_lane.u_counter_ram.u_macro (81.61, 65.184)
+            VSS.log: Worstcase IR drop: 4.95e-03 V, Percentage drop  : 0.71 %
+   Run Q26  drop/VSS pass 0.469 % (at most 0.6), 3.28 mV at clkbuf_leaf_83_clk (59.508, 73.98)
+            drop/VDD pass 0.54757 % (at most 0.6), 3.83 mV at g_lane[3].u_lane.u_counter_ram.u_macro (81.61, 65.184)
+            VSS.log: Worstcase IR drop: 3.28e-03 V, Percentage drop  : 0.47 %
+
+The worst point on VSS is now the leaf buffer that stood beside
+``clkbuf_memory_4``, at the same place, with 1.67 mV less; VDD's worst
+point, at a counter memory's pin, did not move. In the shift variant the
+drop is 0.060% on VSS and 0.069% on VDD.
+
+The flow's final stage read +1.7 ps of setup at SS and +8.7 ps of hold
+at FF, against +4.3 and +6.4 ps in run Q25; the routed ECO added one
+cell. ``make signoff-checks-partition`` on run Q26, in this session:
+
+* The first run, with the drop's row still in ``tb/pending``, failed
+  only on that row (``nothing fails under the pending row
+  adm_quad:ir:drop/VSS: remove the row``); every other check passed. The
+  row was removed (commit d221d88) and both runs made again:
+* ``signoff run signoff/adm_quad.toml``: ``SIGNOFF PASS adm_quad: 29
+  passed; not applicable: frozen, antenna, rebuilt, levels, faults``, in
+  22 minutes, ``record`` among them (24 of 24 items). Power 62.682 mW
+  (clock 3.252, sequential 6.687, logic 0.931, memories 51.812, leakage
+  1.088), setup +1.69 ps at SS, hold +8.8 ps at FF, clock slew 48.9 ps,
+  utilization 53.38%, 26,918 cells placed.
+* The shift variant (``-D variant=shift --only placement,power,ir,goals``):
+  ``SIGNOFF PARTIAL``, 4 of 4 passed, shift power 8.4396 mW.
+
+@@T17@@
 
 5. Items left open in release 1.1
 =================================

@@ -522,3 +522,16 @@ partitions fill most of the core.
        left 132 um from its leaf (105 ps of clock slew at TT), ``levels``
        open on the partition's drop; every own check passes, flat timing
        at +3.3 ps; 509.085 mW at peak load
+   * - Q26
+     - 705c564
+     - GDS, sign-off
+     - +1.7
+     - 0
+     - +8.7
+     - 26,918
+     - 53.4
+     - Run Q25 with each memory clock buffer placed by the clock-tree
+       stage under a strap 4.4 to 5.1 um clear of every other clock cell,
+       before legalization and repair: SIGNOFF PASS (29 checks), static
+       drop 0.469% on VSS and 0.548% on VDD; 62.68 mW at peak load,
+       8.44 mW in shift
