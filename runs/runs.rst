@@ -535,3 +535,17 @@ partitions fill most of the core.
        before legalization and repair: SIGNOFF PASS (29 checks), static
        drop 0.469% on VSS and 0.548% on VDD; 62.68 mW at peak load,
        8.44 mW in shift
+   * - T17
+     - b77fdf5
+     - GDS, sign-off
+     - +9.4
+     - 0
+     - +9.9
+     - 12,073
+     - n/a
+     - Top on run Q26's views, a far sink given a leaf of its own by the
+       clock-tree stage (worst clock slew at TT 36.7 ps): 29 checks
+       passing, ``clocks`` and ``levels`` among them, ``record`` failed on
+       one moved figure (1,707 excepted endpoints against 1,713) and was
+       written again; every own check passes, flat timing at +1.7 ps;
+       509.094 mW at peak load, 69.18 mW in shift

@@ -11,9 +11,9 @@ the descriptor path, charge and pool logic, AHB slave and test clocking,
 and eight hardened partitions `adm_quad` each serve four ports with eight
 SRAM macros.
 
-![Routed top level of runs Q25 and T16: eight partitions with their macro columns, the north strip and the channels](doc/images/calpe_adm_layout.png)
+![Routed top level of runs Q26 and T17: eight partitions with their macro columns, the north strip and the channels](doc/images/calpe_adm_layout.png)
 
-The picture is the floorplan of the routed top level of runs Q25 and T16
+The picture is the floorplan of the routed top level of runs Q26 and T17
 (release 1.2's work, not a release), drawn from the routed databases of
 both levels by `make floorplan-picture`. It shows the eight partitions
 with their counter and profile macros, the density of the top's own
@@ -34,18 +34,24 @@ leaf clusters of up to 30 flops and no dummy loads, ABC maps its logic
 against 560 ps, the routed ECO puts scan flops into RVT where every path
 keeps 25 ps, and it keeps run Q23's outline.
 
-The partition of run Q25 meets the power goal at 62.68 mW (63.3 mW) and
-passes every sign-off check but the static drop, 0.707% on VSS against
-its 0.6% share, at a memory's clock buffer that the clock tree stage left
-beside two tree buffers (`tb/pending`). The top on
-its views (run T16) passes 28 sign-off checks and every own check,
-flat timing included, and fails on one flop's clock slew, 105 ps at TT
-against 60, since its clock-tree stage left that flop 132 um from its
-leaf (`runs/release-1.2.rst`, section 4.4). Release 1.2 is not made: it
-needs both levels to pass.
+The partition of run Q26 signs off (SIGNOFF PASS, 29 checks) at
+62.68 mW against the goal of 63.3 mW: its clock-tree stage now places the
+memories' clock buffers 4.4 to 5.1 um clear of every other clock cell,
+and the static drop is 0.469% on VSS and 0.548% on VDD against its 0.6%
+share (`runs/release-1.2.rst`, section 4.7). The top on its views (run
+T17), whose clock-tree stage gives a sink that no leaf of its tree
+reaches a leaf of its own, passes every own check and 29 sign-off checks,
+`clocks` (36.7 ps of clock slew at TT) and `levels` among them; its first
+full run failed on `record` alone, since one recorded figure moved
+(1,707 excepted endpoints against 1,713). The figures were recorded
+again from run T17 (commit 251d273) and the full run was started again;
+it had not ended when this README was last written (section 4.8).
+Release 1.2 is not made: the release run, a clean clone with an empty
+build folder, takes about four to five hours and could not end before
+the sixth hour of this session, so it starts first in the next.
 
-The table gives each target of the specification against runs Q25
-(commit d2a4c79) and T16 (commit e269d1b), and the own checks on them;
+The table gives each target of the specification against runs Q26
+(commit 705c564) and T17 (commit b77fdf5), and the own checks on them;
 `runs/runs.rst` lists the runs with their commits. The memories have a
 typical timing view only, derated by 10%, and a fixed power, so the
 figures marked (estimate) rest on them: timing on paths through the
@@ -57,24 +63,22 @@ figures are in `runs/release-1.1.rst`, section 6.
 | Throughput | 1000 descriptors per 1000 cycles | 1000 | bench `test=workload` | met |
 | Decision latency | 12 cycles | 8 | bench `test=workload` | met |
 | Release acceptance | a starved port takes `REL_DEPTH` releases; one release per cycle with free slots | 4 of 4 (3 with an idle edge between offers); 100 per 100 cycles | bench `test=release`, `test=release_rate` | met |
-| Partition power at peak load (release 1.2 goal) | at most 63.3 mW | 62.68 mW: standard cells 10.87 mW (17.37 mW in release 1.1), the memories 51.81 mW (41.41 mW of their Liberty views and the 10.4 mW of the specification) (estimate) | partition sign-off, run Q25 | met |
-| Partition shift power (release 1.2 goal) | at most 9.0 mW | 8.44 mW (estimate) | partition sign-off, shift variant, run Q25 | met |
-| Setup and hold, `func` and `shift`, routed partition, all corners | no negative slack | setup +4.3 ps, hold +6.4 ps (estimate on paths through the memories) | partition sign-off, run Q25 | met |
-| Partition sign-off, every check | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the static drop is open (`tb/pending`); the shift variant fails only because that row has nothing to fail in shift | partition sign-off, run Q25 | open |
-| Partition utilization | 54% | 53.36% routed (`scripts/check_routed.py`), in run Q23's core | run Q25 | met |
-| Static IR drop, partition share | 0.6% | 0.707% on VSS (func, at a memory's clock buffer beside two tree buffers); 0.09% (shift) (estimate) | partition sign-off, run Q25, func and shift | not met |
-| Setup and hold, top, `func` and `shift`, all corners | no negative slack | setup +16.1 ps, hold +10.6 ps (estimate, on the partition's timing views) | top sign-off, run T16 | met |
-| Top clock slew | 60 ps at TT at every clock pin | 105.2 ps at `u_cfg.admit_hold`, 1 of 1,602 pins over; the rest within | top sign-off, run T16 | not met |
-| Top electrical | Liberty's and the SDC's limits | every pin within its limit, the partitions' `rst` within the 60 ps of their views | top sign-off, run T16 | met |
-| Top gate simulation | the bench passes on the synthesized and final netlists | passes from every random start and from all ones | top sign-off, run T16 | met |
-| Top sign-off, every check | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, `clocks` fails (the slew above), `levels` open on the partition's open drop | top sign-off, run T16 | not met |
-| Static IR drop, top share | 1.8% | 1.53% (func); 0.34% (shift) (estimate) | top sign-off, run T16, func and shift | met |
-| Power, functional peak | reported | 509.085 mW: partitions 501.44 mW (8 x 62.68), top cells 7.64 mW (release 1.1: 560.958 mW) (estimate) | top sign-off, run T16 | reported |
-| Power, shift | reported | 69.50 mW, the partitions at run Q23's 8.48 mW of their own shift run (run Q25: 8.44 mW) (estimate) | top sign-off, run T16, variant shift | reported |
-| Flat timing across the hierarchy | no negative slack | setup +3.3 ps (func, SS), hold +6.4 ps (FF), shift met | `make flat-timing`, runs Q25 and T16 | met |
-| Shift groups, channels, SLVT share, scan simulation and proof, four-state | as in release 1.1 | all pass, with their planted faults: channels 10.368 um, SLVT 12.0% of the design (12.5% partition, 3.2% top), 5,441 and 1,364 scan selects held | own checks, runs Q25 and T16 | met |
-| Outline | 6:1, at most 10,030 um2 (partition) and 118,400 um2 (top) | 86.832 x 108.27 um (9,401 um2); 813.456 x 135.54 um (110,256 um2), 6.00:1 | runs Q25 and T16 | met |
-| Instances | 26,600 per partition, 8,300 top (corrected plan) | 26,876 placed in the partition (run Q25), 12,175 in the top (run T16) | sign-off's placement, runs Q25 and T16 | reported |
+| Partition power at peak load (release 1.2 goal) | at most 63.3 mW | 62.68 mW: clock 3.25, flops 6.69, logic 0.93, the memories 51.81 mW (41.41 mW of their Liberty views and the 10.4 mW of the specification) (estimate) | partition sign-off, run Q26 | met |
+| Partition shift power (release 1.2 goal) | at most 9.0 mW | 8.44 mW (estimate) | partition sign-off, shift variant, run Q26 | met |
+| Setup and hold, `func` and `shift`, routed partition, all corners | no negative slack | setup +1.7 ps, hold +8.8 ps (estimate on paths through the memories) | partition sign-off, run Q26 | met |
+| Partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks; shift variant 4 of 4 | partition sign-off, run Q26 | met |
+| Partition utilization | 54% | 53.38% routed (`scripts/check_routed.py`), in run Q23's core | run Q26 | met |
+| Static IR drop, partition share | 0.6% | 0.469% VSS, 0.548% VDD (func); 0.060% VSS, 0.069% VDD (shift) (estimate) | partition sign-off, run Q26, func and shift | met |
+| Setup and hold, top, `func` and `shift`, all corners | no negative slack | setup +9.4 ps, hold +6.6 ps (estimate, on the partition's timing views) | top sign-off, run T17 | met |
+| Top clock slew | 60 ps at TT at every clock pin | 36.7 ps at worst, 0 of 1,602 pins over | top sign-off, run T17 | met |
+| Top sign-off, every check | SIGNOFF PASS | first run SIGNOFF FAIL on `record` alone (one recorded figure moved), 29 checks passing; figures recorded again, full run started again, verdict not yet read | top sign-off, run T17 | open |
+| Static IR drop, top share | 1.8% | 1.53% VSS, 1.46% VDD (func); 0.34% (shift) (estimate) | top sign-off, run T17, func and shift | met |
+| Power, functional peak | reported | 509.094 mW: partitions 501.45 mW (8 x 62.68), top cells 7.64 mW (release 1.1: 560.958 mW) (estimate) | top sign-off, run T17 | reported |
+| Power, shift | reported | 69.18 mW, the partitions at run Q26's 8.44 mW (release 1.1: 73.7 mW) (estimate) | top sign-off, run T17, variant shift | reported |
+| Flat timing across the hierarchy | no negative slack | setup +1.7 ps (func, SS), hold +9.0 ps (FF), shift met | `make flat-timing`, runs Q26 and T17 | met |
+| Shift groups, channels, SLVT share, scan simulation and proof, four-state | as in release 1.1 | all pass, with their planted faults: channels 10.368 um, SLVT 12.1% of the design (12.6% partition, 3.0% top), 5,441 and 1,361 scan selects held | own checks, runs Q26 and T17 | met |
+| Outline | 6:1, at most 10,030 um2 (partition) and 118,400 um2 (top) | 86.832 x 108.27 um (9,401 um2); 813.456 x 135.54 um (110,256 um2), 6.00:1 | runs Q26 and T17 | met |
+| Instances | 26,900 per partition, 12,100 top (plan corrected to runs Q26 and T17) | 26,918 placed in the partition, 12,073 in the top | sign-off's placement, runs Q26 and T17 | reported |
 
 ## What is closed and what is open
 
@@ -95,8 +99,10 @@ Closed:
   with an empty HOME in 28 minutes). Survivors stand in the gating logic
   (`runs/release-1.2.rst`, section 4.5).
 - Constraints for `func` and `shift` at both levels (`constraints/`).
-- The partition of release 1.2 from synthesis to GDS (run Q25): power goal
-  met, every sign-off check passing but the static drop.
+- The partition of release 1.2 from synthesis to GDS (run Q26): SIGNOFF
+  PASS with the power goal and the static drop met.
+- The top's clock slew: the clock-tree stage gives a sink that no leaf of
+  its tree reaches a leaf of its own (run T17, 36.7 ps at worst).
 - Formal proof that every scan select is constant in functional mode, on
   the final netlists, with its planted faults (`make scan-select-proof`).
 - Release 1.0 (commit e7d7141) and release 1.1 (commit eb52160): release
@@ -104,25 +110,17 @@ Closed:
   (`runs/release-1.0.rst`, `runs/release-1.1.rst`).
 
 Open:
-- The partition's static drop, 0.707% on VSS against 0.6% (`tb/pending`):
-  the clock-tree stage must keep the memories' clock buffers clear of the
-  tree's buffers before hold repair (a routed ECO that moved them read
-  0.548% but cost 0.7 ps of hold, and is not in the flow). Its shift
-  variant fails only on that row, which has nothing to fail in shift.
-- The top's clock slew at `u_cfg.admit_hold` (run T16): the clock-tree
-  stage must give a sink with no leaf of its tree within reach a leaf
-  buffer of its own.
-- Release 1.2: the release run, `--release` at both levels, the manifest
-  of release 1.2, hand-off views and the integration notes on release 1.2.
-  `make release-manifest-check-1.1` against a clone of eb52160 did not run
-  in this session.
+- The top's full sign-off run on run T17 after its figures were recorded
+  again (its first run failed on `record` alone).
+- Release 1.2: the release run (first in the next session), `--release` at
+  both levels, the manifest of release 1.2, hand-off views and the
+  integration notes on release 1.2. `make release-manifest-check-1.1`
+  against a clone of eb52160 did not run in this session: it needs a
+  rebuild of release 1.1, and the cores were not idle long enough.
 - The stages of the flow read the SDC after their final parasitics, but
   with both corners loaded, so the register that a port budget counts from
   can differ from the one that sign-off picks at each corner alone
   (`runs/release-1.2.rst`, section 5.1).
-- The plan's cell counts are release 1.0's; the partition now places
-  26,876 cells (sign-off's placed count, run Q25) against 26,600 planned,
-  and the top 12,175 (run T16) against 8,300.
 - Layout rules outside sign-off's default draw of windows, and LVS, for
   which the kit has no deck.
 
@@ -192,6 +190,8 @@ from synthesis to placement with its floorplan and constraint checks, and
 | `make scan-sim-quad`, `make scan-sim-top` | Scan shift simulation of the routed netlists |
 | `make DESIGN=calpe_adm flat-timing shift-groups check-routed` | Flat timing, shift-group offsets and routed floorplan checks |
 | `make DESIGN=calpe_adm top-ir` | Early static IR analysis of the placed top |
+| `make DESIGN=adm_quad memory-buffer-spacing` | Each memory clock buffer's nearest other clock cell and the typical-corner power of the clock cells within 5 um, on the final partition (a reading, not a check) |
+| `make DESIGN=calpe_adm tree-reach` | Each top clock tree's worst clock slew at TT and its sink farthest from its driver, on the routed top (a reading, not a check) |
 | `make release-manifest-check-1.2` (or `-1.0`, `-1.1`, with `MANIFEST_ROOT=` a clone) | A build's files against a release's committed manifest in `runs/manifests/`, with a planted change of each kind that must be found |
 | `make release-manifest-1.2 MANIFEST_SOURCE=...` | Writes a release's manifest from a release run's build, naming that run |
 | `python3 -m pytest model` | Reference model tests |
