@@ -95,8 +95,8 @@ Closed:
   simulation-only code.
 - Self-checking testbench (`tb/`, release 1.1's bench, locked) with twelve
   runs. Sign-off's design, bench, coverage and mutation checks pass at both
-  levels on main (landing checks of commit 13804e2, run in a clean clone
-  with an empty HOME in 28 minutes). Survivors stand in the gating logic
+  levels on main (landing checks of commit c4d1651, run in a clean clone
+  with an empty HOME in 20 minutes). Survivors stand in the gating logic
   (`runs/release-1.2.rst`, section 4.5).
 - Constraints for `func` and `shift` at both levels (`constraints/`).
 - The partition of release 1.2 from synthesis to GDS (run Q26): SIGNOFF
