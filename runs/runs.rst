@@ -546,6 +546,7 @@ partitions fill most of the core.
      - Top on run Q26's views, a far sink given a leaf of its own by the
        clock-tree stage (worst clock slew at TT 36.7 ps): 29 checks
        passing, ``clocks`` and ``levels`` among them, ``record`` failed on
-       one moved figure (1,707 excepted endpoints against 1,713) and was
-       written again; every own check passes, flat timing at +1.7 ps;
+       one moved figure (1,707 excepted endpoints against 1,713), and with
+       the figures written again SIGNOFF PASS (30 checks); every own
+       check passes, flat timing at +1.7 ps;
        509.094 mW at peak load, 69.18 mW in shift

@@ -43,9 +43,10 @@ T17), whose clock-tree stage gives a sink that no leaf of its tree
 reaches a leaf of its own, passes every own check and 29 sign-off checks,
 `clocks` (36.7 ps of clock slew at TT) and `levels` among them; its first
 full run failed on `record` alone, since one recorded figure moved
-(1,707 excepted endpoints against 1,713). The figures were recorded
-again from run T17 (commit 251d273) and the full run was started again;
-it had not ended when this README was last written (section 4.8).
+(1,707 excepted endpoints against 1,713). With the figures recorded
+again from run T17 (commit 251d273), the full run on the same databases
+gave `SIGNOFF PASS calpe_adm: 30 passed` (section 4.8). Both levels now
+pass on main.
 Release 1.2 is not made: the release run, a clean clone with an empty
 build folder, takes about four to five hours and could not end before
 the sixth hour of this session, so it starts first in the next.
@@ -71,7 +72,7 @@ figures are in `runs/release-1.1.rst`, section 6.
 | Static IR drop, partition share | 0.6% | 0.469% VSS, 0.548% VDD (func); 0.060% VSS, 0.069% VDD (shift) (estimate) | partition sign-off, run Q26, func and shift | met |
 | Setup and hold, top, `func` and `shift`, all corners | no negative slack | setup +9.4 ps, hold +6.6 ps (estimate, on the partition's timing views) | top sign-off, run T17 | met |
 | Top clock slew | 60 ps at TT at every clock pin | 36.7 ps at worst, 0 of 1,602 pins over | top sign-off, run T17 | met |
-| Top sign-off, every check | SIGNOFF PASS | first run SIGNOFF FAIL on `record` alone (one recorded figure moved), 29 checks passing; figures recorded again, full run started again, verdict not yet read | top sign-off, run T17 | open |
+| Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 30 checks (after the figures were recorded again from run T17; the first run failed on `record` alone) | top sign-off, run T17 | met |
 | Static IR drop, top share | 1.8% | 1.53% VSS, 1.46% VDD (func); 0.34% (shift) (estimate) | top sign-off, run T17, func and shift | met |
 | Power, functional peak | reported | 509.094 mW: partitions 501.45 mW (8 x 62.68), top cells 7.64 mW (release 1.1: 560.958 mW) (estimate) | top sign-off, run T17 | reported |
 | Power, shift | reported | 69.18 mW, the partitions at run Q26's 8.44 mW (release 1.1: 73.7 mW) (estimate) | top sign-off, run T17, variant shift | reported |
@@ -101,8 +102,10 @@ Closed:
 - Constraints for `func` and `shift` at both levels (`constraints/`).
 - The partition of release 1.2 from synthesis to GDS (run Q26): SIGNOFF
   PASS with the power goal and the static drop met.
-- The top's clock slew: the clock-tree stage gives a sink that no leaf of
-  its tree reaches a leaf of its own (run T17, 36.7 ps at worst).
+- The top on run Q26's views (run T17): SIGNOFF PASS, 30 checks, with
+  every own check and its planted fault; the clock-tree stage gives a
+  sink that no leaf of its tree reaches a leaf of its own (36.7 ps of
+  clock slew at worst).
 - Formal proof that every scan select is constant in functional mode, on
   the final netlists, with its planted faults (`make scan-select-proof`).
 - Release 1.0 (commit e7d7141) and release 1.1 (commit eb52160): release
@@ -110,8 +113,6 @@ Closed:
   (`runs/release-1.0.rst`, `runs/release-1.1.rst`).
 
 Open:
-- The top's full sign-off run on run T17 after its figures were recorded
-  again (its first run failed on `record` alone).
 - Release 1.2: the release run (first in the next session), `--release` at
   both levels, the manifest of release 1.2, hand-off views and the
   integration notes on release 1.2. `make release-manifest-check-1.1`
