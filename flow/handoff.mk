@@ -24,8 +24,24 @@ HANDOFF_FILES := \
     $(foreach corner,$(QUAD_CORNERS),$(TOP_OUT)/calpe_adm_$(corner).lib $(TOP_OUT)/calpe_adm_$(corner).spef) \
     $(foreach file,calpe_adm_func calpe_adm_shift calpe_adm_common,$(TOP_OUT)/sdc/$(file).sdc)
 
-.PHONY: handoff handoff-gds-plant handoff-timing
-handoff: $(HANDOFF_FILES) handoff-gds-plant
+.PHONY: handoff handoff-gds-plant handoff-timing handoff-views-check
+handoff: $(HANDOFF_FILES) handoff-gds-plant handoff-views-check
+
+# The partition's delivered abstract and timing views must be those that
+# the top was built and signed off on (QUAD_VIEW_DIR), pin limits
+# included (VIEW_PIN_SLEW). Fails on any file that differs.
+HANDOFF_VIEWS_REF  ?= $(QUAD_VIEW_DIR)
+HANDOFF_QUAD_VIEWS := adm_quad.lef $(foreach corner,$(QUAD_CORNERS),adm_quad_$(corner).lib)
+
+handoff-views-check: $(foreach view,$(HANDOFF_QUAD_VIEWS),$(QUAD_OUT)/$(view))
+	@for view in $(HANDOFF_QUAD_VIEWS); do \
+	    if cmp -s $(HANDOFF_VIEWS_REF)/$$view $(QUAD_OUT)/$$view; then \
+	        echo "equal   $(QUAD_OUT)/$$view"; \
+	    else \
+	        echo "DIFFERS $(QUAD_OUT)/$$view from $(HANDOFF_VIEWS_REF)/$$view"; failed=1; \
+	    fi; \
+	done; \
+	test -z "$$failed"
 
 # ===========================================================================
 # Netlists, scan definitions and parasitics
@@ -83,7 +99,7 @@ $(QUAD_OUT)/adm_quad_%.lib: $(HANDOFF_QUAD)/6_final.odb $(HANDOFF_QUAD)/6_final.
                             | $$(call corner_libs,$$(corner_tag_$$*)) $(QUAD_MEMORY_LIBS)
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	QUAD_SOURCE=$(HANDOFF_QUAD)/6_final.odb QUAD_SPEF=$(HANDOFF_QUAD)/6_final.spef QUAD_VIEW_DIR=$(@D) QUAD_CORNER=$* \
-	CELL_LIBS="$(call corner_libs,$(corner_tag_$*))" MACRO_LIBS="$(QUAD_MEMORY_LIBS)" \
+	VIEW_PIN_SLEW="$(VIEW_PIN_SLEW)" CELL_LIBS="$(call corner_libs,$(corner_tag_$*))" MACRO_LIBS="$(QUAD_MEMORY_LIBS)" \
 	    $(HANDOFF_OPENROAD) flow/calpe_adm/quad_views.tcl > $(HANDOFF_LOGS)/adm_quad_views_$*.log 2>&1 \
 	    || (tail -20 $(HANDOFF_LOGS)/adm_quad_views_$*.log; exit 1)
 
