@@ -18,30 +18,28 @@ clocking in a strip along the north edge. Eight copies of the hardened
 partition ``adm_quad`` (``u_quad0`` to ``u_quad7``) stand in one row below
 it, each serving four ports with eight SRAM macros.
 
-The views described here are those of release 1.1: run Q16 of the
-partition, the ECO of the release-ready bound on the partition of run Q15,
-and the top of run T12, unchanged and signed off again on the new
-partition as run T13 (section 8.4). Both levels are signed off (SIGNOFF
-PASS), and flat timing across both levels passes in both modes at SS and
-FF. The main line of the repository now builds the implementation of
-release 1.2, with a smaller partition and a lower partition power (record
-of release 1.2); these notes are brought to it when that release is made,
-and until then ``make DESIGN=calpe_adm handoff`` on the main line builds
-views that differ from the figures below. Section 9 lists the
-limits that the chip team must know. The main figures are given below.
+The views described here are those of release 1.2: run Q26 of the
+partition and run T17 of the top on Q26's views, which the release run of
+release 1.2 rebuilt from a clean clone (section 9). Release 1.2 lowers the
+partition's power at peak load with gated clocks on its registers that
+hold their value, in a smaller partition and a narrower die (section
+8.4). Both levels are signed off (SIGNOFF PASS), and flat timing across
+both levels passes in both modes at SS and FF. Section 9 lists the limits
+that the chip team must know. The main figures are given below; the Run
+column names the run that gave each figure.
 
 ============================= ================================================== ========
 Item                          Value                                              Run
 ============================= ================================================== ========
-Die                           842.832 x 140.4 um (6:1)                           T13
-Partition outline             88.56 x 113.13 um                                  Q16
-Channels between partitions   10.368 um                                          T13
-Standard cells, routed        30,177 per partition, 12,151 in the top            Q16, T13
-Macros                        32 ``fakeregfile_32x46`` and 32 ``fakeram_32x46``  Q16
+Die                           813.456 x 135.54 um (6.00:1)                       T17
+Partition outline             86.832 x 108.27 um                                 Q26
+Channels between partitions   10.368 um                                          T17
+Standard cells, placed        26,918 per partition, 12,073 in the top            Q26, T17
+Macros                        32 ``fakeregfile_32x46`` and 32 ``fakeram_32x46``  Q26
 Routing layers                M1 to M6 in a partition, M1 to M7 at the top,
                               M8 and M9 for power
-Power, functional peak        561.0 mW (TT, workload run)                        T13
-Power, shift                  73.7 mW (TT, shift run)                            T13
+Power, functional peak        509.1 mW (TT, workload run)                        T17
+Power, shift                  69.2 mW (TT, shift run)                            T17
 ============================= ================================================== ========
 
 2. Ports
@@ -53,8 +51,8 @@ Power, shift                  73.7 mW (TT, shift run)                           
 All signal pins are 0.024 um wide and 0.48 um deep, on M5 on the north and
 south edges and on M4 on the west edge. The table gives each interface
 with its place, counted from the die's lower left corner, the clock of the
-registers behind it and its budget. Release link Q is placed beneath
-``u_quadQ``, so its pins lie 98.928 um further east for each Q.
+registers behind it and its budget, on run T17. Release link Q is placed
+beneath ``u_quadQ``, so its pins lie 97.2 um further east for each Q.
 
 .. list-table::
    :header-rows: 1
@@ -68,38 +66,38 @@ registers behind it and its budget. Release link Q is placed beneath
      - Budget in / out
    * - Descriptor
      - ``desc_valid``, ``desc_data[63:0]``, ``desc_ready``
-     - north, x 408.7 to 421.2
+     - north, x 394.0 to 406.5
      - M5
      - ``core_clk``
      - 320 ps / 320 ps
    * - Decision
      - ``dec_valid``, ``dec_data[47:0]``
-     - north, x 421.6 to 430.8
+     - north, x 406.9 to 416.1
      - M5
      - ``core_clk``
      - / 360 ps
    * - Core clock and reset
-     - ``core_clk`` (x 421.40), ``core_rst_n`` (x 408.54)
+     - ``core_clk`` (x 406.72), ``core_rst_n`` (x 393.85)
      - north
      - M5
      - 
      - reset 800 ps
    * - Release, quad Q
      - ``relQ_valid``, ``relQ_data[19:0]``, ``relQ_ready``
-     - south, x 71.4 to 75.5 for Q = 0
+     - south, x 63.5 to 67.5 for Q = 0
      - M5
      - ``core_clk``
      - 280 ps / 280 ps
    * - AHB-Lite
      - ``fabric_clk``, ``fabric_rst_n``, ``ahb_*``
-     - west, y 103.5 to 138.4
+     - west, y 98.6 to 133.5
      - M4
      - ``fabric_clk``
      - 1.25 ns / 1.25 ns, reset 800 ps
    * - Test
      - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``,
        ``shift_clk_out``
-     - west, y 90.0 to 103.1
+     - west, y 85.2 to 98.2
      - M4
      - group clocks
      - 1.6 ns / 1.6 ns in shift mode (section 5.4)
@@ -152,19 +150,19 @@ and 10% on the memories, which have a typical view only.
 -------------------
 
 The mean arrival of each clock at the top's port registers, from its edge
-at the source, is given below for runs T12 and T13 as sign-off's port-skew check
+at the source, is given below for run T17 as sign-off's port-skew check
 reports it, with the partitions as their models (section 8.3). The port
 budgets of section 2.1 count from these arrivals.
 
 =================== ============ ============
 Clock               SS           FF
 =================== ============ ============
-``core_clk``        736.2 ps     456.8 ps
-``fabric_clk``      478.8 ps     275.7 ps
-``shift_clk0``      838.9 ps     497.1 ps
-``shift_clk1``      819.9 ps     497.4 ps
-``shift_clk2``      813.2 ps     500.1 ps
-``shift_clk3``      817.5 ps     489.6 ps
+``core_clk``        708.2 ps     436.6 ps
+``fabric_clk``      475.9 ps     273.0 ps
+``shift_clk0``      801.0 ps     476.2 ps
+``shift_clk1``      786.0 ps     469.3 ps
+``shift_clk2``      794.8 ps     483.0 ps
+``shift_clk3``      785.0 ps     472.2 ps
 =================== ============ ============
 
 4. Resets
@@ -218,15 +216,16 @@ crossing when ``core_rst_n`` falls is performed after the sweep.
 divided by 8 (156.25 MHz), whose rising edges lag group 0 by g x 1.6 ns to
 spread the shift current. Each group holds two partitions and the top flops
 above them. The fabric flops shift with group 0 through their own clock
-mux. The groups of run T12 are given below.
+mux. The groups of run T17 are given below (``make DESIGN=calpe_adm
+shift-groups``).
 
 ====== ======================== ============= ============ ============
 Group  Partitions               Rising edge   Scan flops   Share
 ====== ======================== ============= ============ ============
-0      ``u_quad0``, ``u_quad1`` 0             10,991       25.0%
-1      ``u_quad2``, ``u_quad3`` 1.6 ns        10,902       24.8%
-2      ``u_quad4``, ``u_quad5`` 3.2 ns        11,324       25.7%
-3      ``u_quad6``, ``u_quad7`` 4.8 ns        10,775       24.5%
+0      ``u_quad0``, ``u_quad1`` 0             10,989       24.9%
+1      ``u_quad2``, ``u_quad3`` 1.6 ns        10,922       24.8%
+2      ``u_quad4``, ``u_quad5`` 3.2 ns        11,342       25.7%
+3      ``u_quad6``, ``u_quad7`` 4.8 ns        10,824       24.6%
 ====== ======================== ============= ============ ============
 
 ``scan_en`` is retimed by one unscanned flop on the group 3 clock, so a
@@ -241,32 +240,33 @@ c = 4g + j starts with top flops of group g, passes segment j of one
 partition of group g and segment j of one partition of the paired group,
 and ends with top flops of the paired group. A chain that moves to the next
 later group passes a negative-level lockup latch (``DLLx1_ASAP7_75t_R``).
-The chains of run T8 are listed below, and runs T11 and T12 have the same
-longest chain of 2,763 bits. The order of every chain is in the
+The chains of run T17 are listed below, read from its scan definitions;
+a partition segment holds 1,335 or 1,336 bits. The order of every chain is in the
 scan definitions file of each level (section 8).
 
 ========= ================= ================= ============ ================
 Chains    First segment     Second segment    Groups       Length (bits)
 ========= ================= ================= ============ ================
-0 to 3    ``u_quad0``       ``u_quad2``       0, then 1    2,736 to 2,737,
+0 to 3    ``u_quad0``       ``u_quad2``       0, then 1    2,737 to 2,740,
                                                            one latch
-4 to 7    ``u_quad3``       ``u_quad1``       1, then 0    2,736 to 2,737
-8 to 11   ``u_quad4``       ``u_quad6``       2, then 3    2,762 to 2,763,
+4 to 7    ``u_quad3``       ``u_quad1``       1, then 0    2,737 to 2,741
+8 to 11   ``u_quad4``       ``u_quad6``       2, then 3    2,769 to 2,773,
                                                            one latch
-12 to 15  ``u_quad7``       ``u_quad5``       3, then 2    2,761 to 2,763
+12 to 15  ``u_quad7``       ``u_quad5``       3, then 2    2,769 to 2,773
 ========= ================= ================= ============ ================
 
-A full load therefore takes 2,763 shift cycles, or 17.7 us.
+A full load therefore takes 2,773 shift cycles, or 17.7 us.
 
 5.3 Shift clock output
 ----------------------
 
 ``shift_clk_out`` carries the group 0 shift clock to the tester while
 ``test_mode`` is 1, from at most two shift periods after ``test_mode``
-rises. It is held low while ``test_mode`` is 0. In the release run its
-rising edge leaves the pin 804.0 to 909.7 ps (SS) and 512.0 to 578.0 ps
-(FF) after the ``core_clk`` edge at the pin, early and late with OCV. The
-group 0 port registers see the same edge at 838.9 ps (SS) and 497.1 ps
+rises. It is held low while ``test_mode`` is 0. On run T17 its rising
+edge leaves the pin 753.3 to 854.3 ps (SS) and 471.6 to 533.8 ps (FF)
+after the ``core_clk`` edge at the pin, early and late with OCV, as the
+shift sessions of ``make DESIGN=calpe_adm handoff-timing`` read it. The
+group 0 port registers see the same edge at 801.0 ps (SS) and 476.2 ps
 (FF) on average (section 3.2).
 
 5.4 Tester timing
@@ -294,9 +294,9 @@ Ports               Clock     Window from a ``shift_clk_out`` rising edge
 
 An input must be stable outside its window, and an output is valid for the
 1.6 ns before the edge of its group. The windows hold to within the spread
-of the group edges at the registers, which runs Q16 and T13 keep between
-1,535.1 and 1,673.5 ps apart at SS and between 1,556.2 and 1,650.0 ps at FF for
-every pair of consecutive groups.
+of the group edges at the registers, which runs Q26 and T17 keep between
+1,525.3 and 1,674.9 ps apart at SS and between 1,546.3 and 1,660.2 ps at
+FF for every pair of consecutive groups.
 
 6. Power grid
 =============
@@ -308,7 +308,7 @@ The block is supplied only through its M9 pins. VDD and VSS alternate in
 vertical M9 straps of 2.0 um at a pitch of 3 um (6 um between straps of one
 net) over the full height of the die. M8 carries the same mesh
 horizontally. Pairs of M7 straps of 0.544 um, one of each net, stand every
-2.748 um, 1/36 of the partition pitch, so that one pair straddles the
+2.7 um, 1/36 of the partition pitch of 97.2 um, so that one pair straddles the
 middle of every partition, and join the partitions' M6 pins through arrays
 of 28 cuts. The partitions' own grids run on M1, M2, M5 and M6.
 
@@ -321,12 +321,13 @@ The bump centres are listed below.
 ====== ====== ====================================== =================
 Rail   Bumps  x (um)                                 y (um)
 ====== ====== ====================================== =================
-VDD    34     8.916 + 50 i, i = 0 to 16              32.7 and 82.7
-VSS    34     33.916 + 50 i, i = 0 to 16             57.7 and 107.7
+VDD    32     19.228 + 50 i, i = 0 to 15             30.27 and 80.27
+VSS    32     44.228 + 50 i, i = 0 to 15             55.27 and 105.27
 ====== ====== ====================================== =================
 
 Sign-off feeds each bump at points 2 um apart on every M9 strap of its net
-under the pad.
+under the pad: 24 points a bump, 768 a rail, listed in
+``signoff/calpe_adm.sources.toml`` (``make DESIGN=calpe_adm top-bumps``).
 
 6.2 Current and drop
 --------------------
@@ -334,55 +335,57 @@ under the pad.
 The static drop limit is 3% per rail at 1.25 times peak power, which is
 2.4% at the measured workload power. The drops of the two levels add, so the
 limit is shared between them. The table gives the current per bump, taken
-as the power of run T13 over 0.63 V and shared evenly by the 34 bumps of a
+as the power of run T17 over 0.63 V and shared evenly by the 32 bumps of a
 rail, and the drop measured by sign-off.
 
 =================== ================ ================ ==========================
 Figure              Functional       Shift            Run
 =================== ================ ================ ==========================
-Power               561.0 mW         73.7 mW          T13
-Current per bump    26.2 mA          3.4 mA           T13
-At 1.25 times       32.7 mA          4.3 mA           T13
+Power               509.1 mW         69.2 mW          T17
+Current per bump    25.3 mA          3.4 mA           T17
+At 1.25 times       31.6 mA          4.3 mA           T17
 Top share           1.8%             1.8%             specification
-Top drop            1.45% VDD,       0.19% VDD,       T13
-                    1.60% VSS        0.37% VSS
+Top drop            1.46% VDD,       0.20% VDD,       T17
+                    1.53% VSS        0.34% VSS
 Partition share     0.6%             0.6%             specification
-Partition drop      0.51% VDD,       0.065% VDD,      Q16
-                    0.45% VSS        0.057% VSS
+Partition drop      0.548% VDD,      0.069% VDD,      Q26
+                    0.469% VSS       0.060% VSS
 =================== ================ ================ ==========================
 
-The worst functional drop lies over ``u_quad2`` on VDD and ``u_quad6`` on
-VSS.
+The worst functional drop lies over ``u_quad6`` on VDD and ``u_quad2`` on
+VSS. In shift mode the worst VSS point is the top's ``core_clk`` root
+buffer on the north edge. Inside the partition the worst points are a
+counter macro of lane 3 on VDD and a leaf clock buffer on VSS.
 
 6.3 Estimates
 -------------
 
-The top's power takes each partition at the 69.18 mW of the partition's
-own sign-off run, which counts 1.6 mW for each counter macro and 1.0 mW for
-each profile macro, and in shift mode at the 9.0 mW of the partition's own
-shift run (0.1 mW for each macro). Every figure that rests on the memories'
+The top's power takes each partition at the 62.68 mW of the partition's
+own sign-off run (Q26), which counts 1.6 mW for each counter macro and
+1.0 mW for each profile macro, and in shift mode at the 8.44 mW of the
+partition's own shift run (0.1 mW for each macro). Every figure that rests on the memories'
 abstract views is an estimate.
 
 7. Partition abstract
 =====================
 
 The partition is delivered as an abstract, a timing model at three corners,
-its netlist and its GDS. Its abstract is described below.
+its netlist and its GDS. Its abstract (run Q26) is described below.
 
 ==================== ========================================================
 Item                 Value
 ==================== ========================================================
-Size                 88.56 x 113.13 um, class BLOCK
+Size                 86.832 x 108.27 um, class BLOCK
 Signal pins          199 on the north edge, 22 on the south edge, all M5,
                      0.024 x 0.48 um
-Supply pins          VDD and VSS, 21 horizontal M6 straps each, 0.288 um
-                     wide at a 5.4 um pitch, from x 1.08 to 87.48 um
+Supply pins          VDD and VSS, 20 horizontal M6 straps each, 0.288 um
+                     wide at a 5.4 um pitch, from x 1.08 to 85.752 um
 Obstructions         M1 to M6 and the threshold-voltage layers over x 1.08
-                     to 87.48 um, full height
+                     to 85.752 um, full height
 ==================== ========================================================
 
 The top places the eight copies in orientation R0 at y = 2.97 um and
-x = 30.672 + 98.928 k um for ``u_quadk``. Top signals reach the north pins
+x = 23.328 + 97.2 k um for ``u_quadk``. Top signals reach the north pins
 from the strip and the south pins from the die edge, and cross a partition
 only on M7, which is vertical. The top's M7 straps join the partition's M6
 supply pins. The top's own flow and sign-off time the partition with its
@@ -398,11 +401,12 @@ model's arcs count from that pin.
 
 ``make handoff`` builds every view from the final databases of both levels
 into ``build/handoff`` (``HANDOFF_DIR``). The databases are read from
-``build/adm_quad_eco`` and ``build/calpe_adm_eco`` (``HANDOFF_QUAD``,
-``HANDOFF_TOP``), which ``make eco`` makes from release 1.0's databases,
-and the constraints from ``constraints`` (``HANDOFF_SDC``). Release 1.0's
-views take ``HANDOFF_QUAD=build/adm_quad``, ``HANDOFF_TOP=build/calpe_adm``
-and ``HANDOFF_FLAT=build/own_checks/flat``. Each level has a folder of its own.
+``build/adm_quad`` and ``build/calpe_adm`` (``HANDOFF_QUAD``,
+``HANDOFF_TOP``), the final databases of ``make signoff``'s build, the
+flat timing from ``build/own_checks/flat`` (``HANDOFF_FLAT``) and the
+constraints from ``constraints`` (``HANDOFF_SDC``). Releases 1.0 and 1.1
+are built from their own commits, whose notes describe their views. Each
+level has a folder of its own.
 The views and the commands that make them are listed below.
 
 .. list-table::
@@ -453,12 +457,18 @@ and data delay behind the pin without the 5% on-chip variation. The view
 session therefore measures each input's worst setup and hold slack from the
 pin with and without the derates and adds the difference to the pin's
 constraints (``flow/common/view_margins.tcl``, ``scripts/view_margins.py``).
-On the partition of run Q15 that adds up to 22.9 ps of setup and 18.7 ps of
-hold at SS, 17.8 and 13.7 ps at TT, and 15.3 and 11.3 ps at FF. The same
+On the partition of run Q26 that adds up to 20.3 ps of setup and 17.4 ps of
+hold at SS, 15.1 and 13.3 ps at TT, and 12.3 and 10.9 ps at FF. The same
 session gives each input pin a ``max_transition``: the cells' limit of
 320 ps less what the block's own wire from the pin adds at its first cells,
 which is under 0.05 ps on every pin of the routed partition, so every pin
-carries 320 ps. The margins of each corner are written beside its view as
+carries 320 ps but ``rst``. The reset pin carries 60 ps
+(``VIEW_PIN_SLEW``), since its own paths inside the partition are long:
+with 147 ps of slew at that pin, flat timing missed setup by 7.6 ps on a
+path that the views timed as met (run T15). The chip must drive each
+partition's ``rst`` within 60 ps, as the top does. ``make handoff``
+checks that the delivered abstract and timing views of the partition
+equal those that the top was built and signed off on. The margins of each corner are written beside its view as
 ``*_margins.tsv``. They describe
 functional mode only (``scan_en`` and ``test_mode`` at 0). ``scan_en``,
 ``test_mode`` and ``shift_clk_out`` therefore have no arcs, and the scan
@@ -488,100 +498,100 @@ hold the partition's layout unchanged, eight times. With the partition cell
 emptied in a copy of the merged top, the check reports the partition cell
 as empty and different from the partition's GDS, and fails.
 
-The top's own stream (checked on run T8, and built the same way since)
-holds every shape of the 153 kit cells that both levels use exactly twice, because the flow streams it with the
-partition's GDS added to the kit's. The merge replaces those cells and the
-partition with the partition's copies, and the merged top passes the check,
-while the top's own stream fails it on those 153 cells.
+The top's own stream holds the kit cells that both levels use twice over,
+because the flow streams it with the partition's GDS added to the kit's.
+The merge replaces those cells and the partition with the partition's
+copies, and the merged top passes the check (202 cells under
+``calpe_adm`` on run T17, 159 under ``adm_quad`` on run Q26), while the
+top's own stream of run T17 fails it with 143 findings, one for each kit
+cell that differs from the kit's copy.
 
 8.3 Timing model against flat timing
 ------------------------------------
 
-The top was timed on the partition's models of run Q16 in the four
+The top was timed on the partition's models of run Q26 in the four
 sessions of the flat timing (``make DESIGN=calpe_adm handoff-timing``) and
-compared with the flat timing of both netlists with their SPEF (runs Q16
-and T13). The totals are given below. The model's totals equal those of
-release 1.0, and the flat ones moved by at most 0.4 ps.
+compared with the flat timing of both netlists with their SPEF (runs Q26
+and T17). The totals are given below.
 
 ============ ====== ========== ============ ===== ========= ========= =====
 Session      Timing Setup WNS  Setup TNS    Ends  Hold WNS  Hold TNS  Ends
 ============ ====== ========== ============ ===== ========= ========= =====
-func, SS     flat   2.4        0            0     35.0      0         0
-func, SS     model  6.1        0            0     24.2      0         0
-func, FF     flat   239.8      0            0     10.5      0         0
-func, FF     model  245.5      0            0     6.4       0         0
-shift, SS    flat   413.3      0            0     35.0      0         0
-shift, SS    model  413.3      0            0     43.6      0         0
-shift, FF    flat   612.4      0            0     10.9      0         0
-shift, FF    model  612.4      0            0     10.9      0         0
+func, SS     flat   1.7        0            0     27.2      0         0
+func, SS     model  9.4        0            0     32.4      0         0
+func, FF     flat   200.8      0            0     9.0       0         0
+func, FF     model  199.9      0            0     9.6       0         0
+shift, SS    flat   332.2      0            0     27.2      0         0
+shift, SS    model  332.2      0            0     35.8      0         0
+shift, FF    flat   476.1      0            0     6.6       0         0
+shift, FF    model  476.1      0            0     6.6       0         0
 ============ ====== ========== ============ ===== ========= ========= =====
 
-Slack is in ps, and Ends counts the failing endpoints. The worst setup path
-of the flat session at SS lies inside the partitions, which the model does
-not time; the partition's own sign-off covers it. Paths into a partition
-are checked at its pins by the model. Since the views carry the
-partition's derates in their input constraints (section 8.1), the model
-reads hold on the release inputs 2.3 to 3.4 ps worse than flat timing at
-FF (``rel7_data[5]`` into ``u_quad7``: 9.0 ps against 11.3 ps), where the
-views of run Q12 had read it up to 14 ps better. Setup into a partition
-still reads up to 20.7 ps better in the model at FF (``rel0_data[4]``,
-282.4 ps against 261.8 ps), far from the limit. Paths from the top's
-ports move by 5.3 ps, because the mean clock arrival that their budgets
-count from takes in only the top's registers when the partitions are
-models.
+Slack is in ps, and Ends counts the failing endpoints. The worst setup and
+hold paths of the flat session at SS lie inside the partitions (the
+counter macros' inputs for setup, a profile register for hold), which the
+model does not time; the partition's own sign-off covers them. Paths into
+a partition are checked at its pins by the model. Among the ten worst
+endpoints of each flat session, the model reads setup into a partition
+within 1.0 ps of flat timing at FF, and the worst hold into a partition,
+``rel_valid`` of ``u_quad6`` at FF, at 9.6 ps against 9.0 ps flat: on that
+pin the model is 0.6 ps optimistic, although the views carry the
+partition's derates in their input constraints (section 8.1). The
+release-ready outputs move by -1.0 to +1.3 ps, because the mean clock
+arrival that their budgets count from takes in only the top's registers
+when the partitions are models. Only these ten endpoints of each session
+were compared.
 
 In shift mode the model has no arcs through ``scan_en``, so the retimed
 enable's paths inside the partitions are seen only flat, where they pass.
-The chip should still time the boundary flat, with both netlists and their
+The chip should time the boundary flat, with both netlists and their
 SPEF, and treat the models as estimates for paths into a partition.
 
-8.4 Changes in release 1.1
+8.4 Changes in release 1.2
 --------------------------
 
-Release 1.1 changes the partition's release-ready bound by an ECO on
-its routed database (Interface Specification, section 5.2). Nothing
-changes at the partition's pins: its abstract and its scan definitions are
-equal, byte for byte, to those of release 1.0, and so are the top's
-netlist, layout and scan definitions. The partition's GDS and netlist
-differ in ten new cells, five removed ones and the wires of 37 nets, all in
-the lane logic near the south edge.
+Release 1.2 lowers the partition's power at peak load (Calpe-ADM Design
+Review, rows D1 to D8). The partition's
+registers that hold their value at peak load, and the lanes' forwarded
+word, run on gated clocks with a test enable. The changes that the chip
+sees are these:
 
-In the partition's timing model every arc but one moves by less than
-0.3 ps, and every pin capacitance by less than 0.001 fF. The exception is
-the setup of ``rst`` against ``clk``, since the reset now reaches the
-``rel_ready`` register through a new gate. The table gives it by corner.
-
-=========== ========================= =========================
-Corner      Release 1.0 (ps)          Release 1.1 (ps)
-=========== ========================= =========================
-SS          60.3 rise, 135.8 fall     145.3 rise, 149.7 fall
-TT          30.6 rise, 89.9 fall      81.6 rise, 87.4 fall
-FF          16.2 rise, 68.0 fall      49.2 rise, 51.9 fall
-=========== ========================= =========================
-
-On the top, the reset's worst path into a partition (``u_quad5/rst``)
-keeps +87.0 ps of setup at SS on the new model (section 8.3).
+* The partition's outline shrinks from 88.56 x 113.13 um to 86.832 x
+  108.27 um and the die from 842.832 x 140.4 um to 813.456 x 135.54 um;
+  the partition pitch falls from 98.928 um to 97.2 um, and every pin of the
+  top moves with it (section 2.1). The partition keeps its 221 signal pins
+  with their names and edges; its supply pins are 20 M6 straps a net in
+  place of 21 (section 7).
+* Each rail has 32 bumps in place of 34 on the narrower die (section 6.1).
+* Power at peak load falls from 561.0 mW to 509.1 mW, with the partition
+  at 62.68 mW in place of 69.18 mW, and shift power from 73.7 mW to
+  69.2 mW (sections 6.2 and 6.3).
+* The partition's timing views are written anew from run Q26, one session
+  a corner, with the same pins and kinds of arc; the boundary figures are
+  those of section 8.3.
+* The scan chains hold 2,737 to 2,773 bits in place of 2,736 to 2,763
+  (section 5.2), and the port budgets and constraints are unchanged.
 
 9. Limits and open items
 ========================
 
-Both levels are signed off, the partition on runs Q15 and Q16 (release
-1.1's ECO) and the top on runs T12 and T13, and the project's own checks
-pass on them. The limits below stand.
+Both levels are signed off, the partition on run Q26 and the top on run
+T17, and the project's own checks pass on them. The limits below stand.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 82
 
    * - Item
-     - State in runs Q16 and T13
+     - State in runs Q26 and T17
    * - Memories
      - No layout in the kit, and a typical timing view only, derated by
        10%. Timing and power that rest on them are estimates.
    * - Timing models
      - Functional mode only, with the block's derates added to their input
        constraints by the view session (section 8.1). Estimates for paths
-       into a partition (section 8.3).
+       into a partition, up to 0.6 ps optimistic on hold at the worst
+       compared pin (section 8.3).
    * - Port budgets
      - Each port's budget counts from the register nearest the mean clock
        arrival, which the SDC picks when it is read. A session that reads
@@ -589,12 +599,15 @@ pass on them. The limits below stand.
        and reads port paths differently by a few ps (section 8.3).
    * - False paths
      - The functional false paths to the scan inputs rest on the case
-       analysis of ``test_mode``, and on the scan simulation's check that
-       the partitions' ``scan_en`` stays low. They have no formal proof.
+       analysis of ``test_mode``; the scan selects' constancy in
+       functional mode is proved on the final netlists (``make
+       scan-select-proof``).
    * - Release
-     - Release 1.1 is commit eb52160. Its release run, ``make signoff`` in a
-       clean clone, rebuilt release 1.0 equal to two other builds of it,
-       applied the ECO and gave runs Q16 and T13 again, with every own
-       check passing, and ``signoff run --release`` gives SIGNOFF PASS on
-       both ECO configurations. The views of section 8 were built from that
-       run's build. Release 1.0 is commit e7d7141.
+     - Release 1.2 is commit 43322c6. Its release run, ``make signoff``
+       in a clean clone of commit c21881d, which differs from it only in
+       the hand-off rule, rebuilt runs Q26 and T17 file for file with every
+       sign-off and own-check figure equal and every own check passing,
+       and ``signoff run --release`` gives SIGNOFF PASS at both levels on
+       its databases. The views of section 8 were built from that run's
+       build. Release 1.1 is commit eb52160 and release 1.0 is commit
+       e7d7141.

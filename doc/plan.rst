@@ -130,10 +130,11 @@ logic places at 8,285 cells (run T3), below its estimate of 12,000, and its
 planned size is corrected to 8,300. The whole design is then about 221,000
 cells as placed, against 204,000 in the plan.
 
-Release 1.2 places 26,918 cells in the partition (run Q26), with its
-clock gates, RVT flops and hold buffers, and 12,073 in the top (run T17),
-whose count since release 1.0 includes its port buffers, scan lockups,
-clock trunks and repair; the planned sizes are corrected to 26,900 and
+Release 1.2 places 26,918 cells in the partition and 12,073 in the top
+in the release run of release 1.2 (equal to runs Q26 and T17), the
+partition with its clock gates, RVT flops and hold buffers, the top
+with a count that since release 1.0 includes its port buffers, scan
+lockups, clock trunks and repair; the planned sizes are corrected to 26,900 and
 12,100. The whole design is then about 227,400 cells as placed.
 
 With four entries and two kept free for the releases in flight, a port

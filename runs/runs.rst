@@ -550,3 +550,26 @@ partitions fill most of the core.
        the figures written again SIGNOFF PASS (30 checks); every own
        check passes, flat timing at +1.7 ps;
        509.094 mW at peak load, 69.18 mW in shift
+   * - Q26, 1.2
+     - c21881d
+     - GDS, sign-off
+     - +1.7
+     - 0
+     - +8.7
+     - 26,918
+     - 53.4
+     - Release run of release 1.2 from a clean clone with an empty build
+       folder; equal to run Q26 file for file and in every sign-off
+       figure; SIGNOFF PASS, and with ``--release``, see the record of
+       release 1.2, section 6
+   * - T17, 1.2
+     - c21881d
+     - GDS, sign-off
+     - +9.4
+     - 0
+     - +9.9
+     - 12,073
+     - n/a
+     - Release run of release 1.2, after Q26, 1.2; equal to run T17 file
+       for file and in every sign-off and own-check figure; SIGNOFF PASS,
+       and with ``--release``, see the record of release 1.2, section 6

@@ -11,49 +11,51 @@ the descriptor path, charge and pool logic, AHB slave and test clocking,
 and eight hardened partitions `adm_quad` each serve four ports with eight
 SRAM macros.
 
-![Routed top level of runs Q26 and T17: eight partitions with their macro columns, the north strip and the channels](doc/images/calpe_adm_layout.png)
+![Routed top level of release 1.2 (runs Q26 and T17): eight partitions with their macro columns, the north strip and the channels](doc/images/calpe_adm_layout.png)
 
-The picture is the floorplan of the routed top level of runs Q26 and T17
-(release 1.2's work, not a release), drawn from the routed databases of
-both levels by `make floorplan-picture`. It shows the eight partitions
-with their counter and profile macros, the density of the top's own
-cells, most of them in the north strip, and the 10.368 um channels. Wires
-are not drawn.
+The picture is the floorplan of the routed top level of release 1.2 (runs
+Q26 and T17, which the release run rebuilt file for file), drawn from the
+routed databases of both levels by `make floorplan-picture`. It shows the
+eight partitions with their counter and profile macros, the density of
+the top's own cells, most of them in the north strip, and the 10.368 um
+channels. Wires are not drawn.
 
 ## Status
 
-Release 1.1 (commit eb52160) is the current release. Main holds the work
-towards release 1.2, which recovers power in the partition at peak load
-(`runs/release-1.2.rst`): release 1.1's RTL and bench patches are folded
-into `rtl/` and `tb/` (the bench equals the locked one), and the flow
-implements both levels from synthesis and signs off
-`signoff/adm_quad.toml` and `signoff/calpe_adm.toml`. The partition's
+Release 1.2 (commit 43322c6) is the current release. It recovers power in
+the partition at peak load (`runs/release-1.2.rst`): the partition's
 registers that hold their value at peak load, and the lanes' forwarded
 word, run on gated clocks (`rtl/adm_gated_reg.sv`), its clock tree has
-leaf clusters of up to 30 flops and no dummy loads, ABC maps its logic
-against 560 ps, the routed ECO puts scan flops into RVT where every path
-keeps 25 ps, and it keeps run Q23's outline.
+leaf clusters of up to 30 flops and no dummy loads, places the memories'
+clock buffers clear of the other clock cells, and ABC maps its logic
+against 560 ps; the routed ECO puts scan flops into RVT where every path
+keeps 25 ps. The top's clock-tree stage gives a sink that no leaf of its
+tree reaches a leaf of its own. Release 1.1's RTL and bench patches are
+folded into `rtl/` and `tb/` (the bench equals the locked one).
 
-The partition of run Q26 signs off (SIGNOFF PASS, 29 checks) at
-62.68 mW against the goal of 63.3 mW: its clock-tree stage now places the
-memories' clock buffers 4.4 to 5.1 um clear of every other clock cell,
-and the static drop is 0.469% on VSS and 0.548% on VDD against its 0.6%
-share (`runs/release-1.2.rst`, section 4.7). The top on its views (run
-T17), whose clock-tree stage gives a sink that no leaf of its tree
-reaches a leaf of its own, passes every own check and 29 sign-off checks,
-`clocks` (36.7 ps of clock slew at TT) and `levels` among them; its first
-full run failed on `record` alone, since one recorded figure moved
-(1,707 excepted endpoints against 1,713). With the figures recorded
-again from run T17 (commit 251d273), the full run on the same databases
-gave `SIGNOFF PASS calpe_adm: 30 passed` (section 4.8). Both levels now
-pass on main.
-Release 1.2 is not made: the release run, a clean clone with an empty
-build folder, takes about four to five hours and could not end before
-the sixth hour of this session, so it starts first in the next.
+The release run of release 1.2, `make signoff` in a clean clone of commit
+c21881d with an empty build folder, took 3 h 59 min (2026-12-23, 15:29 to
+19:29 UTC). It rebuilt the
+partition of run Q26 and the top of run T17 file for file, and every
+sign-off and own-check figure equals those runs' (`runs/release-1.2.rst`,
+section 6). Both levels give SIGNOFF PASS (29 checks at the partition, 30
+at the top), every own check passes with its planted fault, and `signoff
+run --release` gives SIGNOFF PASS at both levels on its databases. The
+hand-off views (`make DESIGN=calpe_adm handoff`) and the manifest of
+release 1.2 (`runs/manifests/release-1.2.manifest`) come from the release
+run's build, and the integration notes (`doc/integration.rst`) describe
+them. The first hand-off on that build gave the partition's reset pin a
+slew limit of 320 ps in place of the 60 ps of the views that the top was
+signed off on; commit 43322c6 passes the limit to the hand-off and checks
+the delivered views against the top's, and changes nothing that `make
+signoff` reads, so release 1.2 is that commit and its hand-off views
+were made again on the release run's build. Release 1.1, rebuilt from commit eb52160 beside the release run,
+equals its manifest (42 of 42 files).
 
-The table gives each target of the specification against runs Q26
-(commit 705c564) and T17 (commit b77fdf5), and the own checks on them;
-`runs/runs.rst` lists the runs with their commits. The memories have a
+The table gives each target of the specification on the release run of
+release 1.2 (commit c21881d), whose figures equal those of runs Q26 and
+T17, and the own checks on it; `runs/runs.rst` lists the runs with their
+commits. The memories have a
 typical timing view only, derated by 10%, and a fixed power, so the
 figures marked (estimate) rest on them: timing on paths through the
 memories, power and the static drop that follows from it. Release 1.1's
@@ -61,25 +63,47 @@ figures are in `runs/release-1.1.rst`, section 6.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Throughput | 1000 descriptors per 1000 cycles | 1000 | bench `test=workload` | met |
-| Decision latency | 12 cycles | 8 | bench `test=workload` | met |
-| Release acceptance | a starved port takes `REL_DEPTH` releases; one release per cycle with free slots | 4 of 4 (3 with an idle edge between offers); 100 per 100 cycles | bench `test=release`, `test=release_rate` | met |
-| Partition power at peak load (release 1.2 goal) | at most 63.3 mW | 62.68 mW: clock 3.25, flops 6.69, logic 0.93, the memories 51.81 mW (41.41 mW of their Liberty views and the 10.4 mW of the specification) (estimate) | partition sign-off, run Q26 | met |
-| Partition shift power (release 1.2 goal) | at most 9.0 mW | 8.44 mW (estimate) | partition sign-off, shift variant, run Q26 | met |
-| Setup and hold, `func` and `shift`, routed partition, all corners | no negative slack | setup +1.7 ps, hold +8.8 ps (estimate on paths through the memories) | partition sign-off, run Q26 | met |
-| Partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks; shift variant 4 of 4 | partition sign-off, run Q26 | met |
-| Partition utilization | 54% | 53.38% routed (`scripts/check_routed.py`), in run Q23's core | run Q26 | met |
-| Static IR drop, partition share | 0.6% | 0.469% VSS, 0.548% VDD (func); 0.060% VSS, 0.069% VDD (shift) (estimate) | partition sign-off, run Q26, func and shift | met |
-| Setup and hold, top, `func` and `shift`, all corners | no negative slack | setup +9.4 ps, hold +6.6 ps (estimate, on the partition's timing views) | top sign-off, run T17 | met |
-| Top clock slew | 60 ps at TT at every clock pin | 36.7 ps at worst, 0 of 1,602 pins over | top sign-off, run T17 | met |
-| Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 30 checks (after the figures were recorded again from run T17; the first run failed on `record` alone) | top sign-off, run T17 | met |
-| Static IR drop, top share | 1.8% | 1.53% VSS, 1.46% VDD (func); 0.34% (shift) (estimate) | top sign-off, run T17, func and shift | met |
-| Power, functional peak | reported | 509.094 mW: partitions 501.45 mW (8 x 62.68), top cells 7.64 mW (release 1.1: 560.958 mW) (estimate) | top sign-off, run T17 | reported |
-| Power, shift | reported | 69.18 mW, the partitions at run Q26's 8.44 mW (release 1.1: 73.7 mW) (estimate) | top sign-off, run T17, variant shift | reported |
-| Flat timing across the hierarchy | no negative slack | setup +1.7 ps (func, SS), hold +9.0 ps (FF), shift met | `make flat-timing`, runs Q26 and T17 | met |
-| Shift groups, channels, SLVT share, scan simulation and proof, four-state | as in release 1.1 | all pass, with their planted faults: channels 10.368 um, SLVT 12.1% of the design (12.6% partition, 3.0% top), 5,441 and 1,361 scan selects held | own checks, runs Q26 and T17 | met |
-| Outline | 6:1, at most 10,030 um2 (partition) and 118,400 um2 (top) | 86.832 x 108.27 um (9,401 um2); 813.456 x 135.54 um (110,256 um2), 6.00:1 | runs Q26 and T17 | met |
-| Instances | 26,900 per partition, 12,100 top (plan corrected to runs Q26 and T17) | 26,918 placed in the partition, 12,073 in the top | sign-off's placement, runs Q26 and T17 | reported |
+| Throughput | 1000 descriptors per 1000 cycles | 1000 | bench `test=workload`, release run | met |
+| Decision latency | 12 cycles | 8 | bench `test=workload`, release run | met |
+| Release acceptance | a starved port takes `REL_DEPTH` releases; one release per cycle with free slots | 4 of 4 (3 with an idle edge between offers); 100 per 100 cycles | bench `test=release`, `test=release_rate`, release run | met |
+| Partition power at peak load (release 1.2 goal) | at most 63.3 mW | 62.68 mW: clock 3.25, flops 6.69, logic 0.93, the memories 51.81 mW (41.41 mW of their Liberty views and the 10.4 mW of the specification) (estimate) | partition sign-off, release run | met |
+| Partition shift power (release 1.2 goal) | at most 9.0 mW | 8.44 mW (estimate) | partition sign-off, shift variant, release run | met |
+| Setup and hold, `func` and `shift`, routed partition, all corners | no negative slack | setup +1.7 ps, hold +8.8 ps (estimate on paths through the memories) | partition sign-off, release run | met |
+| Partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks; shift variant 4 of 4; `--release` SIGNOFF PASS | partition sign-off, release run | met |
+| Partition utilization | 54% | 53.38% routed (`scripts/check_routed.py`) | release run | met |
+| Static IR drop, partition share | 0.6% | 0.469% VSS, 0.548% VDD (func); 0.060% VSS, 0.069% VDD (shift) (estimate) | partition sign-off, release run, func and shift | met |
+| Setup and hold, top, `func` and `shift`, all corners | no negative slack | setup +9.4 ps, hold +6.6 ps (estimate, on the partition's timing views) | top sign-off, release run | met |
+| Top clock slew | 60 ps at TT at every clock pin | 36.7 ps at worst, 0 of 1,602 pins over | top sign-off, release run | met |
+| Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS | top sign-off, release run | met |
+| Static IR drop, top share | 1.8% | 1.53% VSS, 1.46% VDD (func); 0.34% VSS, 0.20% VDD (shift) (estimate) | top sign-off, release run, func and shift | met |
+| Power, functional peak | reported | 509.094 mW: partitions 501.45 mW (8 x 62.68), top cells 7.64 mW (release 1.1: 560.958 mW) (estimate) | top sign-off, release run | reported |
+| Power, shift | reported | 69.18 mW, the partitions at 8.44 mW each (release 1.1: 73.7 mW) (estimate) | top sign-off, shift variant, release run | reported |
+| Flat timing across the hierarchy | no negative slack | setup +1.7 ps (func, SS), hold +9.0 ps (FF), shift met | `make flat-timing`, release run | met |
+| Shift groups, channels, SLVT share, scan simulation and proof, four-state | as in release 1.1 | all pass, with their planted faults: channels 10.368 um, SLVT 12.1% of the design (12.6% partition, 3.0% top), 5,441 and 1,361 scan selects held | own checks, release run | met |
+| Outline | 6:1, at most 10,030 um2 (partition) and 118,400 um2 (top) | 86.832 x 108.27 um (9,401 um2); 813.456 x 135.54 um (110,256 um2), 6.00:1 | release run | met |
+| Instances | 26,900 per partition, 12,100 top (plan corrected to runs Q26 and T17) | 26,918 placed in the partition, 12,073 in the top | sign-off's placement, release run | reported |
+
+Power by sign-off group at the typical corner on the workload (mW; the
+memories' figure holds the 10.4 mW a partition that the specification
+gives them). The whole design counts eight partitions and the top's own
+cells. Release 1.1's figures were read from its rebuild (commit eb52160,
+which equals its manifest) with `signoff run --only power` at both levels;
+release 1.2's from its release run.
+
+| Group | Partition, 1.1 | Partition, 1.2 | Top's own cells, 1.1 | Top's own cells, 1.2 | Whole design, 1.1 | Whole design, 1.2 | Change |
+|---|---|---|---|---|---|---|---|
+| Clock | 7.917 | 3.252 | 3.367 | 3.460 | 66.705 | 29.477 | -55.8% |
+| Flops | 8.342 | 6.687 | 2.583 | 2.585 | 69.322 | 56.080 | -19.1% |
+| Logic | 1.107 | 0.931 | 1.605 | 1.594 | 10.460 | 9.043 | -13.6% |
+| Memories | 51.814 | 51.812 | 0 | 0 | 414.512 | 414.494 | 0.0% |
+| All | 69.181 | 62.682 | 7.555 | 7.639 | 561.000 | 509.094 | -9.3% |
+
+Release 1.1's top sign-off gave 560.958 mW in its release run; the sum
+above reads 0.042 mW more, all of it in the top's own cells (7.555 mW
+here against the 7.513 mW that 560.958 mW leaves after eight partitions
+at 69.181 mW). The rebuilt top's power run counted the
+partitions at zero, since it had only a partial partition report to read,
+and the cause of the difference was not traced further.
 
 ## What is closed and what is open
 
@@ -106,18 +130,27 @@ Closed:
   every own check and its planted fault; the clock-tree stage gives a
   sink that no leaf of its tree reaches a leaf of its own (36.7 ps of
   clock slew at worst).
+- Release 1.2 (commit 43322c6): its release run rebuilt runs Q26 and T17
+  file for file with every figure equal, `--release` passes at both
+  levels, its manifest is committed with its planted changes caught, and
+  the hand-off views and integration notes (`doc/integration.rst`) are
+  on it (`runs/release-1.2.rst`, section 6).
 - Formal proof that every scan select is constant in functional mode, on
   the final netlists, with its planted faults (`make scan-select-proof`).
 - Release 1.0 (commit e7d7141) and release 1.1 (commit eb52160): release
   runs, `--release` at both levels, manifests (`runs/manifests/`), records
-  (`runs/release-1.0.rst`, `runs/release-1.1.rst`).
+  (`runs/release-1.0.rst`, `runs/release-1.1.rst`). Release 1.1 was
+  rebuilt from its commit beside release 1.2's release run and equals its
+  manifest, 42 of 42 files, with every planted change caught (`make
+  release-manifest-check-1.1`).
 
 Open:
-- Release 1.2: the release run (first in the next session), `--release` at
-  both levels, the manifest of release 1.2, hand-off views and the
-  integration notes on release 1.2. `make release-manifest-check-1.1`
-  against a clone of eb52160 did not run in this session: it needs a
-  rebuild of release 1.1, and the cores were not idle long enough.
+- The mutants that survive in release 1.2's gating logic (top 9, 25 and
+  97, partition 100 in the release run's draw; top 9, 27 and 96 in an
+  earlier one) need better tests once the bench is no longer locked, as
+  do the draw's other survivors (top 91, 95 and 110; partition 0, 18, 106
+  and 107), in logic that release 1.2 did not change and not analysed
+  (`runs/release-1.2.rst`, section 4.5).
 - The stages of the flow read the SDC after their final parasitics, but
   with both corners loaded, so the register that a port budget counts from
   can differ from the one that sign-off picks at each corner alone
@@ -125,9 +158,44 @@ Open:
 - Layout rules outside sign-off's default draw of windows, and LVS, for
   which the kit has no deck.
 
+## Release 1.2
+
+Release 1.2 is commit 43322c6, the current release. Its release run, a
+clean clone of commit c21881d with an empty build folder, ran `make
+signoff` in 3 h 59 min 26 s on 15 cores (2026-12-23, 15:29 to 19:29 UTC),
+beside the rebuild of release 1.1 and the two `--release` runs: both
+levels from synthesis to GDS, the partition's
+sign-off with its shift variant, then the top's sign-off beside its shift
+variant and every own check with its planted fault. Every step of its
+summary passes: SIGNOFF PASS for the partition (29 checks) and the top
+(30 checks), power, static drop and the goals passing in the shift
+variants, and all own steps, six of them self-tests on planted faults.
+`signoff run --release` on its databases gave:
+
+```
+SIGNOFF PASS adm_quad: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS calpe_adm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+```
+
+The release run's netlists, DEF, scan definitions, the partition's views
+and the top's bump sources equal those of runs Q26 and T17 byte for
+byte, and every figure of its sign-off reports and own checks equals
+theirs (`runs/release-1.2.rst`, section 6). `runs/manifests/release-1.2.manifest`
+lists its files with their digests, written from the release run's
+build; `make release-manifest-check-1.2` checks a build against it with a
+planted change of each kind. The hand-off views (`make DESIGN=calpe_adm
+handoff handoff-timing`) were built on the release run's build at commit
+43322c6, which differs from c21881d only in `flow/handoff.mk`: the
+partition's timing views now carry the reset pin's 60 ps slew limit, as
+those that the top was signed off on do, and `make handoff` checks that
+they are equal (it failed on the first hand-off's three Liberty files,
+and the manifest check fails on them too).
+Release 1.2 has no listed miss; the mutants that survive sign-off's draw,
+above its bars, stand as open items.
+
 ## Release 1.1
 
-Release 1.1 is commit eb52160, the current release. Its release run, a clean clone of that
+Release 1.1 is commit eb52160. Its release run, a clean clone of that
 commit with an empty build folder, ran `make signoff` in 1 h 33 min 40 s
 on 15 cores (2026-12-22, 14:09 to 15:43 UTC): release 1.0 rebuilt, `make
 eco`, the partition's sign-off with its shift variant, then the top's
@@ -201,11 +269,17 @@ from synthesis to placement with its floorplan and constraint checks, and
 | `signoff run signoff/calpe_adm.toml -D variant=shift --only power,ir` | Shift-mode power and static drop of the routed top |
 | `make floorplan-picture` | Floorplan picture of the routed top, `doc/images/calpe_adm_layout.png` |
 
-Releases 1.0 and 1.1 are built from their own commits: clone the
-repository, check out e7d7141 (release 1.0) or eb52160 (release 1.1), run
-`make signoff` there (release 1.1 also `make DESIGN=calpe_adm handoff`),
-and check that build from main with `make release-manifest-check-1.0
-MANIFEST_ROOT=CLONE` (or `-1.1`). Their own sign-off compares today's
+Release 1.2 is built by `make signoff` and `make DESIGN=calpe_adm
+handoff` at commit 43322c6, and checked with `make
+release-manifest-check-1.2`. Releases 1.0 and 1.1 are built from their
+own commits: clone the repository, check out e7d7141 (release 1.0) or
+eb52160 (release 1.1), run `make signoff` there (release 1.1 also `make
+DESIGN=calpe_adm handoff`; its files are all made by `make
+signoff-build` and the hand-off, without the checks), and check that
+build from main with `make release-manifest-check-1.0 MANIFEST_ROOT=CLONE`
+(or `-1.1`). Release 1.1 was so rebuilt beside release 1.2's release run
+(`make signoff-build` and `make DESIGN=calpe_adm handoff`, 2 h 14 min)
+and passed its check, 42 of 42 files equal. Their own sign-off compares today's
 lock, whose bench is release 1.1's, so its lock item fails in such a
 clone; the manifest is what shows the rebuild equal.
 
