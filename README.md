@@ -37,8 +37,8 @@ The release run of release 1.2, `make signoff` in a clean clone of commit
 c21881d with an empty build folder, took 3 h 59 min (2026-12-23, 15:29 to
 19:29 UTC). It rebuilt the
 partition of run Q26 and the top of run T17 file for file, and every
-sign-off and own-check figure equals those runs' (`runs/release-1.2.rst`,
-section 6). Both levels give SIGNOFF PASS (29 checks at the partition, 30
+sign-off and own-check figure equals those runs' but the bench's
+wall-clock simulation time (`runs/release-1.2.rst`, section 6). Both levels give SIGNOFF PASS (29 checks at the partition, 30
 at the top), every own check passes with its planted fault, and `signoff
 run --release` gives SIGNOFF PASS at both levels on its databases. The
 hand-off views (`make DESIGN=calpe_adm handoff`) and the manifest of
@@ -120,8 +120,8 @@ Closed:
   simulation-only code.
 - Self-checking testbench (`tb/`, release 1.1's bench, locked) with twelve
   runs. Sign-off's design, bench, coverage and mutation checks pass at both
-  levels on main (landing checks of commit c4d1651, run in a clean clone
-  with an empty HOME in 20 minutes). Survivors stand in the gating logic
+  levels on main (landing checks of commit 5644b44, run in a clean clone
+  with an empty HOME in 24 minutes). Survivors stand in the gating logic
   (`runs/release-1.2.rst`, section 4.5).
 - Constraints for `func` and `shift` at both levels (`constraints/`).
 - The partition of release 1.2 from synthesis to GDS (run Q26): SIGNOFF
@@ -180,7 +180,8 @@ SIGNOFF PASS calpe_adm: 30 passed; not applicable: frozen, antenna, rebuilt, fau
 The release run's netlists, DEF, scan definitions, the partition's views
 and the top's bump sources equal those of runs Q26 and T17 byte for
 byte, and every figure of its sign-off reports and own checks equals
-theirs (`runs/release-1.2.rst`, section 6). `runs/manifests/release-1.2.manifest`
+theirs but the bench's simulation time, a wall-clock figure
+(`runs/release-1.2.rst`, section 6). `runs/manifests/release-1.2.manifest`
 lists its files with their digests, written from the release run's
 build; `make release-manifest-check-1.2` checks a build against it with a
 planted change of each kind. The hand-off views (`make DESIGN=calpe_adm
