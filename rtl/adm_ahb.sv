@@ -7,6 +7,7 @@ module adm_ahb
 (
   input  logic               clk,
   input  logic               rst,
+  input  logic               rst_async,
 
   // AHB-Lite
   input  logic               ahb_hsel,
@@ -115,7 +116,10 @@ module adm_ahb
   assign local_write = in_window & hwrite_q & (window_word == WORD_PROF_LO);
 
   // STATUS is answered here during a core reset, so that SWEEP can be seen
-  assign status_local = in_registers & ~hwrite_q & (register_index == REG_STATUS) & down_synced;
+  logic status_read;
+
+  assign status_read  = in_registers & ~hwrite_q & (register_index == REG_STATUS);
+  assign status_local = status_read & down_synced;
 
   always_comb begin
     if (in_registers) begin
@@ -147,8 +151,18 @@ module adm_ahb
   logic [31:0] write_hold;
   logic [31:0] hrdata_q;
 
+  // The slave stops at the assertion of the fabric reset. The
+  // synchronizer's asynchronous output is high from the assertion until
+  // the synchronized release, so every fabric edge in that time, and the
+  // two edges after a pulse that no edge sampled, resets the state, the
+  // request and both holding registers. No request is launched and no
+  // access goes on after the assertion.
+  logic stop;
+
+  assign stop = rst | rst_async;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (stop) begin
       state <= S_IDLE;
       req   <= 1'b0;
     end else begin
@@ -168,7 +182,7 @@ module adm_ahb
         end
         S_LAUNCH: begin
           if (down_synced) begin
-            state <= S_ERROR_FIRST;
+            state <= status_read ? S_DONE : S_ERROR_FIRST;
           end else if (!ack_synced && !busy_synced) begin
             state <= S_REQUEST;
             req   <= 1'b1;
@@ -208,7 +222,7 @@ module adm_ahb
   assign response_taken = (state == S_REQUEST) & ack_synced;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (stop) begin
       read_hold  <= '0;
       write_hold <= '0;
     end else begin
@@ -226,6 +240,8 @@ module adm_ahb
       hrdata_q <= rsp_rdata[31:0];
     end else if ((state == S_IDLE) && active) begin
       hrdata_q <= status_local ? 32'd1 : 32'(read_hold);
+    end else if ((state == S_LAUNCH) && down_synced && status_read) begin
+      hrdata_q <= 32'd1;
     end
   end
 

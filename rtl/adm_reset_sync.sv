@@ -11,7 +11,9 @@ module adm_reset_sync (
 
   // Asynchronous assertion
   // These two flops are the only ones in the design with an asynchronous
-  // clear. Their output only gates ready outputs late and resets no logic.
+  // clear. Their output gates ready outputs late, and the fabric reset's
+  // resets the AHB slave at each fabric edge until the release. It clears
+  // no other flop directly.
   logic release_meta;
   logic release_done;
 

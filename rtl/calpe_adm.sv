@@ -109,6 +109,7 @@ module calpe_adm
   logic       core_rst_async;
   logic       core_rst_sync;
   logic [3:0] group_rst;
+  logic       fabric_rst_async;
   logic       fabric_rst_sync;
 
   adm_reset_sync u_core_reset (
@@ -127,7 +128,7 @@ module calpe_adm
   adm_reset_sync u_fabric_reset (
     .clk       (fabric_domain_clk),
     .rst_n_in  (fabric_rst_n),
-    .rst_async (),
+    .rst_async (fabric_rst_async),
     .rst_sync  (fabric_rst_sync)
   );
 
@@ -147,6 +148,7 @@ module calpe_adm
   adm_ahb u_ahb (
     .clk           (fabric_domain_clk),
     .rst           (fabric_rst_sync),
+    .rst_async     (fabric_rst_async),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),
