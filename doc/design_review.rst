@@ -159,10 +159,13 @@ review (rows D5 to D8), with its fix and the run that covers it.
      - An asynchronous reset assertion can pass a corrupted configuration write
        to the running core
      - Serious
-     - Internal resets assert synchronously, and the crossing payload is
-       unreset and held stable (Microarchitecture 4.2, 4.3)
-     - ``test=fabric_reset`` (reset during a profile commit), and sign-off's
-       crossing check on the routed top (run T8)
+     - Logic flops are reset synchronously, and the crossing payload is
+       unreset and held stable. The AHB slave's state, request and holding
+       registers are reset at every fabric edge from the assertion of
+       ``fabric_rst_n``, through the synchronizer's asynchronous output
+       (Microarchitecture 4.2, 4.3)
+     - ``test=fabric_reset`` (reset during a profile commit),
+       ``test=reset_cut``, and sign-off's crossing check on the routed top
    * - C1
      - Release 1.0 keeps three entries free where two suffice. A port without
        free slots absorbs three releases, not four, and releases for one port

@@ -187,23 +187,33 @@ when each port accepts again.
        the reset, so no copy is admitted until software sets it.
      - ``desc_ready`` falls without a clock edge and every ``relQ_ready``
        is low from the assertion, and ``dec_valid`` stays low.
-       ``desc_ready`` rises 36 cycles after the release of the core reset
-       synchronizer, which follows ``core_rst_n`` by two or three cycles.
-       Each ``relQ_ready`` rises once the sweep has ended, no earlier than
-       32 cycles after ``core_rst_n`` rises. Until then an AHB access to
-       core state gets ERROR, and ``STATUS`` reads with ``SWEEP`` at 1.
+       ``desc_ready`` is first sampled high at the 38th core edge after the
+       first edge that samples ``core_rst_n`` high (the 39th when the
+       synchronizer takes one more cycle), and every ``relQ_ready`` one
+       edge earlier. Until then an AHB access to core state gets ERROR,
+       and ``STATUS`` reads with ``SWEEP`` at 1. A ``STATUS`` read whose
+       address phase comes up to two fabric cycles after the assertion can
+       instead be performed after the sweep and read ``SWEEP`` at 0.
    * - ``fabric_rst_n``
-     - Resets the AHB slave and its holding registers. Admission runs on.
-       An access in the crossing is performed whole or not at all.
+     - Resets the AHB slave, its request to the core and its holding
+       registers at every fabric edge from the assertion to the release,
+       and at the first two edges after a pulse that no edge samples.
+       There is no minimum length. Admission runs on. An access in the
+       crossing is performed whole, before any later access, or not at
+       all.
      - The AHB slave takes an address phase in the first fabric cycles
        after the release and stretches its data phase with
        ``ahb_hreadyout`` low until its internal reset ends. ``ahb_hready``
-       must be high while the reset is asserted and no data phase of the
-       slave is in progress.
+       must be high while ``fabric_rst_n`` is low.
 
-Releases of copies admitted before a core reset find zero depths. They are
-clamped at zero and set ``STATUS.UNDERFLOW``. A configuration access in the
-crossing when ``core_rst_n`` falls is performed after the sweep.
+A release of a copy admitted before a core reset is applied like any other.
+It is clamped at zero, setting ``STATUS.UNDERFLOW``, while its queue holds
+no newer copy, and otherwise lowers the newer copies' depth. The egress side
+is therefore reset with the core, or ``ADM_EN`` is set again only once every
+such release has been returned. A configuration access in the crossing when
+``core_rst_n`` falls is performed after the sweep, top register accesses
+too. An access that has not entered the crossing when the slave sees the
+reset is answered as one during the reset.
 
 5. Test
 =======
@@ -231,6 +241,12 @@ Group  Partitions               Rising edge   Scan flops   Share
 ``scan_en`` is retimed by one unscanned flop on the group 3 clock, so a
 change at the pin takes effect from the next group 0 edge after the group 3
 edge that samples it. ``test_mode`` at 0 holds the retimed enable low.
+
+Functional operation after a shift must start with both resets, applied
+while ``scan_en`` is low: ``fabric_rst_n``, because the fabric-domain flops
+shift too, and ``core_rst_n``, which empties the release FIFOs. While
+``test_mode`` is 1, ``core_rst_n`` must stay low for at least eight shift
+periods.
 
 5.2 Scan chains
 ---------------

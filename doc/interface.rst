@@ -302,7 +302,7 @@ When a profile write changes the minimum of a queue, its second slot reports
 --------------
 
 A slot of a port serves, in this order of priority, a copy of the descriptor
-accepted at that edge, a waiting configuration access, and the head of the
+accepted three edges before (section 4.5), a waiting configuration access, and the head of the
 port's release FIFO. A slot that serves none of them is idle.
 
 5.2 Release acceptance
@@ -365,9 +365,10 @@ Access                       Slots   Effect
 Counter read                 1       Returns the newest word at its write-back
                                      and clears its statistics there
 Profile read                 1       Returns the profile word at its slot
-Profile write                2       First slot reads the old profile, second
-                                     writes the new one and corrects the shared
-                                     usage
+Profile write                2       The first slot reads the old profile. The
+                                     second, the next slot of the port that no
+                                     copy takes, writes the new one and corrects
+                                     the shared usage
 ============================ ======= ==========================================
 
 A counter read returns the newest counter word, which includes every slot of
@@ -419,19 +420,23 @@ After its release, a sweep of 32 cycles writes zero to every counter word.
 
 From the assertion of ``core_rst_n`` until the sweep has ended,
 ``desc_ready`` and every ``relQ_ready`` are low, ``dec_valid`` is low, and
-no transfer is accepted on these links. ``desc_ready`` rises 36 cycles after the
-release of the core reset synchronizer, which follows the release of
-``core_rst_n`` by two or three cycles. The release ready outputs rise once
-the sweep has ended, no earlier than 32 cycles after the release of
-``core_rst_n``. An AHB access to core state during this time completes with
-an ERROR response. ``STATUS`` alone is answered by the slave itself during
-this time, with ``SWEEP`` at 1 and its other bits at 0, so software can poll
-for the end of the sweep.
+no transfer is accepted on these links. ``desc_ready`` is first sampled high
+at the 38th core edge after the first edge that samples ``core_rst_n`` high
+(the 39th when the synchronizer takes one more cycle), and every
+``relQ_ready`` one edge earlier. An AHB access to core state during this
+time completes with an ERROR response. ``STATUS`` alone is answered by the
+slave itself during this time, with ``SWEEP`` at 1 and its other bits at 0,
+so software can poll for the end of the sweep. A ``STATUS`` read whose
+address phase comes up to two fabric cycles after the assertion can instead
+be performed after the sweep (section 6.3), and then reads ``SWEEP`` at 0.
 After a core reset ``ADM_EN`` is 0, so no copy is admitted until software
 sets it.
 
-Releases of copies admitted before a core reset find depths of zero and are
-clamped (section 4.7).
+A release of a copy admitted before a core reset is applied like any other
+(section 4.7). It is clamped at zero while its queue holds no newer copy,
+and otherwise lowers the newer copies' depth. The egress side is therefore
+reset with the core, or ``ADM_EN`` is set again only once every such
+release has been returned.
 
 6.2 Fabric reset
 ----------------
@@ -439,7 +444,14 @@ clamped (section 4.7).
 ``fabric_rst_n`` is asserted asynchronously and released through a
 synchronizer. A fabric reset alone resets the AHB slave and leaves admission
 running. The crossing recovers from a reset of either side without a hung
-handshake.
+handshake. ``fabric_rst_n`` has no minimum length.
+
+The slave stops at the assertion. Every fabric edge from the assertion of
+``fabric_rst_n`` until the release of its synchronizer resets the slave's
+state, its request to the core and both holding registers, so no request is
+launched and no access goes on after the assertion. A pulse that no fabric
+edge samples resets them at the first two edges after it. ``ahb_hready``
+must be high while ``fabric_rst_n`` is low (section 8.1).
 
 An address phase that the slave receives while its internal reset is still
 held, in the fabric cycles just after ``fabric_rst_n`` rises, is recorded.
@@ -447,15 +459,18 @@ Its data phase is stretched with ``ahb_hreadyout`` low until the internal
 reset ends, and the transfer is then performed normally.
 
 A configuration access that is in the crossing when ``fabric_rst_n`` is
-asserted is either performed whole, with the data that the slave had
-accepted, or not at all. No partially reset request reaches the core.
+asserted is either performed whole, before any later access, with the data
+that the slave had accepted, or not at all. No partially reset request
+reaches the core.
 
 6.3 Reset of the core alone during an access
 --------------------------------------------
 
 A configuration access that is in the crossing when ``core_rst_n`` is
 asserted reaches the partitions only after the sweep, is performed then,
-and its data phase completes then.
+and its data phase completes then. The same holds for the top registers. An
+access that has not entered the crossing when the slave sees the reset is
+answered as one during the reset (section 8.1).
 
 7. Test
 =======
@@ -479,9 +494,11 @@ chain, and ``test_mode`` at 0 holds its output low.
 
 Shifting changes the state of every scan flop. The clock gates of the
 release FIFO entries are enabled by ``scan_en``, so shifting also overwrites
-every entry. Functional operation after a shift must therefore start with a
-core reset applied while ``scan_en`` is low, and that reset empties the
-release FIFOs (section 6.1).
+every entry. Functional operation after a shift must therefore start with
+both resets, applied while ``scan_en`` is low: ``fabric_rst_n``, because the
+fabric-domain flops shift too, and ``core_rst_n``, which empties the release
+FIFOs (section 6.1). While ``test_mode`` is 1, ``core_rst_n`` must stay low
+for at least eight shift periods.
 
 8. AHB-Lite slave
 =================
@@ -491,8 +508,9 @@ release FIFOs (section 6.1).
 
 The slave supports single 32-bit transfers. ``ahb_htrans`` NONSEQ and SEQ
 start a transfer, IDLE and BUSY get a zero-wait OKAY response. Wait states
-are inserted with ``ahb_hreadyout`` low while an access crosses to the core
-clock. An ERROR response takes two cycles, as AHB-Lite requires.
+are inserted with ``ahb_hreadyout`` low until an access to core state has
+been performed, in all its slots, so a completed write is in effect. An
+ERROR response takes two cycles, as AHB-Lite requires.
 
 A transfer gets an ERROR response in the cases below, and has no effect.
 
@@ -502,10 +520,10 @@ A transfer gets an ERROR response in the cases below, and has no effect.
 * An access to core state while the core is in reset or in its sweep,
   apart from a read of ``STATUS`` (section 6.1).
 
-``ahb_hready`` must be high while the fabric reset is asserted and no data
-phase of this slave is in progress, as an AHB-Lite interconnect drives it.
-The slave's record of a pending data phase relies on this to leave its
-power-up state. Local accesses that do not reach the core (``CNT_HI`` and
+``ahb_hready`` must be high while ``fabric_rst_n`` is low, as an AHB-Lite
+interconnect that is reset with the master drives it. The slave's record of
+a pending data phase relies on this to leave its power-up state and to drop
+an access that the reset cut. Local accesses that do not reach the core (``CNT_HI`` and
 ``PROF_HI`` reads, ``PROF_LO`` writes) take one wait state.
 
 8.2 Address map
@@ -538,10 +556,11 @@ on a core reset, apart from ``STATUS.SWEEP``.
 
 A read of ``SHARED`` or ``PEAK`` returns the value when the read reaches the
 core clock domain, so the slots that it includes are free while traffic
-runs. A write to ``CTRL``, ``POOL_SIZE``, ``SPLIT`` or ``HAIRPIN`` takes effect
-for descriptors accepted a few cycles after the write completes. The exact
-cycle is free, so software that needs an exact outcome changes these
-registers while the traffic that they affect is idle.
+runs. A write to ``CTRL``, ``POOL_SIZE``, ``SPLIT`` or ``HAIRPIN`` applies to
+every descriptor accepted after its data phase ends, and may apply to
+descriptors accepted from its address phase on. Software that needs an
+exact outcome changes these registers while the traffic that they affect is
+idle.
 
 8.3 Two-word accesses
 ---------------------
@@ -555,4 +574,7 @@ reads the low word first.
 Writes leave the read holding register unchanged. A write of ``PROF_LO``
 is kept in a write holding register and reaches no macro. A write of ``PROF_HI`` commits bits [13:0] of its data with the held
 low word as one 46-bit profile, and the held low word stays for later
-commits. A write to ``CNT_LO`` or ``CNT_HI`` gets an ERROR response. Both holding registers reset to 0 on a fabric reset.
+commits. A write to ``CNT_LO`` or ``CNT_HI`` gets an ERROR response. Both
+holding registers reset to 0 on a fabric reset. A read cut by a fabric reset
+loads no holding register, and a cut counter read that is performed clears
+the statistics that it read.

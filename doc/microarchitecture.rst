@@ -230,15 +230,19 @@ Each reset input has a synchronizer with two outputs.
 ========================= ================================ ===========================
 Output                    Assertion                        Use
 ========================= ================================ ===========================
-Asynchronous reset        Asynchronous, released after two Late gating of ready outputs
-                          clock edges
+Asynchronous reset        Asynchronous, released after two Late gating of ready outputs,
+                          clock edges                      reset of the AHB slave
 Synchronous reset         Two clock edges after the input, Reset of every other flop
                           released likewise
 ========================= ================================ ===========================
 
 Ready outputs are gated by both outputs, so they stay low until the logic
-behind them has left reset. No logic flop is reset asynchronously, so a
-reset never lands on some flops of a register and misses others.
+behind them has left reset. The AHB slave's state, request and both holding
+registers are reset by both outputs of the fabric reset synchronizer. Every
+fabric edge from the assertion of ``fabric_rst_n`` therefore finds the slave
+in reset, and a pulse that no edge samples still holds the asynchronous
+output until two edges after it. No logic flop is reset asynchronously, so
+a reset never lands on some flops of a register and misses others.
 
 4.3 Crossing
 ------------
