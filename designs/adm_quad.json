@@ -53,6 +53,7 @@
       "+test=minimum",
       "+test=core_reset",
       "+test=fabric_reset",
+      "+test=reset_cut",
       "+test=ahb"
     ],
     "timescale": "1ns/1ps"

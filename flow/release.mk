@@ -34,7 +34,7 @@ RELEASE_1.1_FILES := \
     $(foreach file,6_final.v 6_final.def 6_final.spef 6_final.gds calpe_adm.scandef,build/calpe_adm_eco/$(file)) \
     $(HANDOFF_FILES)
 
-# Release 1.2 and later: both levels of the main flow with the partition's
+# Release 1.2 and 1.3: both levels of the main flow with the partition's
 # views, and the hand-off views.
 RELEASE_1.2_FILES := \
     $(foreach file,1_synth.v 6_final.v 6_final.def 6_final.spef 6_final.gds adm_quad.scandef \
@@ -44,7 +44,9 @@ RELEASE_1.2_FILES := \
         build/calpe_adm/$(file)) \
     $(HANDOFF_FILES)
 
-RELEASES := 1.0 1.1 1.2
+RELEASE_1.3_FILES := $(RELEASE_1.2_FILES)
+
+RELEASES := 1.0 1.1 1.2 1.3
 
 .PHONY: $(foreach release,$(RELEASES),release-manifest-$(release) release-manifest-check-$(release))
 

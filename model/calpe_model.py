@@ -263,6 +263,20 @@ class CalpeModel:
         self.read_hold = 0
         self.write_hold = 0
 
+    def cut_by_fabric_reset(self, address, write=False, data=None, performed=False):
+        """A fabric reset asserted in the data phase of an access, which gets
+        no response.  The access is performed whole with the data that the
+        slave had taken, or not at all; data None means that the slave took
+        none, so such a write cannot be performed."""
+        if performed:
+            if write and data is None:
+                raise ValueError("a write whose data the slave did not take cannot be performed")
+            if write:
+                self.ahb_write(address, data)
+            else:
+                self.ahb_read(address)
+        self.fabric_reset()
+
     # -----------------------------------------------------------------------
     # Views
     # -----------------------------------------------------------------------

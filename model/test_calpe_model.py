@@ -669,6 +669,43 @@ def test_fabric_reset_clears_holding_registers():
     assert model.ahb_read(cm.CTRL).data == 1
 
 
+def test_fabric_reset_cuts_write_whole_or_not():
+    model = configured(pool=0)
+    old = profile_word(3, 40, 2, spare=0x11)
+    new = profile_word(9, 70, 5, spare=0x2C5)
+    set_profile(model, 6, 10, minimum=3, limit=40, alpha=2, spare=0x11)
+    low_address = cm.queue_address(6, 10, cm.PROF_LO)
+    high_address = cm.queue_address(6, 10, cm.PROF_HI)
+
+    model.ahb_write(low_address, new & cm.REGISTER_MASK)
+    model.cut_by_fabric_reset(high_address, write=True)
+    assert model.profiles[6][10] == old
+    model.ahb_write(high_address, 0x5)
+    assert model.profiles[6][10] == 0x5 << 32
+
+    model.ahb_write(low_address, new & cm.REGISTER_MASK)
+    model.cut_by_fabric_reset(high_address, write=True, data=new >> 32, performed=True)
+    assert model.profiles[6][10] == new
+    model.cut_by_fabric_reset(cm.SPLIT, write=True, data=0x8001_1000, performed=True)
+    assert model.ahb_read(cm.SPLIT).data == 0x8001_1000
+    with pytest.raises(ValueError):
+        model.cut_by_fabric_reset(cm.HAIRPIN, write=True, performed=True)
+
+
+def test_fabric_reset_cuts_counter_read_whole_or_not():
+    model = configured(pool=0)
+    set_profile(model, 4, 2, minimum=BIG, limit=0, alpha=0)
+    model.admit(descriptor_word(1 << 4, 2, 2, 31))
+    address = cm.queue_address(4, 2, cm.CNT_LO)
+
+    model.cut_by_fabric_reset(address)
+    assert model.counter(4, 2) == cm.counter_word(128, 1, 0)
+
+    model.cut_by_fabric_reset(address, performed=True)
+    assert model.counter(4, 2) == cm.counter_word(128, 0, 0)
+    assert model.ahb_read(cm.queue_address(4, 2, cm.CNT_HI)).data == 0
+
+
 def test_top_registers_mask_unused_bits():
     model = configured(pool=0)
     model.ahb_write(cm.CTRL, 0xFFFF_FFFF)

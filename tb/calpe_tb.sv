@@ -27,6 +27,11 @@ module calpe_tb;
   localparam int    TAKEN_PERIOD  = 8;
   localparam real   FABRIC_HALF   = 1.25;
   localparam int    AHB_WAIT_MAX  = 400;
+  localparam int    STATUS_STEPS  = 25;
+
+  // An access just after a fabric reset may wait for the access that the
+  // reset cut to finish in the core, about 20 core cycles beyond its own 22.
+  localparam int    CUT_WAIT_MAX  = 48;
 
   // The longest scan chain holds 2,782 flops, so the shift run opens its
   // power window only once every chain carries the random stream.
@@ -1290,6 +1295,73 @@ module calpe_tb;
     if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) fail($sformatf("htrans %0d not answered with a zero-wait OKAY", trans));
   endtask
 
+  // One transfer cut by a fabric reset
+  // The reset is asserted cut_delay after the fabric edge cut_cycle cycles
+  // past the address phase, and held over the given number of fabric edges
+  // (none: released before the next edge). The master and the interconnect
+  // share that reset, so from its assertion the master drives IDLE and
+  // inverted write data and ahb_hready is high. A transfer whose data phase
+  // ended before the assertion is reported as completed.
+  task automatic cut_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                            input int cut_cycle, input real cut_delay, input int edges,
+                            output bit completed, output bit error, output logic [31:0] rdata);
+    bit cut   = 0;
+    completed = 0;
+    error     = 0;
+    rdata     = '0;
+    ahb_hsel   = 1'b1;
+    ahb_haddr  = addr;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_hsize  = 3'd2;
+    @(posedge fabric_clk);
+    ahb_data_phase = 1;
+    fork
+      begin
+        @(negedge fabric_clk);
+        if (!cut) begin
+          ahb_hsel   = 1'b0;
+          ahb_htrans = 2'b00;
+          ahb_hwrite = 1'b0;
+          ahb_hwdata = write ? wdata : random_word();
+        end
+        while (!cut && !completed) begin
+          if (ahb_hreadyout === 1'b1) begin
+            rdata = ahb_hrdata;
+            error = (ahb_hresp === 1'b1);
+            @(posedge fabric_clk);
+            if (!cut) begin
+              completed      = 1;
+              ahb_data_phase = 0;
+            end
+          end else begin
+            @(negedge fabric_clk);
+          end
+        end
+      end
+      begin
+        repeat (cut_cycle) @(posedge fabric_clk);
+        #(cut_delay);
+        cut            = 1;
+        fabric_checks  = 0;
+        fabric_rst_n   = 1'b0;
+        ahb_data_phase = 0;
+        ahb_hsel       = 1'b0;
+        ahb_htrans     = 2'b00;
+        ahb_hwrite     = 1'b0;
+        ahb_hwdata     = ~wdata;
+        if (edges == 0) begin
+          #(2.0 * FABRIC_HALF - cut_delay - 0.3);
+        end else begin
+          repeat (edges) @(posedge fabric_clk);
+          #0.9;
+        end
+        fabric_rst_n  = 1'b1;
+        fabric_checks = 1;
+      end
+    join
+  endtask
+
   // =========================================================================
   // Register and queue accesses with their model updates
   // =========================================================================
@@ -1568,6 +1640,16 @@ module calpe_tb;
     repeat (count) @(negedge fabric_clk);
   endtask
 
+  // A time at least 0.1 ns from every core clock edge
+  function automatic real clear_of_core_edges(real when);
+    real half, phase;
+    half  = core_period / 2.0;
+    phase = when - 0.1 - half * $floor((when - 0.1) / half);
+    if (phase < 0.1) return when + 0.1 - phase;
+    if (phase > half - 0.1) return when - (phase - (half - 0.1));
+    return when;
+  endfunction
+
   function automatic void release_core_reset();
     core_rst_n        = 1'b1;
     core_reset_active = 0;
@@ -1611,6 +1693,42 @@ module calpe_tb;
     core_cycles(4);
     @(negedge fabric_clk);
     fabric_rst_n = 1'b1;
+    release_core_reset();
+    core_cycles(2);
+    fabric_cycles(4);
+    fabric_checks = 1;
+    wait_desc_ready();
+  endtask
+
+  // Power-up with a fabric reset pulse that no fabric edge samples
+  task automatic power_up_fabric_pulse();
+    core_rst_n   = 1'b0;
+    fabric_rst_n = 1'b1;
+    desc_valid   = 1'b0;
+    desc_data    = '0;
+    rel_valid    = '0;
+    for (int q = 0; q < 8; q++) rel_data[q] = '0;
+    ahb_hsel          = 1'b0;
+    ahb_haddr         = '0;
+    ahb_htrans        = 2'b00;
+    ahb_hwrite        = 1'b0;
+    ahb_hsize         = 3'd2;
+    ahb_hwdata        = '0;
+    test_mode         = 1'b0;
+    scan_en           = 1'b0;
+    scan_in           = '0;
+    core_reset_active = 1;
+    core_release_edge = 0;
+    model_power_up();
+    @(posedge fabric_clk);
+    #0.6;
+    fabric_rst_n = 1'b0;
+    #1.2;
+    fabric_rst_n = 1'b1;
+    core_cycles(6);
+    checks_on = 1;
+    core_cycles(4);
+    @(negedge fabric_clk);
     release_core_reset();
     core_cycles(2);
     fabric_cycles(4);
@@ -2692,6 +2810,194 @@ module calpe_tb;
     final_checks({17}, 1);
   endtask
 
+  // First accesses after a power-up fabric reset pulse
+  task automatic test_power_up_pulse();
+    logic [31:0] low, high;
+    logic [45:0] new_word;
+    int          queue_id;
+
+    queue_id = queue_id_of(9, 4);
+    new_word = {14'h21A5, 32'h0};
+    profile_begin(queue_id, new_word);
+    cfg_begin(9, 2);
+    ahb_write(queue_addr(9, 4, 3), 32'hFFFF_E1A5);
+    profile_settle(queue_id, new_word, profile_mark[queue_id]);
+    cfg_end(9, 2);
+    reg_check(A_CTRL);
+    ahb_read(queue_addr(2, 7, 3), high);
+    if (high !== '0) fail($sformatf("PROF_HI reads %h after the power-up fabric reset pulse, expected the cleared read holding register", high));
+    ahb_read(queue_addr(9, 4, 2), low);
+    ahb_read(queue_addr(9, 4, 3), high);
+    if ({high[13:0], low} !== new_word)
+      fail($sformatf("first PROF_HI write after the power-up fabric reset pulse left %h, expected %h", {high[13:0], low}, new_word));
+  endtask
+
+  // Fabric reset cutting an access, and STATUS across a core reset
+  task automatic test_reset_cut();
+    logic [31:0] value, low, high, old_value, new_value, expected;
+    logic [45:0] old_word, new_word, seen;
+    logic [15:0] addr;
+    bit          completed, error, aborted, write, holding_read;
+    int          queue_id, waits, gap;
+    string       cut_name, next_name;
+    real         cut_times [8] = '{0.4, 1.6, 2.9, 4.2, 5.5, 6.8, 8.1, 9.4};
+
+    // Writes cut before the master drives hwdata
+    reg_write(A_SPLIT, 32'h0002_0000);
+    reg_write(A_HAIRPIN, 32'h0F0F_5A5A);
+    for (int edges = 2; edges <= 3; edges++) begin
+      queue_id = queue_id_of(6, 10);
+      old_word = make_profile(100 + edges, 900, 5, 3 * edges);
+      new_word = make_profile(7, 60, 2, 10'h155 + edges);
+      profile_write(6, 10, old_word);
+      profile_begin(queue_id, new_word);
+      cfg_begin(6, 2);
+      ahb_write(queue_addr(6, 10, 2), new_word[31:0]);
+      cut_access(1'b1, queue_addr(6, 10, 3), {18'b0, new_word[45:32]}, 0, 0.154, edges, completed, error, value);
+      fabric_cycles(3);
+      ahb_read(queue_addr(6, 10, 2), low);
+      ahb_read(queue_addr(6, 10, 3), high);
+      seen = {high[13:0], low};
+      if (seen !== old_word && seen !== new_word)
+        fail($sformatf("profile after a fabric reset over %0d edges cut its PROF_HI write is %h, neither old %h nor new %h",
+                       edges, seen, old_word, new_word));
+      profile_settle(queue_id, seen, profile_mark[queue_id]);
+      cfg_end(6, 2);
+
+      // Write holding register cleared
+      new_word = {14'(14'h0C30 + edges), 32'h0};
+      profile_begin(queue_id, new_word);
+      cfg_begin(6, 2);
+      ahb_write(queue_addr(6, 10, 3), {18'h3FFFF, new_word[45:32]});
+      profile_settle(queue_id, new_word, profile_mark[queue_id]);
+      cfg_end(6, 2);
+      ahb_read(queue_addr(6, 10, 2), low);
+      if (low !== '0) fail($sformatf("PROF_HI write after a fabric reset over %0d edges committed the low word %h, not the cleared holding register", edges, low));
+
+      // Top registers
+      for (int target = 0; target < 2; target++) begin
+        addr      = target ? A_SPLIT : A_HAIRPIN;
+        cut_name  = target ? "SPLIT" : "HAIRPIN";
+        old_value = model_register(addr);
+        new_value = target ? (32'h8001_1000 + edges) : (32'h3C3C_00FF + edges);
+        cut_access(1'b1, addr, new_value, 0, 0.154, edges, completed, error, value);
+        fabric_cycles(3);
+        ahb_read(addr, value);
+        if (value !== old_value && value !== new_value)
+          fail($sformatf("%s after a fabric reset over %0d edges cut its write reads %h, neither old %h nor new %h",
+                         cut_name, edges, value, old_value, new_value));
+        if (target) model_split = value;
+        else model_hairpin = value;
+      end
+    end
+
+    // Pulses in the wait states, next access close behind
+    // The profile's words differ from HAIRPIN and from 0, so a next access
+    // that takes the cut read's response shows.
+    profile_write(11, 21, make_profile(16'hABCD, 16'h1234, 9, 10'h2A5));
+    reg_write(A_HAIRPIN, 32'h5A0F_C3A5);
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int edges = 0; edges < 3; edges++) begin
+        foreach (cut_times[i]) begin
+          int cut_cycle = int'($floor(cut_times[i] / (2.0 * FABRIC_HALF)));
+          write     = (kind == 1);
+          cut_name  = write ? "SPLIT write" : "PROF_LO read";
+          addr      = write ? A_SPLIT : queue_addr(11, 21, 2);
+          old_value = model_split;
+          new_value = {8'(i), 8'(edges), 16'hC35A};
+          if (!write) cfg_begin(11, 1);
+          cut_access(write, addr, new_value, cut_cycle, cut_times[i] - 2.0 * FABRIC_HALF * cut_cycle, edges,
+                     completed, error, value);
+          if (!write) cfg_end(11, 1);
+          if (completed && error)
+            fail($sformatf("%s completed before the fabric reset with ERROR", cut_name));
+          if (completed && !write && value !== 32'h1234_ABCD)
+            fail($sformatf("PROF_LO read completed before the fabric reset with %h, expected 1234abcd", value));
+
+          // Next access
+          gap          = (i + kind) % 3;
+          holding_read = ((i + edges) % 2 == 1);
+          next_name    = holding_read ? "PROF_HI" : "HAIRPIN";
+          expected     = holding_read ? '0 : model_hairpin;
+          @(negedge fabric_clk);
+          fabric_cycles(gap);
+          ahb_now(1'b0, holding_read ? queue_addr(3, 3, 3) : A_HAIRPIN, '0, 3'd2, value, error, aborted);
+          waits = ahb_done_edge - ahb_address_edge;
+          if (error || aborted)
+            fail($sformatf("%s read %0d fabric cycles after a pulse over %0d edges cut a %s at %.1f ns: %s",
+                           next_name, gap, edges, cut_name, cut_times[i], error ? "ERROR" : "aborted"));
+          else if (value !== expected)
+            fail($sformatf("%s read %0d fabric cycles after a pulse over %0d edges cut a %s at %.1f ns returned %h, expected %h",
+                           next_name, gap, edges, cut_name, cut_times[i], value, expected));
+          if (waits > CUT_WAIT_MAX)
+            fail($sformatf("%s read after a pulse over %0d edges cut a %s at %.1f ns took %0d core cycles, more than %0d",
+                           next_name, edges, cut_name, cut_times[i], waits, CUT_WAIT_MAX));
+          if (verbose)
+            $display("cut %s at %.1f ns, pulse over %0d edges, %s read after %0d cycles: %0d core cycles",
+                     cut_name, cut_times[i], edges, next_name, gap, waits);
+
+          // Cut write whole or not at all
+          if (write) begin
+            ahb_read(A_SPLIT, value);
+            if (value !== old_value && value !== new_value)
+              fail($sformatf("SPLIT after a pulse over %0d edges cut its write at %.1f ns reads %h, neither old %h nor new %h",
+                             edges, cut_times[i], value, old_value, new_value));
+            else if (completed && value !== new_value)
+              fail($sformatf("SPLIT write completed before the fabric reset but SPLIT reads %h", value));
+            model_split = value;
+          end
+        end
+      end
+    end
+    profile_check(11, 21);
+    profile_check(6, 10);
+    reg_check(A_HAIRPIN);
+
+    // STATUS read swept across the assertion of the core reset
+    // The address phase comes from 3 ns before to 7.8 ns after the fall. An
+    // early read may wait in the crossing through the sweep and then read 0.
+    for (int step = 0; step < STATUS_STEPS; step++) begin
+      real offset, start, fall;
+      int  fall_edge, release_edge;
+      offset = -3.0 + 0.45 * step;
+      @(negedge fabric_clk);
+      start = $realtime;
+      fall  = clear_of_core_edges(start + 9.0 * FABRIC_HALF - offset);
+      fork
+        begin
+          #(fall - start);
+          core_rst_n        = 1'b0;
+          core_reset_active = 1;
+          model_core_reset();
+          fall_edge = edge_count;
+          core_cycles(6);
+          release_core_reset();
+          release_edge = edge_count;
+        end
+        begin
+          fabric_cycles(4);
+          ahb_now(1'b0, A_STATUS, '0, 3'd2, value, error, aborted);
+        end
+      join
+      if (verbose)
+        $display("STATUS %.2f ns after the fall: %s %h at core edge %0d, fall %0d, release %0d", offset,
+                 error ? "ERROR" : "OKAY", value, ahb_done_edge, fall_edge, release_edge);
+      if (error)
+        fail($sformatf("STATUS read with its address phase %.2f ns after the core reset fell got ERROR", offset));
+      else if (value === 32'd1 && ahb_done_edge < fall_edge)
+        fail($sformatf("STATUS read with its address phase %.2f ns after the core reset fell read SWEEP before the fall", offset));
+      else if (value === 32'd0 && ahb_done_edge >= fall_edge && ahb_done_edge <= release_edge + SWEEP_MIN)
+        fail($sformatf("STATUS read with its address phase %.2f ns after the core reset fell read 0 at core edge %0d, within reset or sweep (%0d to %0d)",
+                       offset, ahb_done_edge, fall_edge, release_edge + SWEEP_MIN));
+      else if (value !== 32'd0 && value !== 32'd1)
+        fail($sformatf("STATUS read with its address phase %.2f ns after the core reset fell read %h", offset, value));
+      wait_desc_ready();
+    end
+    reg_check(A_STATUS);
+    reg_check(A_HAIRPIN);
+    profile_check(11, 21);
+  endtask
+
   // AHB responses and registers
   task automatic test_ahb();
     logic [31:0] value, low, high;
@@ -2988,7 +3294,8 @@ module calpe_tb;
     desc_ready_seen    = 0;
     last_ready_low     = 1;
     traffic_defaults();
-    power_up();
+    if (test_name == "reset_cut") power_up_fabric_pulse();
+    else power_up();
     case (test_name)
       "workload":     test_workload();
       "random":       test_random();
@@ -2998,7 +3305,15 @@ module calpe_tb;
       "starve":       test_starve();
       "minimum":      test_minimum();
       "core_reset":   test_core_reset();
-      "fabric_reset": test_fabric_reset();
+      "fabric_reset": begin
+        test_fabric_reset();
+        test_reset_cut();
+      end
+      "reset_cut": begin
+        test_power_up_pulse();
+        test_reset_cut();
+        profile_check(9, 4);
+      end
       "ahb":          test_ahb();
       "shift":        test_shift();
       default: begin
