@@ -56,19 +56,19 @@ calpe_adm,bench_release_rate_taken_per_800_cycles,600
 calpe_adm,bench_shift_fill_entries,4
 calpe_adm,bench_shift_window_end_ns,21164
 calpe_adm,bench_shift_window_start_ns,17964
-calpe_adm,cell_area_um2,1540.97
+calpe_adm,cell_area_um2,1553.06
 calpe_adm,core_area_um2,109232
 calpe_adm,die_area_um2,110256
-calpe_adm,excepted_endpoints,1707
+calpe_adm,excepted_endpoints,1741
 calpe_adm,exceptions,14
 calpe_adm,hold_slack_ns,0.006481
 calpe_adm,max_delays_ns,0.8
 calpe_adm,period_ns,0.8
-calpe_adm,power_mw,509.094
+calpe_adm,power_mw,509.164
 calpe_adm,setup_slack_ns,0.006097
-calpe_adm,synth_cells,6641
-calpe_adm,timed_endpoints,8292
-calpe_adm,wire_length_um,328812
+calpe_adm,synth_cells,6655
+calpe_adm,timed_endpoints,8343
+calpe_adm,wire_length_um,328921
 calpe_adm_eco,bench_core_reset_fill_entries,4
 calpe_adm_eco,bench_decision_latency_cycles,8
 calpe_adm_eco,bench_descriptors_per_kcycle,1000
