@@ -182,7 +182,7 @@ module adm_ahb
         end
         S_LAUNCH: begin
           if (down_synced) begin
-            state <= status_read ? S_DONE : S_ERROR_FIRST;
+            state <= state_t'(status_read ? S_DONE : S_ERROR_FIRST);
           end else if (!ack_synced && !busy_synced) begin
             state <= S_REQUEST;
             req   <= 1'b1;
