@@ -39,7 +39,7 @@ Fabric clock                 400 MHz (2.5 ns), asynchronous to the core
 Admission rate               1 descriptor per cycle, 1.25 G/s
 Decision latency             8 cycles (limit 12)
 Queues                       32 ports of 32 queues
-Instances as placed          26,900 per partition, 12,100 in the top (measured)
+Instances as placed          26,900 per partition, 12,300 in the top (measured)
 Macros                       64 (32 counter, 32 profile)
 Release FIFO depth           ``REL_DEPTH`` = 4 per port (4 to 16 accepted)
 ============================ ===================================================
@@ -130,12 +130,12 @@ logic places at 8,285 cells (run T3), below its estimate of 12,000, and its
 planned size is corrected to 8,300. The whole design is then about 221,000
 cells as placed, against 204,000 in the plan.
 
-Release 1.2 places 26,918 cells in the partition and 12,073 in the top
-in the release run of release 1.2 (equal to runs Q26 and T17), the
-partition with its clock gates, RVT flops and hold buffers, the top
-with a count that since release 1.0 includes its port buffers, scan
-lockups, clock trunks and repair; the planned sizes are corrected to 26,900 and
-12,100. The whole design is then about 227,400 cells as placed.
+Release 1.3 places 26,918 cells in the partition and 12,264 in the top
+in its release run (runs Q26 and T18), the partition with its clock
+gates, RVT flops and hold buffers, the top with a count that since
+release 1.0 includes its port buffers, scan lockups, clock trunks and
+repair; the planned sizes are corrected to 26,900 and 12,300. The whole
+design is then about 227,500 cells as placed.
 
 With four entries and two kept free for the releases in flight, a port
 that gets no free slots absorbs four releases before it closes the release
