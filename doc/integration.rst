@@ -18,28 +18,30 @@ clocking in a strip along the north edge. Eight copies of the hardened
 partition ``adm_quad`` (``u_quad0`` to ``u_quad7``) stand in one row below
 it, each serving four ports with eight SRAM macros.
 
-The views described here are those of release 1.2: run Q26 of the
-partition and run T17 of the top on Q26's views, which the release run of
-release 1.2 rebuilt from a clean clone (section 9). Release 1.2 lowers the
-partition's power at peak load with gated clocks on its registers that
-hold their value, in a smaller partition and a narrower die (section
-8.4). Both levels are signed off (SIGNOFF PASS), and flat timing across
-both levels passes in both modes at SS and FF. Section 9 lists the limits
-that the chip team must know. The main figures are given below; the Run
-column names the run that gave each figure.
+The views described here are those of release 1.3: run Q26 of the
+partition and run T18 of the top on Q26's views, both from the release run
+of release 1.3 (section 9). Release 1.3 changes the top's AHB-Lite slave at
+a reset and lays the top out again from synthesis, while the partition is
+release 1.2's unchanged (section 8.5). Release 1.2 lowered the partition's
+power at peak load with gated clocks on its registers that hold their
+value, in a smaller partition and a narrower die (section 8.4). Both levels
+are signed off (SIGNOFF PASS), and flat timing across both levels passes in
+both modes at SS and FF. Section 9 lists the limits that the chip team must
+know. The main figures are given below; the Run column names the run that
+gave each figure.
 
 ============================= ================================================== ========
 Item                          Value                                              Run
 ============================= ================================================== ========
-Die                           813.456 x 135.54 um (6.00:1)                       T17
+Die                           813.456 x 135.54 um (6.00:1)                       T18
 Partition outline             86.832 x 108.27 um                                 Q26
-Channels between partitions   10.368 um                                          T17
-Standard cells, placed        26,918 per partition, 12,073 in the top            Q26, T17
+Channels between partitions   10.368 um                                          T18
+Standard cells, placed        26,918 per partition, 12,264 in the top            Q26, T18
 Macros                        32 ``fakeregfile_32x46`` and 32 ``fakeram_32x46``  Q26
 Routing layers                M1 to M6 in a partition, M1 to M7 at the top,
                               M8 and M9 for power
-Power, functional peak        509.1 mW (TT, workload run)                        T17
-Power, shift                  69.2 mW (TT, shift run)                            T17
+Power, functional peak        509.2 mW (TT, workload run)                        T18
+Power, shift                  69.2 mW (TT, shift run)                            T18
 ============================= ================================================== ========
 
 2. Ports
@@ -51,7 +53,7 @@ Power, shift                  69.2 mW (TT, shift run)                           
 All signal pins are 0.024 um wide and 0.48 um deep, on M5 on the north and
 south edges and on M4 on the west edge. The table gives each interface
 with its place, counted from the die's lower left corner, the clock of the
-registers behind it and its budget, on run T17. Release link Q is placed
+registers behind it and its budget, on run T18. Release link Q is placed
 beneath ``u_quadQ``, so its pins lie 97.2 um further east for each Q.
 
 .. list-table::
@@ -150,19 +152,19 @@ and 10% on the memories, which have a typical view only.
 -------------------
 
 The mean arrival of each clock at the top's port registers, from its edge
-at the source, is given below for run T17 as sign-off's port-skew check
+at the source, is given below for run T18 as sign-off's port-skew check
 reports it, with the partitions as their models (section 8.3). The port
 budgets of section 2.1 count from these arrivals.
 
 =================== ============ ============
 Clock               SS           FF
 =================== ============ ============
-``core_clk``        708.2 ps     436.6 ps
-``fabric_clk``      475.9 ps     273.0 ps
-``shift_clk0``      801.0 ps     476.2 ps
-``shift_clk1``      786.0 ps     469.3 ps
-``shift_clk2``      794.8 ps     483.0 ps
-``shift_clk3``      785.0 ps     472.2 ps
+``core_clk``        736.7 ps     453.9 ps
+``fabric_clk``      498.2 ps     286.3 ps
+``shift_clk0``      843.6 ps     497.8 ps
+``shift_clk1``      829.7 ps     500.4 ps
+``shift_clk2``      813.5 ps     495.4 ps
+``shift_clk3``      812.4 ps     485.1 ps
 =================== ============ ============
 
 4. Resets
@@ -226,16 +228,16 @@ reset is answered as one during the reset.
 divided by 8 (156.25 MHz), whose rising edges lag group 0 by g x 1.6 ns to
 spread the shift current. Each group holds two partitions and the top flops
 above them. The fabric flops shift with group 0 through their own clock
-mux. The groups of run T17 are given below (``make DESIGN=calpe_adm
+mux. The groups of run T18 are given below (``make DESIGN=calpe_adm
 shift-groups``).
 
 ====== ======================== ============= ============ ============
 Group  Partitions               Rising edge   Scan flops   Share
 ====== ======================== ============= ============ ============
-0      ``u_quad0``, ``u_quad1`` 0             10,989       24.9%
-1      ``u_quad2``, ``u_quad3`` 1.6 ns        10,922       24.8%
-2      ``u_quad4``, ``u_quad5`` 3.2 ns        11,342       25.7%
-3      ``u_quad6``, ``u_quad7`` 4.8 ns        10,824       24.6%
+0      ``u_quad0``, ``u_quad1`` 0             11,006       25.0%
+1      ``u_quad2``, ``u_quad3`` 1.6 ns        10,923       24.8%
+2      ``u_quad4``, ``u_quad5`` 3.2 ns        11,341       25.7%
+3      ``u_quad6``, ``u_quad7`` 4.8 ns        10,826       24.6%
 ====== ======================== ============= ============ ============
 
 ``scan_en`` is retimed by one unscanned flop on the group 3 clock, so a
@@ -256,17 +258,17 @@ c = 4g + j starts with top flops of group g, passes segment j of one
 partition of group g and segment j of one partition of the paired group,
 and ends with top flops of the paired group. A chain that moves to the next
 later group passes a negative-level lockup latch (``DLLx1_ASAP7_75t_R``).
-The chains of run T17 are listed below, read from its scan definitions;
+The chains of run T18 are listed below, read from its scan definitions;
 a partition segment holds 1,335 or 1,336 bits. The order of every chain is in the
 scan definitions file of each level (section 8).
 
 ========= ================= ================= ============ ================
 Chains    First segment     Second segment    Groups       Length (bits)
 ========= ================= ================= ============ ================
-0 to 3    ``u_quad0``       ``u_quad2``       0, then 1    2,737 to 2,740,
+0 to 3    ``u_quad0``       ``u_quad2``       0, then 1    2,740 to 2,743,
                                                            one latch
-4 to 7    ``u_quad3``       ``u_quad1``       1, then 0    2,737 to 2,741
-8 to 11   ``u_quad4``       ``u_quad6``       2, then 3    2,769 to 2,773,
+4 to 7    ``u_quad3``       ``u_quad1``       1, then 0    2,739 to 2,743
+8 to 11   ``u_quad4``       ``u_quad6``       2, then 3    2,769 to 2,772,
                                                            one latch
 12 to 15  ``u_quad7``       ``u_quad5``       3, then 2    2,769 to 2,773
 ========= ================= ================= ============ ================
@@ -278,11 +280,11 @@ A full load therefore takes 2,773 shift cycles, or 17.7 us.
 
 ``shift_clk_out`` carries the group 0 shift clock to the tester while
 ``test_mode`` is 1, from at most two shift periods after ``test_mode``
-rises. It is held low while ``test_mode`` is 0. On run T17 its rising
-edge leaves the pin 753.3 to 854.3 ps (SS) and 471.6 to 533.8 ps (FF)
+rises. It is held low while ``test_mode`` is 0. On run T18 its rising
+edge leaves the pin 771.9 to 874.2 ps (SS) and 486.3 to 549.5 ps (FF)
 after the ``core_clk`` edge at the pin, early and late with OCV, as the
 shift sessions of ``make DESIGN=calpe_adm handoff-timing`` read it. The
-group 0 port registers see the same edge at 801.0 ps (SS) and 476.2 ps
+group 0 port registers see the same edge at 843.6 ps (SS) and 497.8 ps
 (FF) on average (section 3.2).
 
 5.4 Tester timing
@@ -310,8 +312,8 @@ Ports               Clock     Window from a ``shift_clk_out`` rising edge
 
 An input must be stable outside its window, and an output is valid for the
 1.6 ns before the edge of its group. The windows hold to within the spread
-of the group edges at the registers, which runs Q26 and T17 keep between
-1,525.3 and 1,674.9 ps apart at SS and between 1,546.3 and 1,660.2 ps at
+of the group edges at the registers, which runs Q26 and T18 keep between
+1,536.4 and 1,669.5 ps apart at SS and between 1,546.4 and 1,643.4 ps at
 FF for every pair of consecutive groups.
 
 6. Power grid
@@ -351,18 +353,18 @@ under the pad: 24 points a bump, 768 a rail, listed in
 The static drop limit is 3% per rail at 1.25 times peak power, which is
 2.4% at the measured workload power. The drops of the two levels add, so the
 limit is shared between them. The table gives the current per bump, taken
-as the power of run T17 over 0.63 V and shared evenly by the 32 bumps of a
+as the power of run T18 over 0.63 V and shared evenly by the 32 bumps of a
 rail, and the drop measured by sign-off.
 
 =================== ================ ================ ==========================
 Figure              Functional       Shift            Run
 =================== ================ ================ ==========================
-Power               509.1 mW         69.2 mW          T17
-Current per bump    25.3 mA          3.4 mA           T17
-At 1.25 times       31.6 mA          4.3 mA           T17
+Power               509.2 mW         69.2 mW          T18
+Current per bump    25.3 mA          3.4 mA           T18
+At 1.25 times       31.6 mA          4.3 mA           T18
 Top share           1.8%             1.8%             specification
-Top drop            1.46% VDD,       0.20% VDD,       T17
-                    1.53% VSS        0.34% VSS
+Top drop            1.46% VDD,       0.20% VDD,       T18
+                    1.53% VSS        0.36% VSS
 Partition share     0.6%             0.6%             specification
 Partition drop      0.548% VDD,      0.069% VDD,      Q26
                     0.469% VSS       0.060% VSS
@@ -420,7 +422,7 @@ into ``build/handoff`` (``HANDOFF_DIR``). The databases are read from
 ``build/adm_quad`` and ``build/calpe_adm`` (``HANDOFF_QUAD``,
 ``HANDOFF_TOP``), the final databases of ``make signoff``'s build, the
 flat timing from ``build/own_checks/flat`` (``HANDOFF_FLAT``) and the
-constraints from ``constraints`` (``HANDOFF_SDC``). Releases 1.0 and 1.1
+constraints from ``constraints`` (``HANDOFF_SDC``). Releases 1.0 to 1.2
 are built from their own commits, whose notes describe their views. Each
 level has a folder of its own.
 The views and the commands that make them are listed below.
@@ -517,9 +519,9 @@ as empty and different from the partition's GDS, and fails.
 The top's own stream holds the kit cells that both levels use twice over,
 because the flow streams it with the partition's GDS added to the kit's.
 The merge replaces those cells and the partition with the partition's
-copies, and the merged top passes the check (202 cells under
-``calpe_adm`` on run T17, 159 under ``adm_quad`` on run Q26), while the
-top's own stream of run T17 fails it with 143 findings, one for each kit
+copies, and the merged top passes the check (196 cells under
+``calpe_adm`` on run T18, 159 under ``adm_quad`` on run Q26), while the
+top's own stream of run T18 fails it with 143 findings, one for each kit
 cell that differs from the kit's copy.
 
 8.3 Timing model against flat timing
@@ -528,35 +530,41 @@ cell that differs from the kit's copy.
 The top was timed on the partition's models of run Q26 in the four
 sessions of the flat timing (``make DESIGN=calpe_adm handoff-timing``) and
 compared with the flat timing of both netlists with their SPEF (runs Q26
-and T17). The totals are given below.
+and T18). The totals are given below.
 
 ============ ====== ========== ============ ===== ========= ========= =====
 Session      Timing Setup WNS  Setup TNS    Ends  Hold WNS  Hold TNS  Ends
 ============ ====== ========== ============ ===== ========= ========= =====
-func, SS     flat   1.7        0            0     27.2      0         0
-func, SS     model  9.4        0            0     32.4      0         0
-func, FF     flat   200.8      0            0     9.0       0         0
-func, FF     model  199.9      0            0     9.6       0         0
-shift, SS    flat   332.2      0            0     27.2      0         0
-shift, SS    model  332.2      0            0     35.8      0         0
-shift, FF    flat   476.1      0            0     6.6       0         0
-shift, FF    model  476.1      0            0     6.6       0         0
+func, SS     flat   1.7        0            0     22.6      0         0
+func, SS     model  7.6        0            0     21.8      0         0
+func, FF     flat   237.4      0            0     9.9       0         0
+func, FF     model  242.7      0            0     9.9       0         0
+shift, SS    flat   402.4      0            0     27.2      0         0
+shift, SS    model  402.4      0            0     36.1      0         0
+shift, FF    flat   612.5      0            0     9.6       0         0
+shift, FF    model  612.5      0            0     9.6       0         0
 ============ ====== ========== ============ ===== ========= ========= =====
 
-Slack is in ps, and Ends counts the failing endpoints. The worst setup and
-hold paths of the flat session at SS lie inside the partitions (the
-counter macros' inputs for setup, a profile register for hold), which the
-model does not time; the partition's own sign-off covers them. Paths into
-a partition are checked at its pins by the model. Among the ten worst
-endpoints of each flat session, the model reads setup into a partition
-within 1.0 ps of flat timing at FF, and the worst hold into a partition,
-``rel_valid`` of ``u_quad6`` at FF, at 9.6 ps against 9.0 ps flat: on that
-pin the model is 0.6 ps optimistic, although the views carry the
-partition's derates in their input constraints (section 8.1). The
-release-ready outputs move by -1.0 to +1.3 ps, because the mean clock
-arrival that their budgets count from takes in only the top's registers
-when the partitions are models. Only these ten endpoints of each session
-were compared.
+Slack is in ps, and Ends counts the failing endpoints. The worst setup
+paths of the flat session at SS lie inside the partitions (the counter
+macros' inputs), and so do nine of its ten worst hold paths (a profile
+register and a configuration request register). The model does not time
+them, and the partition's own sign-off covers them. The worst hold path of
+that session runs in the top, from ``scan_in[3]`` to the AHB slave's write
+holding register, at 22.6 ps both flat and on the model. The model's own
+worst hold at SS, 21.8 ps from ``scan_in[6]`` to
+``u_spine_west.cfg_rdata[12]``, is not among the ten worst flat endpoints.
+
+Among the ten worst endpoints of each flat session, every endpoint in the
+top reads the same on the model to 0.1 ps but the descriptor inputs at FF,
+which the model reads 5.2 to 5.3 ps better than flat timing. Their budget
+counts from the register nearest the mean clock arrival, which is a top
+register when the partitions are models and a partition register in flat
+timing (for ``desc_data[47]``, the clock reaches ``u_charge.product_q[41]``
+at 481.7 ps and the flat reference in ``u_quad2`` at 486.9 ps). None of
+these endpoints is a path from the top into a partition, which the model
+checks at the partition's pins, so this comparison does not test the model
+there. Only these ten endpoints of each session were compared.
 
 In shift mode the model has no arcs through ``scan_en``, so the retimed
 enable's paths inside the partitions are seen only flat, where they pass.
@@ -581,49 +589,100 @@ sees are these:
 * Each rail has 32 bumps in place of 34 on the narrower die (section 6.1).
 * Power at peak load falls from 561.0 mW to 509.1 mW, with the partition
   at 62.68 mW in place of 69.18 mW, and shift power from 73.7 mW to
-  69.2 mW (sections 6.2 and 6.3).
+  69.2 mW (section 6.3).
 * The partition's timing views are written anew from run Q26, one session
-  a corner, with the same pins and kinds of arc; the boundary figures are
-  those of section 8.3.
-* The scan chains hold 2,737 to 2,773 bits in place of 2,736 to 2,763
-  (section 5.2), and the port budgets and constraints are unchanged.
+  a corner, with the same pins and kinds of arc.
+* The scan chains hold 2,737 to 2,773 bits in place of 2,736 to 2,763,
+  and the port budgets and constraints are unchanged.
+
+8.5 Changes in release 1.3
+--------------------------
+
+Release 1.3 changes only the top's AHB-Lite slave, in its behaviour at a
+reset. The slave's state, its request to the core and both holding
+registers are now reset at every fabric edge from the assertion of
+``fabric_rst_n``, through the asynchronous output of the fabric reset
+synchronizer. In release 1.2 they were reset only from two fabric edges
+after the assertion, and not at all by a pulse that no fabric edge
+sampled, so an access cut by the reset could still launch its request or
+leave its data to the next access. An access cut by a fabric reset is now
+performed whole, before any later access, or not at all (Calpe-ADM
+Interface Specification, section 6.2). A ``STATUS`` read that meets a core
+reset after the slave has decoded it, but before it has raised its
+request to the core, is answered by the slave with ``SWEEP`` at 1, where
+release 1.2 answered it with ERROR (Calpe-ADM Interface Specification,
+section 6.1, and section 4 above).
+
+The partition is release 1.2's. The release run rebuilt run Q26 file for
+file, so the partition's netlist, DEF, scan definitions, abstract, three
+timing views and constraints are delivered unchanged, as are the top's
+abstract and constraints. The top was laid out again from synthesis as
+run T18, with the same die, pins, partition places and bumps, and its
+netlist, scan definitions and timing views are new. Its clocks reach the
+port registers 12 to 44 ps later than on run T17 (section 3.2), and
+``shift_clk_out`` leaves 15 to 20 ps later (section 5.3). The other main
+figures that moved are given below, and section 8.3 gives the timing on
+the partition's models.
+
+=================================== ======================= ======================= =======
+Figure                              Run T17                 Run T18                 Section
+=================================== ======================= ======================= =======
+Standard cells placed in the top    12,073                  12,264                  1
+Endpoints excepted at the top       1,707                   1,741
+Scan flops in all groups            44,077                  44,096                  5.1
+Chain lengths                       2,737 to 2,773 bits     2,739 to 2,773 bits     5.2
+Group offsets, SS                   1,525.3 to 1,674.9 ps   1,536.4 to 1,669.5 ps   5.4
+Group offsets, FF                   1,546.3 to 1,660.2 ps   1,546.4 to 1,643.4 ps   5.4
+Power, functional peak              509.094 mW              509.164 mW              6.2
+Power, shift                        69.185 mW               69.198 mW               6.2
+Top drop in shift mode, VSS         0.34%                   0.36%                   6.2
+Cells under the merged top          202                     196                     8.2
+Flat hold, ``func`` at SS           27.2 ps                 22.6 ps                 8.3
+Flat setup, ``func`` at FF          200.8 ps                237.4 ps                8.3
+Flat setup, ``shift`` at SS and FF  332.2 and 476.1 ps      402.4 and 612.5 ps      8.3
+Flat hold at FF, both modes         9.0 and 6.6 ps          9.9 and 9.6 ps          8.3
+=================================== ======================= ======================= =======
+
+The worst flat hold at SS in functional mode is now a path in the top, a
+scan input to the slave's write holding register (section 8.3). The port
+budgets, the time of a full scan load and the drop limits are unchanged.
 
 9. Limits and open items
 ========================
 
 Both levels are signed off, the partition on run Q26 and the top on run
-T17, and the project's own checks pass on them. The limits below stand.
+T18. The project's own checks pass on them, each with its planted fault. The limits below stand.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 82
 
    * - Item
-     - State in runs Q26 and T17
+     - State in runs Q26 and T18
    * - Memories
      - No layout in the kit, and a typical timing view only, derated by
        10%. Timing and power that rest on them are estimates.
    * - Timing models
      - Functional mode only, with the block's derates added to their input
        constraints by the view session (section 8.1). Estimates for paths
-       into a partition, up to 0.6 ps optimistic on hold at the worst
-       compared pin (section 8.3).
+       into a partition, which the comparison with the flat timing of run
+       T18 does not reach (section 8.3).
    * - Port budgets
      - Each port's budget counts from the register nearest the mean clock
        arrival, which the SDC picks when it is read. A session that reads
        the SDC before the final tree or parasitics picks another register
-       and reads port paths differently by a few ps (section 8.3).
+       and reads port paths differently by a few ps. A session on the
+       partitions' models picks a top register where flat timing picks a
+       partition register, and on run T18 reads the descriptor inputs up
+       to 5.3 ps better at FF (section 8.3).
    * - False paths
      - The functional false paths to the scan inputs rest on the case
        analysis of ``test_mode``; the scan selects' constancy in
        functional mode is proved on the final netlists (``make
        scan-select-proof``).
    * - Release
-     - Release 1.2 is commit 43322c6. Its release run, ``make signoff``
-       in a clean clone of commit c21881d, which differs from it only in
-       the hand-off rule, rebuilt runs Q26 and T17 file for file with every
-       sign-off and own-check figure equal and every own check passing,
-       and ``signoff run --release`` gives SIGNOFF PASS at both levels on
-       its databases. The views of section 8 were built from that run's
-       build. Release 1.1 is commit eb52160 and release 1.0 is commit
-       e7d7141.
+     - The release run of release 1.3 rebuilt run Q26 file for file and
+       laid the top out from synthesis as run T18, and sign-off gives
+       SIGNOFF PASS at both levels on its databases. The views of section 8
+       were built from that run's build. Release 1.3 is commit a1d7395, release 1.2 is commit 43322c6,
+       release 1.1 is commit eb52160 and release 1.0 is commit e7d7141.

@@ -573,3 +573,26 @@ partitions fill most of the core.
      - Release run of release 1.2, after Q26, 1.2; equal to run T17 file
        for file and in every sign-off and own-check figure; SIGNOFF PASS,
        and with ``--release``, see the record of release 1.2, section 6
+   * - Q26, 1.3
+     - cff1f56
+     - GDS, sign-off
+     - +1.7
+     - 0
+     - +8.7
+     - 26,918
+     - 53.4
+     - Release run of release 1.3: the partition, whose sources are
+       release 1.2's, rebuilt equal to run Q26 file for file; SIGNOFF
+       PASS, and with ``--release``, see the record of release 1.3
+   * - T18, 1.3
+     - cff1f56
+     - GDS, sign-off
+     - +7.6
+     - 0
+     - +9.9
+     - 12,264
+     - n/a
+     - Release run of release 1.3: the top with the AHB slave reset at
+       the assertion of ``fabric_rst_n`` and ``STATUS`` answered in
+       ``S_LAUNCH``, on run Q26's views, from synthesis; see the record of
+       release 1.3
