@@ -314,9 +314,13 @@ Scan selects held, top             1,361                          1,380
 
    SIGNOFF PASS adm_quad: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The top's ``--release`` run was started at 10:20 beside the top's
-checks, at four jobs, and had passed 25 of its checks when this record
-was written; its verdict is not yet known. A first ``--release`` run of
+The top's, started at 10:20 beside the top's checks at four jobs, gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS calpe_adm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+A first ``--release`` run of
 each level at commit c16bcb3 gave SIGNOFF PASS for the partition and was
 stopped for the top when the four-state failure was found.
 

@@ -74,7 +74,7 @@ section 6, and release 1.1's in `runs/release-1.1.rst`, section 6.
 | Static IR drop, partition share | 0.6% | 0.469% VSS, 0.548% VDD (func); 0.060% VSS, 0.069% VDD (shift) (estimate) | partition sign-off, release run, func and shift | met |
 | Setup and hold, top, `func` and `shift`, all corners | no negative slack | setup +7.6 ps, hold +9.6 ps (estimate, on the partition's timing views) | top sign-off, release run | met |
 | Top clock slew | 60 ps at TT at every clock pin | 32.6 ps at worst, 0 of 1,604 pins over | top sign-off, release run | met |
-| Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `--release` not ended | top sign-off, release run | met |
+| Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS | top sign-off, release run | met |
 | Static IR drop, top share | 1.8% | 1.53% VSS, 1.46% VDD (func); 0.36% VSS, 0.20% VDD (shift) (estimate) | top sign-off, release run, func and shift | met |
 | Power, functional peak | reported | 509.164 mW: partitions 501.45 mW (8 x 62.68), top cells 7.71 mW (release 1.2: 509.094 mW) (estimate) | top sign-off, release run | reported |
 | Power, shift | reported | 69.20 mW, the partitions at 8.44 mW each (release 1.2: 69.18 mW) (estimate) | top sign-off, shift variant, release run | reported |
@@ -127,8 +127,8 @@ Closed:
 - Release 1.3 (commit a1d7395): the partition rebuilt equal to run Q26
   and the top of run T18, both SIGNOFF PASS in the release run and with
   `--release`, every own check with its planted fault, the manifest of
-  release 1.3 with its planted changes caught, the partition's
-  `--release` passing (the top's had not ended), and the hand-off views and
+  release 1.3 with its planted changes caught, `--release` passing at
+  both levels, and the hand-off views and
   integration notes (`doc/integration.rst`) on it (`runs/release-1.3.rst`,
   section 6).
 - Formal proof that every scan select is constant in functional mode, on
@@ -139,8 +139,6 @@ Closed:
   `runs/release-1.1.rst`, `runs/release-1.2.rst`).
 
 Open:
-- The top's `signoff run --release` on release 1.3's databases had not
-  ended at this commit (25 checks passed).
 - The mutants that survive sign-off's draw at the top (10 and 25 over all
   modules, 91, 95, 97 and 109 in control logic, in the draw of commit
   cff1f56) and at the partition (0 and 18 over all modules, 100, 106 and 107 in control logic, as in release 1.2) need better tests. Those in the
@@ -173,15 +171,12 @@ c16bcb3 had failed only the four-state check on a missing cast. Every
 step of its summary passes: SIGNOFF PASS for the partition (29 checks)
 and the top (30 checks), power, static drop and the goals passing in the
 shift variants, and all own steps, six of them self-tests on planted
-faults. `signoff run --release` on its databases gave, for the
-partition:
+faults. `signoff run --release` on its databases gave:
 
 ```
 SIGNOFF PASS adm_quad: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS calpe_adm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 ```
-
-The top's `--release` run was still running at this commit, with 25 of
-its checks passed, so its verdict stands open.
 
 `runs/manifests/release-1.3.manifest` lists its 42 files with their
 digests, written from the release run's build after the hand-off (`make
