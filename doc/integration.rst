@@ -206,7 +206,8 @@ when each port accepts again.
      - The AHB slave takes an address phase in the first fabric cycles
        after the release and stretches its data phase with
        ``ahb_hreadyout`` low until its internal reset ends. ``ahb_hready``
-       must be high while ``fabric_rst_n`` is low.
+       must be high while ``fabric_rst_n`` is low and at the first fabric
+       edge after its release.
 
 A release of a copy admitted before a core reset is applied like any other.
 It is clamped at zero, setting ``STATUS.UNDERFLOW``, while its queue holds

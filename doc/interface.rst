@@ -451,7 +451,8 @@ The slave stops at the assertion. Every fabric edge from the assertion of
 state, its request to the core and both holding registers, so no request is
 launched and no access goes on after the assertion. A pulse that no fabric
 edge samples resets them at the first two edges after it. ``ahb_hready``
-must be high while ``fabric_rst_n`` is low (section 8.1).
+must be high while ``fabric_rst_n`` is low and at the first fabric edge
+after its release (section 8.1).
 
 An address phase that the slave receives while its internal reset is still
 held, in the fabric cycles just after ``fabric_rst_n`` rises, is recorded.
@@ -520,10 +521,18 @@ A transfer gets an ERROR response in the cases below, and has no effect.
 * An access to core state while the core is in reset or in its sweep,
   apart from a read of ``STATUS`` (section 6.1).
 
-``ahb_hready`` must be high while ``fabric_rst_n`` is low, as an AHB-Lite
-interconnect that is reset with the master drives it. The slave's record of
-a pending data phase relies on this to leave its power-up state and to drop
-an access that the reset cut. Local accesses that do not reach the core (``CNT_HI`` and
+``ahb_hready`` must be high while ``fabric_rst_n`` is low and at the first
+fabric edge after its release, as an AHB-Lite interconnect that is reset
+with the master drives it. The slave's record of a pending data phase
+relies on this to leave its power-up state and to drop an access that the
+reset cut. The record has no reset and is cleared only at a fabric edge at
+which ``ahb_hready`` is high: a pulse of ``fabric_rst_n`` that no fabric
+edge samples leaves it set, and the first edge after the release is then
+the one that drops the cut access. With ``ahb_hready`` low there, the slave
+decodes the cut transfer again once its internal reset ends and performs
+it, a write with the data then on ``ahb_hwdata``.
+
+Local accesses that do not reach the core (``CNT_HI`` and
 ``PROF_HI`` reads, ``PROF_LO`` writes) take one wait state.
 
 8.2 Address map

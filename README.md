@@ -35,6 +35,16 @@ twelve runs that sign-off allows), and the interface specification and
 integration notes state the reset behaviour and ten corrected or completed
 statements. The partition is release 1.2's.
 
+Since release 1.3, main changes only the documents: the interface
+specification (sections 6.2 and 8.1) and the integration notes (section 4)
+ask for `ahb_hready` high at the first fabric edge after the release of
+`fabric_rst_n` as well as while it is low. The slave's record of a pending
+data phase has no reset and is cleared only at an edge with `ahb_hready`
+high, so after a pulse that no fabric edge samples that edge is the one
+that drops the cut access; with `ahb_hready` low there, the slave performs
+the cut transfer again once its internal reset ends. No RTL, bench or
+layout changed, so release 1.3's figures below stand.
+
 The release run of release 1.3 was made in a clean clone with an empty
 build folder (2026-12-24, 06:01 to 11:16 UTC), with the checkout moved
 forward between stages. The partition's back end ran first, at commit
@@ -158,6 +168,13 @@ Open:
   (`runs/release-1.2.rst`, section 5.1).
 - Layout rules outside sign-off's default draw of windows, and LVS, for
   which the kit has no deck.
+- The AHB slave relies on the interconnect for `ahb_hready` high at the
+  first fabric edge after the release of `fabric_rst_n` (Interface 8.1):
+  the slave does not drop a transfer cut by a pulse that no fabric edge
+  samples by itself. The bench's interconnect drives `ahb_hready` high from
+  the assertion until the next access, so it meets the rule; no case
+  drives it low there. The comment on that record in `rtl/adm_ahb.sv`
+  still names only the reset's low time.
 
 ## Release 1.3
 
