@@ -130,9 +130,8 @@ Closed:
 - Self-checking testbench (`tb/`) with twelve runs at each level, the
   partition's `test=reset_cut` among them. Sign-off's design, bench,
   coverage and mutation checks pass at both levels on main (landing
-  checks of commit a1d7395, run in a clean clone with an empty HOME in
-  38 minutes beside the release run). Survivors stand in the gating logic and elsewhere
-  (`runs/release-1.3.rst`, section 4).
+  checks of commit 9d4c131, run in a clean clone with an empty HOME in
+  25 minutes). Survivors are listed under Open.
 - Constraints for `func` and `shift` at both levels (`constraints/`).
 - Release 1.3 (commit a1d7395): the partition rebuilt equal to run Q26
   and the top of run T18, both SIGNOFF PASS in the release run and with
@@ -151,9 +150,27 @@ Closed:
 Open:
 - The mutants that survive sign-off's draw at the top (10 and 25 over all
   modules, 91, 95, 97 and 109 in control logic, in the draw of commit
-  cff1f56) and at the partition (0 and 18 over all modules, 100, 106 and 107 in control logic, as in release 1.2) need better tests. Those in the
-  gating logic were analysed in `runs/release-1.2.rst`, section 4.5, under
-  older numbers; the others are not analysed. None lies in the AHB slave.
+  cff1f56) and at the partition (0 and 18 over all modules, 100, 106 and
+  107 in control logic, as in release 1.2). None lies in the AHB slave.
+  Each was read against the RTL after release 1.3 (reasoning, not a
+  proof; sign-off's own proof left them undecided):
+
+  | Mutant | Finding |
+  |---|---|
+  | Top 10 | A case (not on main) catches it: it raises the class 20 minimum from 100 to 255 cells over queues of 254 cells and reads `SHARED` (bit 7 of the new minimum is lost) |
+  | Top 95 | A case (not on main) catches it: it fills a release FIFO with its head in the last entry and a burst whose first and last charges differ, then reads `STATUS.UNDERFLOW` |
+  | Top 25 | No output changes: both operands are multiples of 64, so `new > old + 4` equals `new > old` |
+  | Top 91 | Changes `desc_ready` only after a core reset of one or two cycles, shorter than Interface 6.1 allows (seen in a scratch simulation) |
+  | Top 97, partition 100 | The bounds register loads again, or not, only where its value is not read before the next load |
+  | Top 109 | A slot has nothing to serve during the sweep |
+  | Partition 0 | Changes `cfg_done` only while the partition is in reset, where the configuration engine does not read it, so only the partition's own pins show it |
+  | Partition 18, 106, 107 | Extra counter-macro reads in slots that use no read data |
+
+  With the two cases added, sign-off's bench, coverage and mutants checks
+  passed at both levels in a scratch clone (29 of 30 and 17 of 20 caught
+  at the top, the top's runs about 1 s longer, every FIGURE line
+  unchanged), but its lock check failed, because the testbench file is
+  locked. The cases are therefore not on main.
 - The power-up case of the fabric reset (a pulse that no fabric edge
   samples, then the first access to the core) runs in the partition's
   bench only, with the AHB slave as RTL in its RTL and gate-level runs.
