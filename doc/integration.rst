@@ -214,8 +214,9 @@ It is clamped at zero, setting ``STATUS.UNDERFLOW``, while its queue holds
 no newer copy, and otherwise lowers the newer copies' depth. The egress side
 is therefore reset with the core, or ``ADM_EN`` is set again only once every
 such release has been returned. A configuration access in the crossing when
-``core_rst_n`` falls is performed after the sweep, top register accesses
-too. An access that has not entered the crossing when the slave sees the
+``core_rst_n`` falls is performed either before the reset reaches the core,
+completing with that result, or after the sweep, top register accesses too.
+An access that has not entered the crossing when the slave sees the
 reset is answered as one during the reset.
 
 5. Test

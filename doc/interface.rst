@@ -468,10 +468,12 @@ reaches the core.
 --------------------------------------------
 
 A configuration access that is in the crossing when ``core_rst_n`` is
-asserted reaches the partitions only after the sweep, is performed then,
-and its data phase completes then. The same holds for the top registers. An
-access that has not entered the crossing when the slave sees the reset is
-answered as one during the reset (section 8.1).
+asserted is either performed before the reset reaches the configuration
+engine, and its data phase then completes with that result, even while the
+core is in reset, or performed after the sweep, with its data phase
+completing then. The same holds for the top registers. An access that has
+not entered the crossing when the slave sees the reset is answered as one
+during the reset (section 8.1).
 
 7. Test
 =======

@@ -42,8 +42,14 @@ ask for `ahb_hready` high at the first fabric edge after the release of
 data phase has no reset and is cleared only at an edge with `ahb_hready`
 high, so after a pulse that no fabric edge samples that edge is the one
 that drops the cut access; with `ahb_hready` low there, the slave performs
-the cut transfer again once its internal reset ends. No RTL, bench or
-layout changed, so release 1.3's figures below stand.
+the cut transfer again once its internal reset ends. The interface
+specification (section 6.3) and the integration notes (section 4) also
+state both outcomes of a configuration access in the crossing when
+`core_rst_n` falls: the configuration engine sees the reset only through
+the core reset synchronizer and the group reset register, so an access
+that it performs before then completes with that result, even while the
+core is in reset, and any other is performed after the sweep. No RTL,
+bench or layout changed, so release 1.3's figures below stand.
 
 The release run of release 1.3 was made in a clean clone with an empty
 build folder (2026-12-24, 06:01 to 11:16 UTC), with the checkout moved
@@ -192,6 +198,12 @@ Open:
   the assertion until the next access, so it meets the rule; no case
   drives it low there. The comment on that record in `rtl/adm_ahb.sv`
   still names only the reset's low time.
+- Of the two outcomes of a configuration access in the crossing when
+  `core_rst_n` falls (Interface 6.3), the bench checks only the one after
+  the sweep: its core-reset cases assert the reset about three fabric
+  cycles after a counter read starts and require the swept word.
+  No case completes an access that the configuration engine performed
+  before the reset reached it.
 
 ## Release 1.3
 
