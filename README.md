@@ -136,8 +136,8 @@ Closed:
 - Self-checking testbench (`tb/`) with twelve runs at each level, the
   partition's `test=reset_cut` among them. Sign-off's design, bench,
   coverage and mutation checks pass at both levels on main (landing
-  checks of commit 9d4c131, run in a clean clone with an empty HOME in
-  25 minutes). Survivors are listed under Open.
+  checks of commit 2c9c2e8, run in a clean clone with an empty HOME in
+  28 minutes). Survivors are listed under Open.
 - Constraints for `func` and `shift` at both levels (`constraints/`).
 - Release 1.3 (commit a1d7395): the partition rebuilt equal to run Q26
   and the top of run T18, both SIGNOFF PASS in the release run and with
